@@ -1,0 +1,622 @@
+Tolosa-LMU specification
+========================
+
+Design
+------
+
+Tolosa-LMU is the stack and spill local-memory unit of a GPU shader core. It caches
+the core's private memory in front of L2 as a write-back cache, in ASAP7 at a core
+clock of 943 ps. Private memory is lane-interleaved, so the words of a wave's 32
+lanes at one offset fill one 128-byte line. The core's load-store pipe sends half a
+wave per cycle, and the unit returns loads on a valid-only bus.
+
+The unit has two levels. An always-on top holds the request path, the return mux,
+the L2 port, the register port with the power sequencer, the isolation clamps and a
+neighbor's pass-through bus. ``NUM_SLICES`` hardened slices on an externally
+switched rail hold the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Supply
+     - Copies
+     - Planned cells
+     - SRAMs
+   * - Top
+     - ``lmu_top``
+     - VDD (always on)
+     - 1
+     - 19,000
+     - none
+   * - Slice
+     - ``lmu_slice``
+     - VDD_SW (switched)
+     - ``NUM_SLICES``
+     - 25,000 each
+     - 8 ``fakeram7_128x64`` each
+
+``NUM_SLICES`` is a constant of the package ``lmu_pkg``, because a hardened block
+is instantiated with no parameter override. It is 8 or 6. Peak bandwidth does not
+depend on it. Each slice holds 64 lines as 16 sets of 4 ways, each line as two
+half-lines of 64 bytes, in eight SRAMs of 128 words by 64 bits. Tags, and the valid
+and dirty bits of each half-line, are flops. With 8 slices the unit holds 64 KB in
+64 SRAMs, and with 6 it holds 48 KB in 48.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The core clock ``clk`` has a period of 943 ps. The register clock ``clk_csr`` has a
+period of 5 ns and is asynchronous to ``clk``. ``rst_n`` resets the core domain and
+``rst_csr_n`` the register domain. Each reset enters a two-flop reset synchronizer
+in its own domain, which asserts at once and releases on a clock edge. These
+synchronizer flops are the only flops with an asynchronous reset, and they are not
+scanned. Every other flop takes a synchronous reset from a synchronizer output,
+because the kit has no scan flop with an asynchronous reset. The slices take a
+synchronous reset from a flop of the sequencer.
+
+Modes
+~~~~~
+
+The unit has two modes. In functional mode (``func``) the clocks run at their
+periods and ``scan_en`` is 0. In scan shift (``shift``) both clocks run at 10 ns and
+``scan_en`` is 1. The supply nets are VDD, VDD_SW and a shared VSS, in the power
+domains PD_TOP and PD_SLICE.
+
+Address map and data placement
+------------------------------
+
+A request offset ``o`` of 20 bits names a line. The offset is folded so that
+power-of-two strides, such as the same stack slot of many waves, spread over slices
+and sets:
+
+.. code-block:: text
+
+   h     = o ^ (o >> 7) ^ (o >> 14)        (20 bits)
+   slice = h mod NUM_SLICES
+   set   = h[S+3:S]
+   tag   = o[19:S+4]
+
+``S`` is the number of trailing zero bits of ``NUM_SLICES`` (``SET_SHIFT`` in the
+package), 3 for 8 slices and 1 for 6. The tag is therefore 13 bits with 8 slices and
+15 with 6. ``NUM_SLICES`` divided by ``2^S`` is odd, so the lines of one slice
+spread over all 16 sets.
+
+The SRAM address is ``{set, way, half}``. SRAM ``j`` holds the words of lanes ``2j``
+and ``2j+1`` of every half-line, lane ``2j`` in bits 31:0. L2 beat 0 (lanes 0 to 7)
+therefore fills SRAMs 0 to 3, and beat 1 fills SRAMs 4 to 7. L2 addresses are
+half-line addresses ``{o, half}``.
+
+Why the map is one-to-one
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit ``k`` of ``h`` is ``o[k] ^ o[k+7] ^ o[k+14]``, where a bit above 19 is 0. For
+every ``k`` up to ``S+3`` (at most 6), bits ``k+7`` and ``k+14`` lie at or above
+``S+4`` and so inside the tag. The low bits of ``o`` are therefore
+
+.. code-block:: text
+
+   o[k] = h[k] ^ o[k+7] ^ o[k+14]          for k = 0 .. S+3
+
+and need only ``h[S+3:0]`` and the tag. ``h[S+3:S]`` is the set. ``h[S-1:0]`` is
+``slice mod 2^S``, because ``2^S`` divides ``NUM_SLICES``. With 8 slices this is the
+whole slice index, and with 6 it is the slice index modulo 2. Slice, set and tag
+thus give ``o`` back, so two offsets never share a slice, set and tag, for either
+value of ``NUM_SLICES``. The L2 port rebuilds ``o`` in this way for every request
+that a slice sends.
+
+Pipeline and load-hit latency
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock edge
+     - Register
+     - Where
+   * - 0
+     - Request register
+     - Top, west end
+   * - 1
+     - Issue register, with the merged line access
+     - Top, west end
+   * - 2
+     - Distribution register
+     - Spine, at the slice's column
+   * - 3
+     - Lookup register
+     - Slice
+   * - 4
+     - SRAM access
+     - Slice
+   * - 5
+     - Response register
+     - Slice
+   * - 6
+     - Return grant
+     - Spine, at the slice's column
+   * - 7
+     - Return register, which drives ``rsp_*``
+     - Top, west end
+
+A load hit without contention takes 7 cycles, counted as the clock edges from the
+edge that takes the request to the edge that loads the return register. The
+requirements allow 8, so one stage is held in reserve for timing. Any stage that you
+add must keep the total at 8 or less.
+
+Top units
+---------
+
+Request register and address generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request register takes one half-wave per cycle. The address generator compares
+the offsets of the active lanes, groups equal offsets and sends one line access per
+group per cycle to the issue register, lowest lane first. It also folds each group's
+offset into slice, set and tag. ``req_ready`` is low while the generator has groups
+of the current half-wave left, while the issuer stalls, while the unit is off or
+busy, and while the core reset synchronizer's output is asserted, which it gates
+directly so that it drops at once.
+
+Issuer and distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The issuer sends each access on a broadcast bus with a valid bit per slice. A
+distribution register in each column of two slices repeats the bus into its slices.
+The issuer holds a credit counter per slice. Each counter is zero while its slice is
+held in reset and is loaded with ``QUEUE_DEPTH`` when the sequencer releases that
+reset. The issuer stalls in order when the target slice has no credit.
+
+Return mux
+~~~~~~~~~~
+
+Each slice holds its response until the mux grants it. The grant is a registered
+one-hot select, chosen round robin from the clamped ``rsp_valid`` of every slice at
+edge 6. It also drives an AND-OR mux into the return register at edge 7, so slice
+data that is not granted never reaches ``rsp_data``. The top masks a slice whose
+grant is already high, because the slice drops ``rsp_valid`` only in the cycle after
+its grant, so no beat is granted twice.
+
+L2 port
+~~~~~~~
+
+The L2 port merges the slices' fill requests and write-back beats onto ``l2_req``
+with a fair arbiter. It counts credits, starts a write-back only with two credits in
+hand, grants a write-back's two beats on consecutive cycles, and rebuilds ``o`` from
+the slice index, set and tag. It keeps the one outstanding fill address of each
+slice, routes each fill beat to the slice whose address matches, and drops a beat
+that matches none. ``rst_n`` resets the port and its credits.
+
+Register port and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port runs on ``clk_csr`` and the sequencer on ``clk``. A command
+crosses as a level request with a level acknowledge, and status crosses back through
+two-flop synchronizers (``lmu_sync``). The handshake is reset-safe in both
+directions. A reset of either domain returns its side to idle, the register side
+starts no command until it sees the core side idle, and the core side acknowledges
+only a request that it latched after its own last reset. The core side also holds a
+level that says the core was reset, until the register side has acknowledged it.
+The register side then ends a pending command with error and aborted set. A level is
+used so that a reset pulse of any width is seen.
+
+Neighbor pass-through
+~~~~~~~~~~~~~~~~~~~~~
+
+The neighbor bus passes through exactly two pipeline stages on ``clk``. The data
+flops are clock-gated by the valid bit through ``lmu_clock_gate``. The stages have no
+reset, because the bus is valid-only and carries the neighbor's traffic, so a reset
+of this unit never drops a beat in flight. Their flops and repeaters stay in the top.
+
+Isolation clamps
+~~~~~~~~~~~~~~~~
+
+Every slice output pin, ``scan_out`` included, passes through one kit AND gate
+(``AND2x2_ASAP7_75t_L``) in the wrapper ``lmu_iso_clamp``, placed in the top beside
+the pin. Nothing but its clamp reads a slice output. The clamp enable comes from a
+sequencer flop in PD_TOP, ORed with the core reset synchronizer's output so that
+isolation holds from the moment ``rst_n`` asserts. It is forced inactive while
+``scan_en`` is 1, so that the slice chains shift, and scan therefore runs with the
+slices powered. A clamp holds valids low and data at zero.
+
+Slice
+-----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Interface
+     - Ports (direction seen from the slice)
+   * - Clock, reset
+     - in: ``clk``, ``rst_n`` (synchronous, from the sequencer)
+   * - Access
+     - in: ``acc_valid``, ``acc_store``, ``acc_half``, ``acc_set[3:0]``,
+       ``acc_tag[TAG_BITS-1:0]``, ``acc_id[5:0]``, ``acc_lanes[15:0]``,
+       ``acc_data[511:0]``. out: ``acc_credit``
+   * - Response
+     - out: ``rsp_valid``, ``rsp_id[5:0]``, ``rsp_lanes[15:0]``,
+       ``rsp_data[511:0]``. in: ``rsp_grant``
+   * - Fill request
+     - out: ``miss_valid``, ``miss_set[3:0]``, ``miss_tag[TAG_BITS-1:0]``,
+       ``miss_half``. in: ``miss_grant``
+   * - Write-back
+     - out: ``wb_valid``, ``wb_beat``, ``wb_set[3:0]``, ``wb_tag[TAG_BITS-1:0]``,
+       ``wb_half``, ``wb_data[255:0]``. in: ``wb_grant``
+   * - Fill
+     - in: ``fill_valid``, ``fill_beat``, ``fill_data[255:0]``
+   * - Control
+     - in: ``flush_req``, ``bist_start``. out: ``flush_done``, ``bist_done``,
+       ``bist_fail``, ``idle``
+   * - Scan
+     - in: ``scan_en``, ``scan_in[3:0]``. out: ``scan_out[3:0]``
+
+Handshakes with the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top sends one access per cycle at most, and only with a credit in hand.
+``acc_credit`` pulses for one cycle for each access that passes from the queue into
+lookup for the first time, a bypassed access included.
+
+``rsp_valid`` holds with its data until the cycle in which ``rsp_grant`` is 1.
+``rsp_grant`` is 1 for one cycle per beat, and the slice treats the beat as taken at
+the end of that cycle and drops ``rsp_valid`` in the next. ``rsp_data`` is the whole
+half-line, and ``rsp_lanes`` marks the lanes of the access.
+
+``miss_*`` holds until the cycle in which ``miss_grant`` is 1. ``wb_*`` presents one
+beat per grant. The L2 port grants beat 0 and beat 1 of a write-back on consecutive
+cycles, so the slice must present beat 1 in the cycle after beat 0's grant. A slice
+presents a fill request only after all of its earlier write-back beats are granted.
+Fill beats arrive beat 0 (SRAMs 0 to 3) before beat 1 (SRAMs 4 to 7) and are never
+refused.
+
+``flush_req`` is a level. ``flush_done`` is 1 when every dirty half-line has been
+written back, every write-back beat granted, every valid bit cleared and nothing is
+queued. ``idle`` is 1 when the queue, the lookup register, the miss register, the
+response register and the write-back buffer are empty. ``bist_start`` is a
+one-cycle pulse, ``bist_done`` is a level until the next reset and ``bist_fail`` is
+valid with it.
+
+Queue and lookup
+~~~~~~~~~~~~~~~~
+
+Accesses enter a queue, which is bypassed when empty. An
+access enters the lookup register together with a copy of its set's four tags, valid
+bits and dirty bits, with a bypass for a tag or state bit written in the same cycle.
+The lookup cycle then compares the tags, chooses the hit way or a victim (an invalid
+way first, else the set's replacement pointer), and drives the SRAM address, chip
+enables and write enables. The requirements fix this path at one cycle, and it is
+the slice's critical path.
+
+An access leaves the queue only when its lookup completes. When the access ahead
+parks in the miss register, an access already in the lookup register is discarded,
+stays queued, and reads the tags again after the miss completes. Without this rule
+it would work from tags that the fill has since changed. Such an access has already
+returned its credit, so the queue holds one entry beyond the ``QUEUE_DEPTH`` that the
+credits cover.
+
+Hits and stores
+~~~~~~~~~~~~~~~
+
+A load hit reads the half-line from all eight SRAMs into the response register. A
+store of all 16 lanes writes the half-line directly when its line is present, or when
+it misses and the chosen victim has no dirty half, and then allocates without a
+fill. On such a miss the other half of the new line becomes invalid. A partial store
+whose half-line is valid is read, merged and written, which holds the SRAM port for
+one extra cycle.
+
+Misses
+~~~~~~
+
+Every other case parks in the slice's single miss register, and the slice processes
+nothing else until it completes. These cases are a load or a partial store whose
+half-line is invalid, and a full store whose victim has a dirty half. When the tag
+hits but the half is invalid, the fill goes into the hit way, with no victim.
+Otherwise the victim's dirty halves are read into the write-back buffer and leave as
+two beats each. A load or a partial store then sends its fill request, the two fill
+beats are written into SRAMs 0 to 3 and 4 to 7, and the parked access replays. A full
+store writes its data once the victim is out, with no fill request. Replacement is
+per set.
+
+Flush and BIST
+~~~~~~~~~~~~~~
+
+A flush writes back every dirty half-line and clears every valid bit. The memory
+BIST runs March C- (10 operations on each word) on one SRAM at a time, through a mux
+in front of the SRAM pins, so a slice never accesses more than one SRAM per cycle
+during BIST. Eight SRAMs of 128 words take 10,240 SRAM cycles.
+
+SRAM wrapper
+~~~~~~~~~~~~
+
+``lmu_sram`` gates the clock of each SRAM with its chip enable through
+``lmu_clock_gate``, which holds the kit's ``ICGx1_ASAP7_75t_L``. The kit's Liberty
+charges 1.345 pJ on each clock edge whether or not the SRAM is accessed, so an
+ungated SRAM would draw 2.85 mW in every cycle.
+
+Power sequencing and resets
+---------------------------
+
+The sequencer has three states: off, on and busy. Its reset state is off. While
+``rst_n`` is asserted and after it releases, isolation is on, the slices are held in
+synchronous reset, the credit counters are zero and ``req_ready`` is low, because
+the unit cannot know whether the regulator has the slice rail up.
+
+Power-up runs only on a command that the register port writes after the rail is up.
+It holds the slices in synchronous reset for a fixed number of cycles that clears
+every valid bit, releases the reset, releases isolation, checks that every slice
+reports ``idle``, loads the credit counters, opens ``req_ready`` and acknowledges.
+
+Power-down closes ``req_ready``, drains every access in flight, raises ``flush_req``
+in every slice, waits for every ``flush_done`` and for the last write-back beat to
+leave the L2 port, asserts isolation and then the slices' synchronous reset, and
+acknowledges. The regulator may then drop VDD_SW.
+
+BIST closes ``req_ready``, drains and flushes as power-down does, pulses
+``bist_start`` in every slice, waits for every ``bist_done``, records each
+``bist_fail``, resets the slices, reloads the credits, reopens ``req_ready`` and
+acknowledges.
+
+A reset of one domain alone works as follows.
+
+* ``rst_n`` alone discards the cache contents, dirty data included, resets the L2
+  link and its credits, and leaves the unit off. The neighbor stages are not reset.
+  A pending command is ended through the core-reset level described under the
+  register port.
+* ``rst_csr_n`` alone clears the register port and its handshake. A command in
+  progress completes in the core domain, and its acknowledge is not delivered.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome at the
+ports of every command in every state, and of each reset, is given in the
+Tolosa-LMU interface, sections Register port and Resets.
+
+Floorplan
+---------
+
+The top is about 570 um by 285 um. The slices form two rows of four around an
+east-west spine about 80 um tall. The north row is placed in R0 and the south row in
+MX, so that every slice's pin edge faces the spine. Channels between slices, and
+between slices and the die edge, are 12 um wide at most.
+
+The west end of the spine holds the request register, the address generator, the
+issuer and the return register. The east end holds the L2 port, the register port
+and the sequencer. Each column zone holds the clamps of its two slices along the
+spine's north and south edges, and the column's distribution and grant registers.
+
+The neighbor bus crosses the north slice row on M7 at the die's center, lands in two
+fenced stages in the middle of the spine, and crosses the south row on M7 to the
+south edge. The slices use M1 to M6 only, so M7 is free above them, but no
+repeater can sit inside a slice. The bus therefore spans a slice row without a
+repeater, and its repeaters sit in the edge channels and the spine.
+
+A slice is about 130 um by 92 um. Its signal pins lie on the spine-facing edge on M3
+and M5. The SRAMs stand in two columns of four on the east and west sides. The SRAM's
+pins are on its west edge, so the west column is mirrored (MY) and both columns face
+a central logic column. The queue and the response register sit next to the pin
+edge, and the tags and lookup between the two SRAM columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top pins
+     - Layers
+   * - West
+     - Clock and reset, request, return, scan
+     - M4, M6
+   * - East
+     - L2 port, register port
+     - M4, M6
+   * - North
+     - Neighbor bus in
+     - M7
+   * - South
+     - Neighbor bus out
+     - M7
+
+Clocking
+--------
+
+``clk`` reaches the top's registers and the clock pin of every slice. Each slice has
+its own clock tree, so its registers see the clock later than its pin by the slice's
+insertion delay. The top's tree must let each slice clock pin lead the top's
+registers by that delay, which the slice's timing views give. The crossings from the
+distribution register into the slice (edge 2 to 3) and from the response register
+into the grant (edge 5 to 6) then hold at FF without thousands of hold buffers.
+Flat timing across the hierarchy checks these crossings.
+
+``clk_csr`` has a small tree of its own in the east end. In shift mode both clocks
+run at 10 ns. The SRAM clocks and the neighbor data stages are gated by kit clock
+gates, whose test enable is ``scan_en``.
+
+Power grid and IR
+-----------------
+
+The slice uses M1 to M6. Its grid runs M1 and M2 rails with M5 and M6 straps, and its
+supply pins are on M6. The top's signals stay on M7 and below. The top's grid uses M8
+and M9, shared by both rails, with M7 stubs down to the slices' M6 pins and to the
+spine's own grid. Bumps sit on a 50 um array, VDD_SW over the slice rows, VDD over
+the spine and VSS among both. They are the sources of the IR analysis.
+
+The static IR limit is 3% per rail at 1.25 times the spill-storm power. Static drop
+scales with current, so the limit is 3% / 1.25 = 2.4% at the storm power that the
+workload run gives. The drops of the two levels add, and the budget is 0.6% inside a
+slice and 1.8% at the top.
+
+The requirements give 2.0 mW per SRAM at one access per cycle. Sign-off takes SRAM
+power from the kit's Liberty, which charges 1.345 pJ on each clock edge, so a gated
+SRAM draws 2 x 1.345 pJ x 1.06 GHz = 2.85 mW per access per cycle. That is 43% above
+the requirements' figure, which is the conservative direction, so the macro power
+setting stays unset and the IR report states the basis. The storm makes about 11
+SRAM accesses per cycle (derived below), which is 31 mW on the kit's basis against
+22 mW on the requirements'. BIST makes 8 per cycle with 8 slices. IR figures are
+estimates, because the SRAM model is an abstract with typical values only.
+
+Sizes and margins
+-----------------
+
+Spine height
+~~~~~~~~~~~~
+
+The spine carries four wide buses along its length: access data east (553 bits of
+store, half, set, tag, id, lanes and data), fill data west (256), return data west
+(534) and write-back data east (256). With about 150 valid, grant, credit and
+control signals at the densest point, about 1,750 signals run east-west on the two
+horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), which give 20.8 and 15.6
+tracks per um. If 60% of these tracks carry the buses, and the rest serves the
+spine's own cells and grid, the spine needs 1,750 / (0.6 x 36.4) = 80 um. The cells
+of the top (clamps, wide registers, muxes) fill only a small part of 570 um by 80 um,
+so wiring, not area, sets the height.
+
+Slice size
+~~~~~~~~~~
+
+The plan gives 25,000 cells per slice. About 6,100 of them are scan flops (queue,
+lookup, miss and response registers, write-back and merge buffers, tags and state)
+at 0.3645 um² each, and the rest are gates at about 0.065 um² on average, which
+gives about 3,450 um² of logic. The eight SRAMs take 8 x 16.72 um x 21.6 um =
+2,889 um². At 53% utilization the slice needs (3,450 + 2,889) / 0.53 = 11,960 um²,
+which is 130 um by 92 um. A column of four SRAMs is 86.4 um tall and fits the 92 um
+height. These figures are estimates until the first synthesis.
+
+Slice pins
+~~~~~~~~~~
+
+A slice has 824 inputs and 839 outputs with 8 slices (1,663 pins, six more with 6
+slices). On the 130 um pin edge, M3 (36 nm pitch) and M5 (48 nm pitch) give 3,611 and
+2,708 tracks, so the pins use about one track in four. Every output has a clamp, so
+the top holds 8 x 839 = 6,712 clamps.
+
+Floorplan arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+Four slices of 130 um in 570 um leave 50 um, which is five gaps of 10 um. Two slices
+of 92 um and the 80 um spine in 285 um leave 21 um, which is two edge channels of
+10.5 um. Both are under the 12 um limit.
+
+Credit loop
+~~~~~~~~~~~
+
+A credit spent at the issue register (edge 1) is spent again only after the access
+passes the distribution register (edge 2), enters lookup (edge 3) and its credit is
+counted in the issuer (edge 4). The issuer can use it at edge 5, so the loop is 4
+cycles, and one access per cycle to one slice needs 4 credits. ``QUEUE_DEPTH`` is 4,
+so the loop has no spare cycle. The slice therefore returns the credit from the
+edge at which the access enters lookup, and a register added anywhere on the loop
+needs a deeper queue.
+
+Storm traffic
+~~~~~~~~~~~~~
+
+The storm accepts one half-wave of 16 active lanes per cycle, which is 64 bytes. A
+load hit reads eight SRAMs. A full wave of stores that allocates over a victim with
+both halves dirty reads the two dirty halves (16 SRAM accesses), writes its own two
+(16 more) and sends four write-back beats, which is 16 accesses and 2 beats per
+half-wave. With 5/8 loads and 3/8 stores this is 5/8 x 8 + 3/8 x 16 = 11 SRAM
+accesses and 3/8 x 2 = 0.75 write-back beats per cycle, so the L2 port runs at 75%
+and 64 bytes per cycle stays reachable.
+
+Pipeline budget
+~~~~~~~~~~~~~~~
+
+The part of each port budget that is left inside the unit is the period less the
+outside budget and the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - Request
+     - 330 ps
+     - 585 ps
+   * - Return
+     - 380 ps
+     - 535 ps
+   * - L2
+     - 510 ps
+     - 405 ps
+   * - Neighbor, each way
+     - 425 ps
+     - 490 ps
+   * - Register port
+     - 2.5 ns
+     - 2.47 ns
+
+Each port therefore goes straight into or out of a register at the edge where it
+lies. The neighbor stages sit about 140 um from each edge, which its 490 ps cover on
+M7. In the lookup cycle, 943 ps less the uncertainty and the SRAM's 50 ps setup
+leaves 865 ps before derate for the launch, the compare, the way select and the wires
+to eight SRAMs. Note that the chip enable ends at the enable pin of the SRAM's clock
+gate, which is checked against the gate's own clock, earlier than the SRAM pin, so
+the chip enable is the tightest endpoint of that cycle.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+.. include:: budgets.rst
+
+Size at first synthesis
+-----------------------
+
+``NUM_SLICES`` is set at the first synthesis. You count the logic cells of one slice
+and of the top, and choose the value (6 or 8) whose total of top plus
+``NUM_SLICES`` slices comes nearest 219,000 cells. Both values must elaborate and
+pass the short bench runs. The counts, and the correction of the top's planned size
+that they give, are in the README's targets table.
+
+Verification
+------------
+
+The testbench is self-checking and uses a reference model package that holds private
+memory by half-line and lane, L2's memory, the address map and the return rules. It
+checks every return and register read, that no transfer is accepted while its logic
+is in reset, and that no output is unknown after reset. Every run starts with the
+power-up command on the register port and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Traffic
+   * - ``test=storm``
+     - Spill storm on every slice, full waves, about 5/8 loads that hit and 3/8
+       allocating stores over dirty victims. Prints ``FIGURE bytes_per_cycle``.
+   * - ``test=load_hit``
+     - Single load hits without contention. Prints ``FIGURE load_hit_cycles``.
+   * - ``test=random``
+     - Divergence, partial stores, misses, power-of-two strides, loads with no
+       active lane.
+   * - ``test=backpressure``
+     - Random traffic with L2 at its minimum of two credits.
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-traffic with fills, a write-back and a command in
+       flight, then an access in the first cycle after it.
+   * - ``test=reset_csr``
+     - ``rst_csr_n`` alone during a power command and during BIST, then a new
+       command in the first cycle after it.
+   * - ``test=commands``
+     - ``rst_n`` while off, and every command in every state, with traffic.
+   * - ``test=power_cycle``
+     - Power-down, slices off, power-up, and the workload goes on correctly.
+   * - ``test=bist``
+     - Memory BIST through the register port.
+   * - ``test=neighbor``
+     - Neighbor traffic every cycle across an ``rst_n`` pulse.
+   * - ``test=directed``
+     - Directed cases for review findings R1, R3, R12 and R14 and second-review case
+       S1.
+
+``bytes_per_cycle`` counts active-lane bytes accepted per cycle over the measured
+window, and its goal is at least 60. ``load_hit_cycles`` is counted as in the
+pipeline table, and its goal is 8 at most. The measured figures, with the runs that
+made them, are in the README's targets table.
+
+.. include:: models.rst
