@@ -122,7 +122,7 @@ Bit ranges of wide ports are given per lane (``i`` from 0 to 15) or per word.
      - out
      - clk
      - 330 ps
-     - The unit takes a request in this cycle.
+     - The unit can take a request in this cycle.
    * - ``rsp_valid``
      - 1
      - out

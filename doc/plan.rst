@@ -475,7 +475,7 @@ so wiring, not area, sets the height.
 Slice size
 ~~~~~~~~~~
 
-The plan gives 25,000 cells per slice. About 6,100 of them are scan flops (queue,
+The requirements estimate 25,000 cells per slice. About 6,100 of them are scan flops (queue,
 lookup, miss and response registers, write-back and merge buffers, tags and state)
 at 0.3645 um² each, and the rest are gates at about 0.065 um² on average, which
 gives about 3,450 um² of logic. The eight SRAMs take 8 x 16.72 um x 21.6 um =
@@ -549,8 +549,8 @@ outside budget and the 28 ps setup uncertainty.
      - 2.47 ns
 
 Each port therefore goes straight into or out of a register at the edge where it
-lies. The neighbor stages sit about 140 um from each edge, which its 490 ps cover on
-M7. In the lookup cycle, 943 ps less the uncertainty and the SRAM's 50 ps setup
+lies. The neighbor stages sit about 140 um from each edge, and 490 ps must cover
+that distance on M7 with repeaters only in the edge channel and the spine. In the lookup cycle, 943 ps less the uncertainty and the SRAM's 50 ps setup
 leaves 865 ps before derate for the launch, the compare, the way select and the wires
 to eight SRAMs. Note that the chip enable ends at the enable pin of the SRAM's clock
 gate, which is checked against the gate's own clock, earlier than the SRAM pin, so
