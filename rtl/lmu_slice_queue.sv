@@ -36,13 +36,20 @@ module lmu_slice_queue
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
-  logic                      entry_store [ENTRIES];
-  logic                      entry_half  [ENTRIES];
-  logic [SET_BITS-1:0]       entry_set   [ENTRIES];
-  logic [TAG_BITS-1:0]       entry_tag   [ENTRIES];
-  logic [ID_BITS-1:0]        entry_id    [ENTRIES];
-  logic [LANES-1:0]          entry_lanes [ENTRIES];
-  logic [HALF_LINE_BITS-1:0] entry_data  [ENTRIES];
+  typedef struct packed {
+    logic                      store;
+    logic                      half;
+    logic [SET_BITS-1:0]       set;
+    logic [TAG_BITS-1:0]       tag;
+    logic [ID_BITS-1:0]        id;
+    logic [LANES-1:0]          lanes;
+  } control_t;
+
+  control_t                  entry_control [ENTRIES];
+  logic [HALF_LINE_BITS-1:0] entry_data    [ENTRIES];
+  control_t                  arriving;
+  control_t                  next_control;
+  logic [HALF_LINE_BITS-1:0] head_word;
 
   logic [INDEX_BITS-1:0] head_q;
   logic [INDEX_BITS-1:0] tail_q;
@@ -63,28 +70,34 @@ module lmu_slice_queue
   assign head_next = increment(head_q);
   assign tail_next = increment(tail_q);
 
+  // Select entries by comparing every index, so that no index reads past
+  // the last entry of a ring that is not a power of two
+  always_comb begin
+    next_control = '0;
+    head_word = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (next_index == INDEX_BITS'(i)) begin
+        next_control = entry_control[i];
+      end
+      if (head_q == INDEX_BITS'(i)) begin
+        head_word = entry_data[i];
+      end
+    end
+  end
+
   // Select the access after the one in lookup, or the arriving one
+  assign arriving = '{store: acc_store, half: acc_half, set: acc_set, tag: acc_tag, id: acc_id, lanes: acc_lanes};
   assign next_index = lookup_valid ? head_next : head_q;
   assign from_entry = count_q > COUNT_BITS'(lookup_valid);
   assign next_valid = from_entry | acc_valid;
-  assign next_store = from_entry ? entry_store[next_index] : acc_store;
-  assign next_half = from_entry ? entry_half[next_index] : acc_half;
-  assign next_set = from_entry ? entry_set[next_index] : acc_set;
-  assign next_tag = from_entry ? entry_tag[next_index] : acc_tag;
-  assign next_id = from_entry ? entry_id[next_index] : acc_id;
-  assign next_lanes = from_entry ? entry_lanes[next_index] : acc_lanes;
-  assign head_data = entry_data[head_q];
+  assign {next_store, next_half, next_set, next_tag, next_id, next_lanes} = from_entry ? next_control : arriving;
+  assign head_data = head_word;
   assign empty = count_q == '0;
 
   // Write arrivals at the tail
   always_ff @(posedge clk) begin
     if (acc_valid) begin
-      entry_store[tail_q] <= acc_store;
-      entry_half[tail_q] <= acc_half;
-      entry_set[tail_q] <= acc_set;
-      entry_tag[tail_q] <= acc_tag;
-      entry_id[tail_q] <= acc_id;
-      entry_lanes[tail_q] <= acc_lanes;
+      entry_control[tail_q] <= arriving;
       entry_data[tail_q] <= acc_data;
     end
   end
