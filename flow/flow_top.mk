@@ -1,0 +1,53 @@
+# lmu_top floorplan, power grid and placement
+
+TOP_FLOW_DIR   ?= build/flow_top
+TOP_NETLIST    ?= build/synth/lmu_top/synth.v
+TOP_SDC        ?= constraints/lmu_top.func.sdc
+SLICE_LEF      ?= build/flow_slice/lmu_slice.lef
+SLICE_LIB      ?= build/flow_slice/lmu_slice_slow.lib
+TOP_PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
+TOP_SCRIPTS    := flow/top/settings.tcl
+
+top_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+  TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
+  TOP_OUT_DIR=$(abspath $(TOP_FLOW_DIR))
+
+# A stage reruns only when the content of its inputs changes
+define top_stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: top-floorplan top-pdn top-place top-picture FORCE
+
+$(TOP_FLOW_DIR)/floorplan.sum: $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) FORCE
+	$(top_stamp)
+
+$(TOP_FLOW_DIR)/floorplan.odb: $(TOP_FLOW_DIR)/floorplan.sum
+	$(top_env) $(PNR_TOP) flow/top/floorplan.tcl > $(TOP_FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/floorplan.log; exit 1)
+	@grep "^floorplan:" $(TOP_FLOW_DIR)/floorplan.log
+
+$(TOP_FLOW_DIR)/pdn.sum: $(TOP_FLOW_DIR)/floorplan.sum $(TOP_SCRIPTS) flow/top/pdn.tcl flow/top/bumps.tcl FORCE
+	$(top_stamp)
+
+$(TOP_FLOW_DIR)/pdn.odb: $(TOP_FLOW_DIR)/pdn.sum $(TOP_FLOW_DIR)/floorplan.odb
+	$(top_env) $(PNR_TOP) flow/top/pdn.tcl > $(TOP_FLOW_DIR)/pdn.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/pdn.log; exit 1)
+	$(top_env) $(PNR_TOP) flow/top/bumps.tcl > $(TOP_FLOW_DIR)/bumps.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/bumps.log; exit 1)
+	@grep -h "^pdn:\|^bumps:\|PSM-0040\|PSM-00[0-9][0-9]" $(TOP_FLOW_DIR)/pdn.log $(TOP_FLOW_DIR)/bumps.log
+
+$(TOP_FLOW_DIR)/place.sum: $(TOP_FLOW_DIR)/pdn.sum $(TOP_SCRIPTS) flow/top/place.tcl FORCE
+	$(top_stamp)
+
+$(TOP_FLOW_DIR)/placed.odb: $(TOP_FLOW_DIR)/place.sum $(TOP_FLOW_DIR)/pdn.odb
+	$(top_env) $(PNR_TOP) flow/top/place.tcl > $(TOP_FLOW_DIR)/place.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/place.log; exit 1)
+	@grep -h "^place:\|^worst slack\|^wns\|^tns\|^Design area" $(TOP_FLOW_DIR)/place.log
+
+$(TOP_FLOW_DIR)/placed.png: $(TOP_FLOW_DIR)/placed.odb flow/top/picture.tcl
+	$(top_env) PICTURE_DEF=$(abspath $(TOP_FLOW_DIR))/placed.def PICTURE_PNG=$(abspath $@) \
+	  $(TOP_PICTURE) flow/top/picture.tcl > $(TOP_FLOW_DIR)/picture.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/picture.log; exit 1)
+
+top-floorplan: $(TOP_FLOW_DIR)/floorplan.odb
+top-pdn: $(TOP_FLOW_DIR)/pdn.odb
+top-place: $(TOP_FLOW_DIR)/placed.odb
+top-picture: $(TOP_FLOW_DIR)/placed.png

@@ -1,0 +1,62 @@
+# lmu_top placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_liberty $slice_lib
+read_db $out_dir/pdn.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+
+# Keep the sign-off derates, whatever the SDC sets
+set_timing_derate -early [expr {1.0 - $setup_derate}]
+set_timing_derate -late [expr {1.0 + $setup_derate}]
+
+# Protect isolation: no repair cell may sit between a slice output and its clamp
+set clamp_nets 0
+set clamp_cells {}
+foreach slice [get_cells -filter "ref_name == $slice_master"] {
+  foreach pin [get_pins -of_objects $slice -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    set_dont_touch $net
+    incr clamp_nets
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lappend clamp_cells [get_cells -of_objects $load]
+    }
+  }
+}
+set_dont_touch $clamp_cells
+puts "place: $clamp_nets slice output nets and [llength $clamp_cells] clamps kept as synthesized"
+
+# Place globally, timing driven
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+report_wns
+report_tns
+
+# Repair slew, capacitance and setup
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing at the slow corner
+puts "place: timing at SS with [expr {round($setup_derate * 100)}] % derates"
+report_worst_slack -max
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Estimate congestion
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
+
+write_db $out_dir/placed.odb
+write_def $out_dir/placed.def
+puts "place: written $out_dir/placed.odb"
