@@ -338,6 +338,6 @@ module lmu_slice
   assign scan_out = '0;
 
   // the memory test starts on a quiet slice
-  assert property (@(posedge clk) !rst_n || !bist_start || (!lookup_valid && !miss_busy));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !bist_start || (!lookup_valid && !miss_busy));
 
 endmodule

@@ -269,6 +269,6 @@ module lmu_slice_lookup
   assign credit = credit_q;
 
   // a partial store never loads behind itself
-  assert property (@(posedge clk) !rst_n || !(load && valid_q && !merge_q) || !partial);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !(load && valid_q && !merge_q) || !partial);
 
 endmodule

@@ -313,9 +313,9 @@ module lmu_slice_miss
   assign wb_data = wb_data_q;
 
   // handshakes only where expected
-  assert property (@(posedge clk) !rst_n || !fill_valid || state_q == FILL);
-  assert property (@(posedge clk) !rst_n || !miss_grant || miss_valid_q);
-  assert property (@(posedge clk) !rst_n || !wb_grant || wb_valid_q);
-  assert property (@(posedge clk) !rst_n || !park || state_q == IDLE);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !fill_valid || state_q == FILL);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !miss_grant || miss_valid_q);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !wb_grant || wb_valid_q);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !park || state_q == IDLE);
 
 endmodule

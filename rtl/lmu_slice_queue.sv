@@ -120,7 +120,7 @@ module lmu_slice_queue
   end
 
   // overflow and underflow
-  assert property (@(posedge clk) !rst_n || !acc_valid || pop || count_q < COUNT_BITS'(ENTRIES));
-  assert property (@(posedge clk) !rst_n || !pop || count_q != '0);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !acc_valid || pop || count_q < COUNT_BITS'(ENTRIES));
+  assert property (@(posedge clk) rst_n !== 1'b1 || !pop || count_q != '0);
 
 endmodule

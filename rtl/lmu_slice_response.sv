@@ -77,7 +77,7 @@ module lmu_slice_response
   assign rsp_valid = valid_q;
 
   // grants only for a held beat, reads only into free outputs
-  assert property (@(posedge clk) !rst_n || !rsp_grant || valid_q);
-  assert property (@(posedge clk) !rst_n || !read_start || read_ok);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !rsp_grant || valid_q);
+  assert property (@(posedge clk) rst_n !== 1'b1 || !read_start || read_ok);
 
 endmodule

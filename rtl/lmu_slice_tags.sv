@@ -60,7 +60,7 @@ module lmu_slice_tags
 
   // dirty implies valid
   for (genvar set = 0; set < SETS; set++) begin : g_check
-    assert property (@(posedge clk) !rst_n || (dirty_q[set] & ~valid_q[set]) == '0);
+    assert property (@(posedge clk) rst_n !== 1'b1 || (dirty_q[set] & ~valid_q[set]) == '0);
   end
 
 endmodule
