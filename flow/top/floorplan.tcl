@@ -79,13 +79,14 @@ puts [format "floorplan: aspect %.2f, widest channel %.3f um" \
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Place slices: north row R0 and south row MX, so every pin edge faces the spine
+# Place slices: a column holds the two slices of one distribution register, the
+# even one north in R0 and the odd one south in MX, so every pin edge faces the spine
 set slice_boxes {}
 foreach entry $slices {
   lassign $entry index inst
-  set column [expr {$index % $slices_per_row}]
+  set column [expr {$index / 2}]
   set x [expr {$first_x + $column * $pitch_x}]
-  if {$index < $slices_per_row} {
+  if {$index % 2 == 0} {
     set y $north_y
     set orient R0
   } else {
@@ -200,7 +201,7 @@ dict for {index box} $slice_boxes {
       dict set clamps [get_full_name $clamp] $clamp
     }
   }
-  if {$index < $slices_per_row} {
+  if {$index % 2 == 0} {
     set strip [list $x0 [expr {$spine_top - $clamp_strip}] $x1 $spine_top]
   } else {
     set strip [list $x0 $spine_bottom $x1 [expr {$spine_bottom + $clamp_strip}]]
@@ -212,7 +213,7 @@ dict for {index box} $slice_boxes {
 set assigned {}
 for {set column 0} {$column < $slices_per_row} {incr column} {
   set members {}
-  foreach index [list $column [expr {$column + $slices_per_row}]] {
+  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
     set slice_inst [lindex [lsearch -index 0 -inline $slices $index] 1]
     set inputs {}
     foreach pin [get_pins -of_objects [sta::db_inst_to_sta $slice_inst] -filter "direction == input"] {
@@ -238,7 +239,7 @@ for {set column 0} {$column < $slices_per_row} {incr column} {
     set master [[sta::sta_to_db_inst $cell] getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  lassign [dict get $slice_boxes $column] x0 - x1 -
+  lassign [dict get $slice_boxes [expr {2 * $column}]] x0 - x1 -
   set zone_width [snap_up [expr {max($zone_height, $area / $zone_density / $zone_height)}] $site_width]
   set zone_x0 [snap_down [expr {($x0 + $x1 - $zone_width) / 2.0}] $site_width]
   set zone_y0 [snap_down [expr {$spine_mid - $zone_height / 2.0}] $row_height]

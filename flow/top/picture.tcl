@@ -9,16 +9,15 @@ foreach lef $cell_lefs {
 read_lef $slice_lef
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins, leave the grid and wires out
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Shape Types/Special/*" visible false
-gui::set_display_controls "Misc/Regions" visible true
-save_image -width $placed_image_width $::env(PICTURE_PNG)
+# Draw cells, macros, pins and regions without the power grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+save_image -area $area -width $placed_image_width $::env(PICTURE_PNG)
 puts "picture: written $::env(PICTURE_PNG)"

@@ -16,21 +16,16 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer
 set_timing_derate -early [expr {1.0 - $setup_derate}]
 set_timing_derate -late [expr {1.0 + $setup_derate}]
 
-# Protect isolation: no repair cell may sit between a slice output and its clamp
+# Keep repair cells off the nets from slice outputs to their clamps, which would
+# otherwise see a floating input while the slice rail is down
 set clamp_nets 0
-set clamp_cells {}
 foreach slice [get_cells -filter "ref_name == $slice_master"] {
   foreach pin [get_pins -of_objects $slice -filter "direction == output"] {
-    set net [get_nets -of_objects $pin]
-    set_dont_touch $net
+    set_dont_touch [get_nets -of_objects $pin]
     incr clamp_nets
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lappend clamp_cells [get_cells -of_objects $load]
-    }
   }
 }
-set_dont_touch $clamp_cells
-puts "place: $clamp_nets slice output nets and [llength $clamp_cells] clamps kept as synthesized"
+puts "place: $clamp_nets slice output nets kept as synthesized"
 
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
@@ -50,7 +45,7 @@ puts "place: timing at SS with [expr {round($setup_derate * 100)}] % derates"
 report_worst_slack -max
 report_wns
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
