@@ -1,0 +1,11 @@
+// Two-input AND cell model
+
+module AND2x2_ASAP7_75t_L (
+  output logic Y,
+  input logic A,
+  input logic B
+);
+
+  assign Y = A & B;
+
+endmodule
