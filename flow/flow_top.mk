@@ -6,6 +6,7 @@ TOP_SDC        ?= constraints/lmu_top.func.sdc
 SLICE_LEF      ?= build/flow_slice/lmu_slice.lef
 SLICE_LIB      ?= build/flow_slice/lmu_slice_slow.lib
 TOP_PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
+TOP_CHECK      ?= openroad -no_splash -exit
 TOP_SCRIPTS    := flow/top/settings.tcl
 
 top_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
@@ -19,7 +20,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-picture FORCE
+.PHONY: top-floorplan top-pdn top-place top-picture top-rules top-rules-bad FORCE
 
 $(TOP_FLOW_DIR)/floorplan.sum: $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) FORCE
 	$(top_stamp)
@@ -51,3 +52,18 @@ top-floorplan: $(TOP_FLOW_DIR)/floorplan.odb
 top-pdn: $(TOP_FLOW_DIR)/pdn.odb
 top-place: $(TOP_FLOW_DIR)/placed.odb
 top-picture: $(TOP_FLOW_DIR)/placed.png
+
+# Hold the placed top to its floorplan rules
+top-rules: $(TOP_FLOW_DIR)/placed.odb
+	$(top_env) TOP_RULES_DEF=$(abspath $(TOP_FLOW_DIR))/placed.def $(TOP_CHECK) scripts/floorplan_top_rules.tcl \
+	  2>&1 | grep "^floorplan_top:" ; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the rules fail on a pin and a slice out of place
+top-rules-bad: SHELL := /bin/bash
+top-rules: SHELL := /bin/bash
+top-rules-bad: $(TOP_FLOW_DIR)/placed.odb
+	$(top_env) TOP_RULES_GOOD_DEF=$(abspath $(TOP_FLOW_DIR))/placed.def TOP_RULES_DEF=$(abspath $(TOP_FLOW_DIR))/rules_bad.def \
+	  $(TOP_CHECK) tests/cases/top_floorplan_bad.tcl > $(TOP_FLOW_DIR)/rules_bad.log 2>&1
+	! $(top_env) TOP_RULES_DEF=$(abspath $(TOP_FLOW_DIR))/rules_bad.def $(TOP_CHECK) scripts/floorplan_top_rules.tcl \
+	  > $(TOP_FLOW_DIR)/rules_bad_check.log 2>&1
+	grep "FAIL" $(TOP_FLOW_DIR)/rules_bad_check.log
