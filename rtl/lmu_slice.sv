@@ -334,7 +334,7 @@ module lmu_slice
   assign flush_done = flushed & queue_empty;
   assign idle = queue_empty & ~lookup_valid & (~miss_busy | flushed) & ~rsp_valid & ~read_waiting & ~wb_valid & ~bist_active;
 
-  // The layout stitches the chains, so they are open here
+  // Tie the chain outputs low until the layout stitches the chains
   assign scan_out = '0;
 
   // the memory test starts on a quiet slice
