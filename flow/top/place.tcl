@@ -27,6 +27,16 @@ foreach slice [get_cells -filter "ref_name == $slice_master"] {
 }
 puts "place: $clamp_nets slice output nets kept as synthesized"
 
+# Note the floorplan's region members, since repair adds its buffers to the
+# driver's group and legalizing would then pull them back into the region
+set block [ord::get_db_block]
+set region_members {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set region_members [$inst getName] 1
+  }
+}
+
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
@@ -36,6 +46,18 @@ report_tns
 # Repair slew, capacitance and setup
 repair_design
 repair_timing -setup
+
+# Release repair buffers from the regions before legalizing
+set released 0
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {![dict exists $region_members [$inst getName]]} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+}
+puts "place: released $released repair cells from their regions"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -50,7 +72,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # Estimate congestion
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
 
 write_db $out_dir/placed.odb
 write_def $out_dir/placed.def
