@@ -1,0 +1,75 @@
+# Project checks: isolation audit, SLVT share, four-state reset check, UPF
+
+include tools/checks_sim.mk
+
+PYTHON ?= python3
+CHECKS_DIR = build/checks
+CHECKS_TOP_RTL = rtl/lmu_pkg.sv $(filter-out rtl/lmu_pkg.sv,$(sort $(wildcard rtl/lmu_*.sv)))
+
+.PHONY: check-isolation check-isolation-rtl check-vt check-vt-unit reset-xcheck check-upf check-selftest
+
+# Audit netlist made from the RTL, with the slice as a box
+$(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v &: scripts/check_isolation_netlist.tcl $(CHECKS_TOP_RTL)
+	mkdir -p $(CHECKS_DIR)/netlist
+	AUDIT_NETLIST_DIR=$(CHECKS_DIR)/netlist AUDIT_NETLIST_RTL="$(CHECKS_TOP_RTL)" \
+	  yosys -q -l $(CHECKS_DIR)/netlist/yosys.log -c scripts/check_isolation_netlist.tcl
+
+# Isolation audit of a top netlist (Verilog or DEF; a DEF also needs the slice LEF in ISOLATION_FLAGS)
+check-isolation: ISOLATION_NETLIST = $(or $(NETLIST),build/synth/lmu_top/synth.v)
+check-isolation: $(CHECKS_DIR)/netlist/lmu_slice_ports.v
+	$(PYTHON) scripts/check_isolation.py $(ISOLATION_NETLIST) --kit-lef \
+	  --slice-interface $(CHECKS_DIR)/netlist/lmu_slice_ports.v $(ISOLATION_FLAGS)
+
+check-isolation-rtl: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v
+	$(PYTHON) scripts/check_isolation.py $(CHECKS_DIR)/netlist/lmu_top.v --kit-lef \
+	  --slice-interface $(CHECKS_DIR)/netlist/lmu_slice_ports.v
+
+# SLVT share of one level, and of the whole unit
+check-vt: VT_NETLIST = $(or $(NETLIST),build/synth/lmu_top/synth.v)
+check-vt:
+	$(PYTHON) scripts/check_vt_share.py $(or $(VT_LEVEL),lmu_top)=$(VT_NETLIST)
+
+TOP_NETLIST ?= build/synth/lmu_top/synth.v
+SLICE_NETLIST ?= build/synth/lmu_slice/synth.v
+check-vt-unit:
+	$(PYTHON) scripts/check_vt_share.py lmu_top=$(TOP_NETLIST) lmu_slice=$(SLICE_NETLIST):8
+
+# Four-state reset check, on the RTL unless XCHECK_DESIGN names netlist files
+XCHECK_DESIGN ?= $(CHECKS_TOP_RTL)
+XCHECK_FILES = $(XCHECK_DESIGN) tb/models/AND2x2_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+  tb/models/fakeram7_128x64.sv tests/reset_xcheck_tb.sv
+
+reset-xcheck:
+	mkdir -p $(CHECKS_DIR)/xcheck
+	status=0; $(call checks_sim,reset_xcheck_tb,$(XCHECK_FILES),) > $(CHECKS_DIR)/xcheck/reset.log 2>&1 || status=$$?; \
+	grep -v warning $(CHECKS_DIR)/xcheck/reset.log; \
+	[ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(CHECKS_DIR)/xcheck/reset.log
+
+# UPF read on the audit netlist
+check-upf: $(CHECKS_DIR)/netlist/lmu_top.v
+	mkdir -p $(CHECKS_DIR)/upf
+	UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_top.v UPF_FILE=upf/lmu_top.upf \
+	  openroad -no_init -no_splash -exit upf/check_upf.tcl 2>&1 | tee $(CHECKS_DIR)/upf/lmu_top.log
+	grep -q '^UPF CHECK PASS' $(CHECKS_DIR)/upf/lmu_top.log
+
+# Run a command that must fail with a given message
+define expect_failure
+	@echo "check-selftest: $(1)"
+	@status=0; $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-selftest: $(1) passed a bad input"; exit 1; fi; \
+	if ! grep -q -- '$(3)' $(CHECKS_DIR)/selftest/$(1).log; then \
+	  echo "check-selftest: $(1) failed without '$(3)'"; tail -5 $(CHECKS_DIR)/selftest/$(1).log; exit 1; fi; \
+	grep -E 'VIOLATION|ERROR|unknown|is above' $(CHECKS_DIR)/selftest/$(1).log | head -4; \
+	echo "check-selftest: $(1) failed as expected (exit $$status)"
+endef
+
+check-selftest: $(CHECKS_DIR)/netlist/lmu_top.v
+	mkdir -p $(CHECKS_DIR)/selftest
+	$(PYTHON) scripts/check_isolation.py tests/cases/isolation_good.v --slices 2 --kit-lef
+	$(call expect_failure,isolation_bad,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef,reaches repair_buffer_17/A)
+	$(call expect_failure,isolation_missing_clamp,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef,reaches port rsp_data\[3\] without a clamp)
+	$(call expect_failure,isolation_unreadable,$(PYTHON) scripts/check_isolation.py tests/cases/netlist_unreadable.v --kit-lef,netlist not read)
+	$(call expect_failure,vt_share_bad,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/vt_share_bad.v,lmu_top is above the limit)
+	$(call expect_failure,vt_share_unreadable,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/netlist_unreadable.v,netlist not read)
+	$(call expect_failure,reset_xcheck_no_isolation,$(call checks_sim,reset_xcheck_tb,$(XCHECK_FILES),+no_isolation),rsp_valid is unknown)
+	@echo "check-selftest: every bad input failed as expected"
