@@ -29,6 +29,9 @@ read_liberty -lib $out_dir/lib/fakeram7_128x64.lib
 read_slang --top lmu_top --blackboxed-module lmu_slice {*}$sources
 hierarchy -top lmu_top
 
+# Keep the isolation enable under its RTL name, which the UPF names
+setattr -set keep 1 w:isolation_pass
+
 # Map to LVT cells
 synth -top lmu_top -flatten -run :fine
 opt -full
@@ -42,7 +45,7 @@ foreach lib [lrange $libs 1 end] {
 }
 # Map with the classic mapper, because ABC stops with status B on this design under the default script.
 abc -script {+strash;dch,-f;map;topo} {*}$abc_libs
-opt_clean
+opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 stat
 write_verilog -noattr -noexpr $out_dir/lmu_top.v

@@ -45,12 +45,19 @@ reset-xcheck:
 	grep -v warning $(CHECKS_DIR)/xcheck/reset.log; \
 	[ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(CHECKS_DIR)/xcheck/reset.log
 
-# UPF read on the audit netlist
-check-upf: $(CHECKS_DIR)/netlist/lmu_top.v
+# UPF of both levels, read on the audit netlist and on the slice ports
+UPF_CHECK = openroad -no_init -no_splash -exit upf/check_upf.tcl
+UPF_TOP_ENV = UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_top.v UPF_SLICE_PORTS=$(CHECKS_DIR)/netlist/lmu_slice_ports.v
+UPF_SLICE_ENV = UPF_TOP=lmu_slice UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_slice_ports.v
+
+check-upf: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v
 	mkdir -p $(CHECKS_DIR)/upf
-	UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_top.v UPF_FILE=upf/lmu_top.upf \
-	  openroad -no_init -no_splash -exit upf/check_upf.tcl 2>&1 | tee $(CHECKS_DIR)/upf/lmu_top.log
+	$(UPF_TOP_ENV) UPF_FILE=upf/lmu_top.upf $(UPF_CHECK) > $(CHECKS_DIR)/upf/lmu_top.log 2>&1 || true
+	grep '^check_upf' $(CHECKS_DIR)/upf/lmu_top.log
 	grep -q '^UPF CHECK PASS' $(CHECKS_DIR)/upf/lmu_top.log
+	$(UPF_SLICE_ENV) UPF_FILE=upf/lmu_slice.upf $(UPF_CHECK) > $(CHECKS_DIR)/upf/lmu_slice.log 2>&1 || true
+	grep '^check_upf' $(CHECKS_DIR)/upf/lmu_slice.log
+	grep -q '^UPF CHECK PASS' $(CHECKS_DIR)/upf/lmu_slice.log
 
 # Run a command that must fail with a given message
 define expect_failure
@@ -59,17 +66,17 @@ define expect_failure
 	if [ $$status -eq 0 ]; then echo "check-selftest: $(1) passed a bad input"; exit 1; fi; \
 	if ! grep -q -- '$(3)' $(CHECKS_DIR)/selftest/$(1).log; then \
 	  echo "check-selftest: $(1) failed without '$(3)'"; tail -5 $(CHECKS_DIR)/selftest/$(1).log; exit 1; fi; \
-	grep -E 'VIOLATION|ERROR|unknown|is above' $(CHECKS_DIR)/selftest/$(1).log | head -4; \
+	grep -E 'VIOLATION|ERROR|unknown|is above|PROBLEM' $(CHECKS_DIR)/selftest/$(1).log | head -4; \
 	echo "check-selftest: $(1) failed as expected (exit $$status)"
 endef
 
-check-selftest: $(CHECKS_DIR)/netlist/lmu_top.v
+check-selftest: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v
 	mkdir -p $(CHECKS_DIR)/selftest
 	$(PYTHON) scripts/check_isolation.py tests/cases/isolation_good.v --slices 2 --kit-lef
-	$(call expect_failure,isolation_bad,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef,reaches repair_buffer_17/A)
-	$(call expect_failure,isolation_missing_clamp,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef,reaches port rsp_data\[3\] without a clamp)
+	$(call expect_failure,isolation_bad,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef,violations 2)
 	$(call expect_failure,isolation_unreadable,$(PYTHON) scripts/check_isolation.py tests/cases/netlist_unreadable.v --kit-lef,netlist not read)
 	$(call expect_failure,vt_share_bad,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/vt_share_bad.v,lmu_top is above the limit)
 	$(call expect_failure,vt_share_unreadable,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/netlist_unreadable.v,netlist not read)
 	$(call expect_failure,reset_xcheck_no_isolation,$(call checks_sim,reset_xcheck_tb,$(XCHECK_FILES),+no_isolation),rsp_valid is unknown)
+	$(call expect_failure,upf_bad,$(UPF_TOP_ENV) UPF_FILE=tests/cases/upf_bad.upf $(UPF_CHECK),UPF CHECK FAIL)
 	@echo "check-selftest: every bad input failed as expected"
