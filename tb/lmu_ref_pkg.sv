@@ -196,6 +196,23 @@ package lmu_ref_pkg;
     return $countones(request.active);
   endfunction
 
+  // Lanes with equal offsets form one group, which is one access and one return beat.
+  function automatic int lane_groups(request_t request, output logic [LANES-1:0] groups [LANES]);
+    int count = 0;
+    logic [LANES-1:0] placed = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (request.active[lane] && !placed[lane]) begin
+        logic [LANES-1:0] members = '0;
+        for (int other = lane; other < LANES; other++)
+          if (request.active[other] && lane_offset(request, other) == lane_offset(request, lane)) members[other] = 1;
+        groups[count] = members;
+        placed |= members;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void apply_store(request_t request);
     for (int lane = 0; lane < LANES; lane++)
       if (request.active[lane])
@@ -217,6 +234,8 @@ package lmu_ref_pkg;
   // A load's data is fixed when it is accepted, because accesses to one line stay in order.
   bit load_busy [TAGS];
   logic [LANES-1:0] load_left [TAGS];
+  logic [LANES-1:0] load_groups [TAGS][LANES];
+  int load_group_count [TAGS];
   half_line_t load_expected [TAGS];
   longint load_accepted_at [TAGS];
   int loads_outstanding = 0;
@@ -229,18 +248,22 @@ package lmu_ref_pkg;
   function automatic void load_accept(int tag, request_t request, longint cycle);
     load_busy[tag] = 1;
     load_left[tag] = request.active;
+    load_group_count[tag] = lane_groups(request, load_groups[tag]);
     load_expected[tag] = expected_load(request);
     load_accepted_at[tag] = cycle;
     loads_outstanding++;
   endfunction
 
-  // Check one return beat; beats come in any order and a load ends when all its lanes are back.
+  // Check one return beat, which must carry exactly one group still outstanding; beats come in any order.
   function automatic string load_return(int tag, logic [LANES-1:0] lanes, half_line_t data, output bit complete);
+    bit group_found = 0;
     complete = 0;
     if (!load_busy[tag]) return $sformatf("return with tag %0d, which has no load outstanding", tag);
-    if (lanes == 0) return $sformatf("return with tag %0d carries no lane", tag);
     if ((lanes & ~load_left[tag]) != 0)
       return $sformatf("return with tag %0d has lanes %04h, but only %04h are outstanding", tag, lanes, load_left[tag]);
+    for (int group = 0; group < load_group_count[tag]; group++)
+      if (load_groups[tag][group] == lanes) group_found = 1;
+    if (!group_found) return $sformatf("return with tag %0d has lanes %04h, which is not one group of the load", tag, lanes);
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane] && data[lane*WORD_BITS +: WORD_BITS] !== load_expected[tag][lane*WORD_BITS +: WORD_BITS])
         return $sformatf("return with tag %0d lane %0d: expected %08h, seen %08h", tag, lane,

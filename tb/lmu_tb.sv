@@ -27,7 +27,7 @@ module lmu_tb;
 
   // ports
   logic clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic req_valid = 0;
   logic req_store = 0;
   logic req_half = 0;
@@ -51,7 +51,7 @@ module lmu_tb;
   logic [L2_ADDR_BITS-1:0] l2_fill_addr = '0;
   logic [BEAT_BITS-1:0] l2_fill_data = '0;
   logic clk_csr = 0;
-  logic rst_csr_n = 0;
+  logic rst_csr_n = 1;
   logic csr_req = 0;
   logic csr_write = 0;
   logic [CSR_ADDR_BITS-1:0] csr_addr = '0;
@@ -182,6 +182,7 @@ module lmu_tb;
   int tag_pointer = 0;
   longint mark_cycle [256];
   longint requests_accepted = 0;
+  longint ready_low_until = 0;
   longint loads_completed = 0;
   longint last_latency = 0;
   longint window_first = -1;
@@ -217,6 +218,8 @@ module lmu_tb;
   int fill_latency_min = 4;
   int fill_latency_max = 16;
   bit fill_interleave = 0;
+  bit l2_reset_noise = 0;
+  int stray_fill_percent = 0;
   int announce_delay = 4;
   int credits_available = 0;
   int credit_pending = 0;
@@ -395,10 +398,17 @@ module lmu_tb;
   endfunction
 
   function automatic void check_request();
-    if (checks_armed && unit_off && req_ready === 1'b1)
-      fail(reset_edges > 0 ? "req_ready high while rst_n is asserted" : "req_ready high while the unit is off");
+    if (checks_armed && reset_edges > 0 && req_ready === 1'b1) fail("req_ready high while rst_n is asserted");
+    else if (checks_armed && unit_off && req_ready === 1'b1) fail("req_ready high while the unit is off");
+    if (cycle <= ready_low_until && req_ready === 1'b1)
+      fail("req_ready high before the groups of the last request have issued");
     if (!(req_valid && req_ready === 1'b1)) return;
     if (reset_edges > 0 || unit_off) return;
+
+    begin
+      logic [LANES-1:0] groups [LANES];
+      ready_low_until = cycle + lane_groups(current, groups) - 1;
+    end
 
     if (current.store) apply_store(current);
     else if (current.active != 0) load_accept(int'(current_tag), current, cycle);
@@ -554,11 +564,32 @@ module lmu_tb;
     end
   endfunction
 
+  function automatic bit fill_expected(half_address_t address);
+    foreach (fill_list[index]) if (fill_list[index].address == address) return 1;
+    foreach (l2_queue[index]) if (l2_queue[index].address == address) return 1;
+    return 0;
+  endfunction
+
+  function automatic void random_fill_beat();
+    l2_fill_valid = 1;
+    l2_fill_beat = next_random() % 2;
+    l2_fill_addr = half_address_t'(next_random());
+    for (int word = 0; word < 8; word++) l2_fill_data[word*WORD_BITS +: WORD_BITS] = next_random();
+  endfunction
+
   function automatic void drive_l2();
     int pick = -1;
     l2_credit = 0;
     l2_fill_valid = 0;
-    if (rst_n !== 1'b1) return;
+
+    // The port must ignore credits and fill beats while its reset is asserted.
+    if (rst_n !== 1'b1) begin
+      if (l2_reset_noise) begin
+        l2_credit = 1;
+        random_fill_beat();
+      end
+      return;
+    end
 
     if (credit_pending > 0) begin
       l2_credit = 1;
@@ -573,7 +604,14 @@ module lmu_tb;
         break;
       end
     end
-    if (pick < 0) return;
+    // A beat whose address matches no outstanding fill must be dropped.
+    if (pick < 0) begin
+      if (chance(stray_fill_percent)) begin
+        random_fill_beat();
+        if (fill_expected(l2_fill_addr)) l2_fill_valid = 0;
+      end
+      return;
+    end
 
     l2_fill_valid = 1;
     l2_fill_beat = fill_list[pick].next_beat;
@@ -680,7 +718,7 @@ module lmu_tb;
     logic [31:0] rdata;
     int result;
     int waited;
-    if (code == POWER_UP && state == STATE_ON && !error) unit_off = 0;
+    if ((code & 3) == POWER_UP && state == STATE_ON && !error) unit_off = 0;
     csr_access(1, COMMAND, 32'(code), COMMAND_LIMIT, rdata, result, waited);
     if (result < 0) begin
       $display("run %s: %s abandoned by rst_csr_n after %0d register cycles", test_name, what, waited);
@@ -692,7 +730,7 @@ module lmu_tb;
     end
     $display("run %s: %s acknowledged after %0d register cycles, STATUS %08h", test_name, what, waited, rdata);
     check_status(rdata, state, error, aborted, what);
-    if ((error && !aborted || code == 0) && waited > ILLEGAL_LIMIT)
+    if ((error && !aborted || (code & 3) == 0) && waited > ILLEGAL_LIMIT)
       fail($sformatf("%s: illegal command took %0d register cycles", what, waited));
     if (state == STATE_OFF) unit_off = 1;
   endtask
@@ -777,6 +815,7 @@ module lmu_tb;
 
   // phases shared by the runs
 
+  // Both resets fall after time zero, so their synchronizers see an asserting edge from any start state.
   task automatic start_run();
     seed_random(seed);
     loads_clear();
@@ -797,6 +836,7 @@ module lmu_tb;
   task automatic check_flush(string what);
     int failures = check_flushed();
     if (loads_outstanding != 0) fail($sformatf("%s: %0d loads still outstanding", what, loads_outstanding));
+    if (fill_list.size() != 0 || writeback_open) fail($sformatf("%s: L2 requests still outstanding", what));
     if (failures != 0) fail($sformatf("%s: %0d half-lines differ from L2", what, failures));
     else $display("run %s: %s left %0d stored half-lines in L2", test_name, what, private_memory.num());
   endtask
@@ -924,6 +964,7 @@ module lmu_tb;
     fill_interleave = 1;
     fill_latency_min = 4;
     fill_latency_max = 24;
+    stray_fill_percent = 2;
     neighbor_mode = 1;
     fork
       run_traffic(1500, "random traffic");
@@ -940,6 +981,7 @@ module lmu_tb;
     fill_interleave = 1;
     fill_latency_min = 10;
     fill_latency_max = 40;
+    stray_fill_percent = 2;
     run_traffic(800, "traffic with L2 at two credits");
     finish_run();
   endtask
@@ -953,6 +995,7 @@ module lmu_tb;
     build_pool();
     fill_latency_min = 30;
     fill_latency_max = 60;
+    l2_reset_noise = 1;
     idle_percent = 10;
     load_percent = 45;
     run_traffic(300, "traffic before the core reset");
@@ -981,13 +1024,16 @@ module lmu_tb;
     else acknowledged_at = cycle;
     read_register(STATUS, status_word(STATE_OFF, 1, 1), "status while rst_n is asserted");
     if (cycle >= asserted_at + 80) fail("STATUS read did not finish while rst_n was asserted");
+
+    // A power-up sent during the reset waits for its end; dirty data lost in the reset then reads as L2 holds it.
+    fork
+      command(POWER_UP, STATE_ON, 0, 0, "power-up sent while rst_n is asserted");
+    join_none
     while (cycle < asserted_at + 80) @(cycle_done);
     #(period_ns * 0.1);
     rst_n = 1;
     $display("run reset_core: rst_n held 80 cycles, command acknowledged %0d cycles after it", acknowledged_at - asserted_at);
-
-    // Power up in the first register cycle after rst_n; dirty data lost in the reset now reads as L2 holds it.
-    command(POWER_UP, STATE_ON, 0, 0, "power-up after rst_n");
+    wait (!csr_busy);
     run_traffic(300, "traffic after the core reset");
 
     // a one-cycle rst_n pulse in mid-traffic, with no command pending
@@ -1055,6 +1101,9 @@ module lmu_tb;
     read_register(COMMAND, 32'h0, "read of COMMAND");
     read_register(8'h0C, 32'h0, "read of an unused address");
     read_register(8'hFC, 32'h0, "read of the last address");
+    read_register(8'h05, 32'h0, "read of an address inside STATUS");
+    write_register(8'h01, 32'h2, "write to an address inside COMMAND");
+    read_register(STATUS, status_word(STATE_ON, 1, 0), "status after writes that change nothing");
     read_register(BIST_RESULT, 32'h0, "BIST result before any BIST");
     command(RUN_BIST, STATE_ON, 0, 0, "BIST while on");
     read_register(BIST_RESULT, 32'h100, "BIST result");
@@ -1070,7 +1119,7 @@ module lmu_tb;
     repeat (10) @(posedge clk_csr);
     read_register(STATUS, status_word(STATE_OFF, 1, 0), "status after rst_n while off");
     read_register(BIST_RESULT, 32'h0, "BIST result after rst_n");
-    command(POWER_UP, STATE_ON, 0, 0, "power-up while off");
+    command(32'hFFFF_FFF0 | POWER_UP, STATE_ON, 0, 0, "power-up while off, upper bits set");
     wait_cycles(150);
 
     // commands while busy, which rst_csr_n during BIST makes reachable
@@ -1126,6 +1175,7 @@ module lmu_tb;
     start_run();
     build_pool();
     neighbor_mode = 2;
+    l2_reset_noise = 1;
     run_traffic(200, "traffic with neighbor beats every cycle");
     pulse_core_reset(5);
     wait_cycles(20);
