@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Centre the bump array on the die
-set columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
-set rows    [expr {int(floor($die_height / $bump_pitch)) + 1}]
+# Centre the bump array on the die, every pad inside it
+set columns [expr {int(floor(($die_width - $bump_pad_size) / $bump_pitch)) + 1}]
+set rows    [expr {int(floor(($die_height - $bump_pad_size) / $bump_pitch)) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 puts [format "bumps: %d x %d array at %.1f um pitch, first bump at (%.3f %.3f)" $columns $rows $bump_pitch $x0 $y0]
