@@ -85,4 +85,4 @@ set bump_pad_size 16.0
 set place_density   0.55
 set place_threads   4
 set setup_derate    0.05
-set placed_image_width 1200
+set placed_image_width 800
