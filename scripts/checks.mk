@@ -6,7 +6,7 @@ PYTHON ?= python3
 CHECKS_DIR = build/checks
 CHECKS_TOP_RTL = rtl/lmu_pkg.sv $(filter-out rtl/lmu_pkg.sv,$(sort $(wildcard rtl/lmu_*.sv)))
 
-.PHONY: check-isolation check-isolation-rtl check-vt check-vt-unit reset-xcheck check-upf check-selftest
+.PHONY: check-isolation check-isolation-rtl check-vt check-vt-unit reset-xcheck reset-xcheck-netlist check-upf check-selftest
 
 # Audit netlist made from the RTL, with the slice as a box
 $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v &: scripts/check_isolation_netlist.tcl $(CHECKS_TOP_RTL)
@@ -34,20 +34,43 @@ SLICE_NETLIST ?= build/synth/lmu_slice/synth.v
 check-vt-unit:
 	$(PYTHON) scripts/check_vt_share.py lmu_top=$(TOP_NETLIST) lmu_slice=$(SLICE_NETLIST):8
 
-# Four-state reset check, on the RTL unless XCHECK_DESIGN names netlist files
-XCHECK_DESIGN ?= $(CHECKS_TOP_RTL)
-XCHECK_FILES = $(XCHECK_DESIGN) tb/models/AND2x2_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv \
-  tb/models/fakeram7_128x64.sv tests/reset_xcheck_tb.sv
+# Four-state reset check, on the RTL
+XCHECK_MODELS = tb/models/AND2x2_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_128x64.sv
+XCHECK_FILES = $(CHECKS_TOP_RTL) $(XCHECK_MODELS) tests/reset_xcheck_tb.sv
 
 reset-xcheck:
 	mkdir -p $(CHECKS_DIR)/xcheck
-	status=0; $(call checks_sim,reset_xcheck_tb,$(XCHECK_FILES),) > $(CHECKS_DIR)/xcheck/reset.log 2>&1 || status=$$?; \
-	grep -v warning $(CHECKS_DIR)/xcheck/reset.log; \
-	[ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(CHECKS_DIR)/xcheck/reset.log
+	status=0; $(call checks_sim,reset_xcheck_tb,$(XCHECK_FILES),) > $(CHECKS_DIR)/xcheck/rtl.log 2>&1 || status=$$?; \
+	grep -v warning $(CHECKS_DIR)/xcheck/rtl.log; \
+	[ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(CHECKS_DIR)/xcheck/rtl.log
 
-# UPF of both levels, read on the audit netlist and on the slice ports
+# Kit cell models of every flavour, renamed from the kit's RVT models at run time
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
+  $(KIT_MODEL_DIR)/asap7sc7p5t_$(group).v)
+
+$(CHECKS_DIR)/models/asap7_cells.v: $(KIT_MODELS)
+	mkdir -p $(CHECKS_DIR)/models
+	{ cat $(KIT_MODELS); \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $(KIT_MODELS); \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^primitive/,/^endprimitive/d' $(KIT_MODELS); } > $@
+
+# Four-state reset check on netlists: the top's, with the slice as RTL or as its own netlist
+XCHECK_TOP_NETLIST ?= build/synth/lmu_top/synth.v
+XCHECK_SLICE_DESIGN ?= $(filter-out rtl/lmu_pkg.sv,$(sort $(wildcard rtl/lmu_slice*.sv))) rtl/lmu_sram.sv rtl/lmu_clock_gate.sv
+XCHECK_NETLIST_FILES = rtl/lmu_pkg.sv $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_DESIGN) $(CHECKS_DIR)/models/asap7_cells.v \
+  tb/models/fakeram7_128x64.sv tests/reset_xcheck_tb.sv
+
+reset-xcheck-netlist: $(CHECKS_DIR)/models/asap7_cells.v
+	mkdir -p $(CHECKS_DIR)/xcheck
+	status=0; $(call checks_sim,reset_xcheck_tb,$(XCHECK_NETLIST_FILES),$(CHECKS_SIM_NETLIST)) \
+	  > $(CHECKS_DIR)/xcheck/netlist.log 2>&1 || status=$$?; \
+	grep -v warning $(CHECKS_DIR)/xcheck/netlist.log; \
+	[ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(CHECKS_DIR)/xcheck/netlist.log
+
+# UPF of both levels, read on a top netlist (the audit netlist unless NETLIST is given) and on the slice ports
 UPF_CHECK = openroad -no_init -no_splash -exit upf/check_upf.tcl
-UPF_TOP_ENV = UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_top.v UPF_SLICE_PORTS=$(CHECKS_DIR)/netlist/lmu_slice_ports.v
+UPF_TOP_ENV = UPF_NETLIST=$(or $(NETLIST),$(CHECKS_DIR)/netlist/lmu_top.v) UPF_SLICE_PORTS=$(CHECKS_DIR)/netlist/lmu_slice_ports.v
 UPF_SLICE_ENV = UPF_TOP=lmu_slice UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_slice_ports.v
 
 check-upf: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v
@@ -78,5 +101,5 @@ check-selftest: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_
 	$(call expect_failure,vt_share_bad,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/vt_share_bad.v,lmu_top is above the limit)
 	$(call expect_failure,vt_share_unreadable,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/netlist_unreadable.v,netlist not read)
 	$(call expect_failure,reset_xcheck_no_isolation,$(call checks_sim,reset_xcheck_tb,$(XCHECK_FILES),+no_isolation),rsp_valid is unknown)
-	$(call expect_failure,upf_bad,$(UPF_TOP_ENV) UPF_FILE=tests/cases/upf_bad.upf $(UPF_CHECK),UPF CHECK FAIL)
+	$(call expect_failure,upf_bad,UPF_NETLIST=$(CHECKS_DIR)/netlist/lmu_top.v UPF_SLICE_PORTS=$(CHECKS_DIR)/netlist/lmu_slice_ports.v UPF_FILE=tests/cases/upf_bad.upf $(UPF_CHECK),UPF CHECK FAIL)
 	@echo "check-selftest: every bad input failed as expected"

@@ -92,60 +92,94 @@ module reset_xcheck_tb;
   always #(CLK_HALF_NS) clk = ~clk;
   always #(CLK_CSR_HALF_NS) clk_csr = ~clk_csr;
 
-  // Drive every slice output unknown while the slices are off, as a rail at 0 V would
-  for (genvar k = 0; k < NUM_SLICES; k++) begin : g_power
-    always @(slices_off) begin
-      if (slices_off) begin
-        force dut.g_slice[k].u_slice.acc_credit = 'x;
-        force dut.g_slice[k].u_slice.rsp_valid = 'x;
-        force dut.g_slice[k].u_slice.rsp_id = 'x;
-        force dut.g_slice[k].u_slice.rsp_lanes = 'x;
-        force dut.g_slice[k].u_slice.rsp_data = 'x;
-        force dut.g_slice[k].u_slice.miss_valid = 'x;
-        force dut.g_slice[k].u_slice.miss_set = 'x;
-        force dut.g_slice[k].u_slice.miss_tag = 'x;
-        force dut.g_slice[k].u_slice.miss_half = 'x;
-        force dut.g_slice[k].u_slice.wb_valid = 'x;
-        force dut.g_slice[k].u_slice.wb_beat = 'x;
-        force dut.g_slice[k].u_slice.wb_set = 'x;
-        force dut.g_slice[k].u_slice.wb_tag = 'x;
-        force dut.g_slice[k].u_slice.wb_half = 'x;
-        force dut.g_slice[k].u_slice.wb_data = 'x;
-        force dut.g_slice[k].u_slice.flush_done = 'x;
-        force dut.g_slice[k].u_slice.bist_done = 'x;
-        force dut.g_slice[k].u_slice.bist_fail = 'x;
-        force dut.g_slice[k].u_slice.idle = 'x;
-        force dut.g_slice[k].u_slice.scan_out = 'x;
-      end else begin
-        release dut.g_slice[k].u_slice.acc_credit;
-        release dut.g_slice[k].u_slice.rsp_valid;
-        release dut.g_slice[k].u_slice.rsp_id;
-        release dut.g_slice[k].u_slice.rsp_lanes;
-        release dut.g_slice[k].u_slice.rsp_data;
-        release dut.g_slice[k].u_slice.miss_valid;
-        release dut.g_slice[k].u_slice.miss_set;
-        release dut.g_slice[k].u_slice.miss_tag;
-        release dut.g_slice[k].u_slice.miss_half;
-        release dut.g_slice[k].u_slice.wb_valid;
-        release dut.g_slice[k].u_slice.wb_beat;
-        release dut.g_slice[k].u_slice.wb_set;
-        release dut.g_slice[k].u_slice.wb_tag;
-        release dut.g_slice[k].u_slice.wb_half;
-        release dut.g_slice[k].u_slice.wb_data;
-        release dut.g_slice[k].u_slice.flush_done;
-        release dut.g_slice[k].u_slice.bist_done;
-        release dut.g_slice[k].u_slice.bist_fail;
-        release dut.g_slice[k].u_slice.idle;
-        release dut.g_slice[k].u_slice.scan_out;
-      end
-    end
+  // Drive every slice output unknown while the slices are off, as a rail at 0 V would.
+  // A netlist of the top names each slice with its generate scope in one escaped name.
+`define SLICE_POWER(path) \
+  always @(slices_off) begin \
+    if (slices_off) begin \
+      force path .acc_credit = 'x; \
+      force path .rsp_valid = 'x; \
+      force path .rsp_id = 'x; \
+      force path .rsp_lanes = 'x; \
+      force path .rsp_data = 'x; \
+      force path .miss_valid = 'x; \
+      force path .miss_set = 'x; \
+      force path .miss_tag = 'x; \
+      force path .miss_half = 'x; \
+      force path .wb_valid = 'x; \
+      force path .wb_beat = 'x; \
+      force path .wb_set = 'x; \
+      force path .wb_tag = 'x; \
+      force path .wb_half = 'x; \
+      force path .wb_data = 'x; \
+      force path .flush_done = 'x; \
+      force path .bist_done = 'x; \
+      force path .bist_fail = 'x; \
+      force path .idle = 'x; \
+      force path .scan_out = 'x; \
+      #1; \
+      if (!$isunknown(path .rsp_valid) || !$isunknown(path .wb_data)) begin \
+        errors++; \
+        $display("reset_xcheck: the slice outputs of %m are not unknown"); \
+      end \
+    end else begin \
+      release path .acc_credit; \
+      release path .rsp_valid; \
+      release path .rsp_id; \
+      release path .rsp_lanes; \
+      release path .rsp_data; \
+      release path .miss_valid; \
+      release path .miss_set; \
+      release path .miss_tag; \
+      release path .miss_half; \
+      release path .wb_valid; \
+      release path .wb_beat; \
+      release path .wb_set; \
+      release path .wb_tag; \
+      release path .wb_half; \
+      release path .wb_data; \
+      release path .flush_done; \
+      release path .bist_done; \
+      release path .bist_fail; \
+      release path .idle; \
+      release path .scan_out; \
+    end \
   end
 
+`ifdef XCHECK_FLAT_NAMES
+  `SLICE_POWER(dut.\g_slice[0].u_slice )
+  `SLICE_POWER(dut.\g_slice[1].u_slice )
+  `SLICE_POWER(dut.\g_slice[2].u_slice )
+  `SLICE_POWER(dut.\g_slice[3].u_slice )
+  `SLICE_POWER(dut.\g_slice[4].u_slice )
+  `SLICE_POWER(dut.\g_slice[5].u_slice )
+  `SLICE_POWER(dut.\g_slice[6].u_slice )
+  `SLICE_POWER(dut.\g_slice[7].u_slice )
+`else
+  `SLICE_POWER(dut.g_slice[0].u_slice)
+  `SLICE_POWER(dut.g_slice[1].u_slice)
+  `SLICE_POWER(dut.g_slice[2].u_slice)
+  `SLICE_POWER(dut.g_slice[3].u_slice)
+  `SLICE_POWER(dut.g_slice[4].u_slice)
+  `SLICE_POWER(dut.g_slice[5].u_slice)
+  `SLICE_POWER(dut.g_slice[6].u_slice)
+  `SLICE_POWER(dut.g_slice[7].u_slice)
+`endif
+
   // Disable isolation for the self-test, which must then see unknowns
+`ifndef XCHECK_FLAT_NAMES
   initial begin
     if ($test$plusargs("no_isolation")) begin
       $display("reset_xcheck: isolation disabled by +no_isolation");
       force dut.isolation_pass = 1'b1;
+    end
+  end
+`endif
+
+  // The slice instances are listed one by one above
+  initial begin
+    if (NUM_SLICES != 8) begin
+      $fatal(1, "reset_xcheck: the check lists 8 slices, the unit has %0d", NUM_SLICES);
     end
   end
 
