@@ -14,6 +14,41 @@ sdc = ["constraints/lmu_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/lmu_slice.shift.sdc"]
 
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "miss_grant"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "wb_grant"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "flush_req"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]

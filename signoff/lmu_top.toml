@@ -14,6 +14,48 @@ sdc = ["constraints/lmu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lmu_top.shift.sdc"]
 
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "nbr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
