@@ -188,6 +188,8 @@ module lmu_tb;
   longint window_first = -1;
   longint window_last = -1;
   longint window_bytes = 0;
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
 
   // traffic settings
   bit traffic_random = 0;
@@ -415,8 +417,12 @@ module lmu_tb;
     requests_accepted++;
     if (current.mark != 0) mark_cycle[current.mark] = cycle;
     if (current.measured) begin
-      if (window_first < 0) window_first = cycle;
+      if (window_first < 0) begin
+        window_first = cycle;
+        window_start_ns = $realtime;
+      end
       window_last = cycle;
+      window_end_ns = $realtime;
       window_bytes += 4 * active_lanes(current);
     end
     current_valid = 0;
@@ -929,6 +935,8 @@ module lmu_tb;
     $display("run storm: %0d bytes accepted in %0d cycles, %0d write-backs so far", window_bytes,
              window_last - window_first + 1, writebacks);
     $display("FIGURE bytes_per_cycle %0.2f", bytes_per_cycle);
+    $display("FIGURE storm_start_ns %0.1f", window_start_ns);
+    $display("FIGURE storm_end_ns %0.1f", window_end_ns);
     finish_run();
   endtask
 
