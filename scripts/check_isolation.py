@@ -333,7 +333,7 @@ class Net:
 
 
 class Design:
-    """Flat bit-level connectivity: every pin is (instance, cell, pin bit name)."""
+    """Flat bit-level connectivity: nets are joined by union-find, and pins are listed per instance."""
 
     def __init__(self):
         self.parent = {}
@@ -366,7 +366,7 @@ class Design:
                 root = self.find(key)
                 net = table.get(root)
                 if net is None:
-                    net = table[root] = Net(self.names.get(root, root))
+                    net = table[root] = Net(self.names.get(root, root[1]))
                 entry = (instance, pin)
                 if direction == "output":
                     net.drivers.append(entry)
@@ -375,8 +375,6 @@ class Design:
                 else:
                     net.drivers.append(entry)
                     net.loads.append(entry)
-        for root, net in table.items():
-            net.name = self.names.get(root, root[1])
         return table
 
 
@@ -773,25 +771,16 @@ def main():
 
 
 def header_only(path, module_name):
-    """Reads the port declarations of one module from a Verilog file, skipping its body."""
+    """Reads the ports of one module from a Verilog file, skipping its body."""
     with open(path, encoding="utf-8", errors="replace") as handle:
         text = handle.read()
     start = re.search(r"\bmodule\s+" + re.escape(module_name) + r"\b", text)
     if not start:
         raise ParseError(f"{path}: module {module_name} not found")
-    end = text.find("endmodule", start.start())
-    body = text[start.start():end]
-    declarations = re.findall(r"^\s*(input|output|inout)\b[^;]*;", body, re.MULTILINE)
-    header_end = body.find(";")
-    header = body[:header_end + 1]
-    ports = "\n".join(match.group(0) for match in re.finditer(r"^\s*(input|output|inout)\b[^;]*;", body, re.MULTILINE))
-    if not declarations and "input" not in header:
-        raise ParseError(f"{path}: module {module_name} declares no ports")
-    if declarations:
-        stub = f"{header}\n{ports}\nendmodule\n"
-    else:
-        stub = f"{header}\nendmodule\n"
-    return Reader(tokenize(stub, path), path).modules()
+    body = text[start.start():text.find("endmodule", start.start())]
+    header = body[:body.find(";") + 1]
+    ports = re.findall(r"^\s*(?:input|output|inout)\b[^;]*;", body, re.MULTILINE)
+    return Reader(tokenize(header + "\n" + "\n".join(ports) + "\nendmodule\n", path), path).modules()
 
 
 if __name__ == "__main__":
