@@ -113,10 +113,10 @@ puts "floorplan: removed $removed rows outside the spine, [llength [$block getRo
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# Trace registers through buffers and inverters
-proc registers_behind {pin_names direction} {
+# Find the registers that launch into or capture from pins
+proc registers_behind {pins direction} {
   set found {}
-  foreach pin $pin_names {
+  foreach pin $pins {
     if {$direction eq "fanin"} {
       set ends [get_fanin -to $pin -flat -startpoints_only]
     } else {
@@ -163,7 +163,7 @@ if {[llength $stage_in] == 0 || [llength $stage_out] == 0} {
 proc clock_gates_of {cells} {
   set gates {}
   foreach cell $cells {
-    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {![get_property $pin is_clock]} {
         continue
       }
