@@ -1,6 +1,9 @@
 include = "signoff/lmu_top.limits.toml"
 design = "designs/lmu_top.json"
 
+[vars]
+slice_views = "build/flow_slice"
+
 [files]
 synth = "build/synth/lmu_top/synth.v"
 def = "build/flow_top/final.def"
@@ -62,14 +65,24 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "lmu_slice"
-lef = "build/flow_slice/lmu_slice.lef"
+lef = "$slice_views/lmu_slice.lef"
 gds = "build/flow_slice/final.gds"
-lib = { slow = "build/flow_slice/lmu_slice_slow.lib", typical = "build/flow_slice/lmu_slice_typical.lib", fast = "build/flow_slice/lmu_slice_fast.lib" }
+lib = { slow = "$slice_views/lmu_slice_slow.lib", typical = "$slice_views/lmu_slice_typical.lib", fast = "$slice_views/lmu_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
 reason = "Each reset pin enters a two-flop reset synchronizer in its own clock domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_active*", "u_sequencer.command_done*", "u_sequencer.command_illegal*", "u_sequencer.state_code*", "u_sequencer.core_reset_flag*", "u_sequencer.bist_fail_record*", "u_sequencer.bist_completed*"]
+reason = "Levels of the sequencer that the register port reads through two-flop synchronizers; each is held until the other side has answered."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.command_request*", "u_csr.command_code*", "u_csr.reset_seen*"]
+reason = "Levels of the register port that the sequencer reads through two-flop synchronizers; the command code is set before the request rises and held until it falls."
 
 [[inserted]]
 hold = { scan_en = 0 }
