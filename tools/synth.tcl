@@ -76,7 +76,11 @@ if {[llength $gates]} {
 puts "synth: [llength $clamps] clamp cells and [llength $gates] clock gates held"
 
 file delete -force $out/stages
-synthesize -stages $out/stages
+set effort high
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 write_netlist $out/synth.v
 puts "synth: wrote $out/synth.v"
 
@@ -120,9 +124,9 @@ close $report
 puts "synth: logic $logic, all $all, flops $flops, SLVT [format %.1f $share]%"
 
 # Timing estimate at the slow corner
-report_results > $out/timing.rpt
-report_estimate -path_count 4 >> $out/timing.rpt
+report_estimate -path_count 4 > $out/timing.rpt
+report_results >> $out/timing.rpt
 report_checks -path_count 20 -format end >> $out/timing.rpt
 report_checks -path_count 5 >> $out/timing.rpt
 report_cell_usage > $out/usage.rpt
-puts "synth: worst setup slack [format %.1f [worst_slack -max]] ps"
+puts "synth: worst setup slack before repair [format %.1f [worst_slack -max]] ps, estimate with layout in $out/timing.rpt"
