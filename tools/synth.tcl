@@ -64,6 +64,9 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # Port budgets count from the registers' mean clock arrival, so time the ports against the edge at the registers and not the clock source.
 set_clock_latency 0 [all_clocks]
 
+# Build for a late derate 5% above the layout's, to leave room for what placement and routing lose
+set_timing_derate -late 1.10 -cell_delay
+
 # Hold the clamps and clock gates exactly as instantiated
 set clamps [get_cells -quiet -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_*"]
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"]
