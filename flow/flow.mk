@@ -1,0 +1,105 @@
+# lmu_slice floorplan, power grid, scan and placement
+
+ifndef PNR
+include tools/pnr.mk
+endif
+
+SLICE_FLOW_DIR ?= build/flow_slice
+SLICE_NETLIST ?= build/synth/lmu_slice/synth.v
+SLICE_SDC ?= constraints/lmu_slice.func.sdc
+SLICE_SDC_FILES ?= $(SLICE_SDC) constraints/lmu_slice.ports.sdc
+SLICE_SETTINGS := flow/slice/settings.tcl
+SLICE_PICTURE ?= doc/images/slice_placed.png
+SLICE_PICTURE_WIDTH ?= 560
+
+slice_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_NETLIST=$(SLICE_NETLIST) \
+  SLICE_SDC=$(SLICE_SDC) SLICE_OUT=$(SLICE_FLOW_DIR)
+
+# Rewrite a stage's input sums only when the content changed, so that only then the stage reruns
+define slice_sums
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_slice: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one stage, keep its log, and show its summary lines
+# A constraint that matches nothing is only a warning in the timer, so the log is searched for it.
+define slice_stage
+	$(slice_env) $(2) $(PNR) $(1) > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
+	@grep -h "^Floorplan:\|^Scan:\|PSM-0040\|^worst slack\|^wns\|^tns\|^Design area\|DPL-0009" $(basename $@).log || true
+	@if grep -h "STA-[0-9]*\] .*\(not found\|does nothing\)" $(basename $@).log; then \
+	  echo "flow_slice: a constraint matches nothing"; rm -f $@; exit 1; fi
+endef
+
+.PHONY: slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-picture \
+  slice-abstract slice-ci slice-floorplan-check floorplan-check-selftest FORCE
+
+$(SLICE_FLOW_DIR)/1_floorplan.sum: $(SLICE_SETTINGS) flow/slice/floorplan.tcl $(SLICE_NETLIST) FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/1_floorplan.odb: $(SLICE_FLOW_DIR)/1_floorplan.sum
+	$(call slice_stage,flow/slice/floorplan.tcl)
+
+$(SLICE_FLOW_DIR)/2_pdn.sum: $(SLICE_SETTINGS) flow/slice/pdn.tcl $(SLICE_FLOW_DIR)/1_floorplan.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/2_pdn.odb: $(SLICE_FLOW_DIR)/2_pdn.sum $(SLICE_FLOW_DIR)/1_floorplan.odb
+	$(call slice_stage,flow/slice/pdn.tcl)
+
+$(SLICE_FLOW_DIR)/3_scan.sum: $(SLICE_SETTINGS) flow/slice/scan.tcl $(SLICE_FLOW_DIR)/2_pdn.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/3_scan.odb: $(SLICE_FLOW_DIR)/3_scan.sum $(SLICE_FLOW_DIR)/2_pdn.odb
+	$(call slice_stage,flow/slice/scan.tcl,SCAN_STEP=swap)
+
+$(SLICE_FLOW_DIR)/4_global.sum: $(SLICE_SETTINGS) flow/slice/place.tcl $(SLICE_SDC_FILES) $(SLICE_FLOW_DIR)/3_scan.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/4_global.odb: $(SLICE_FLOW_DIR)/4_global.sum $(SLICE_FLOW_DIR)/3_scan.odb
+	$(call slice_stage,flow/slice/place.tcl,PLACE_STEP=global)
+
+$(SLICE_FLOW_DIR)/5_stitch.sum: $(SLICE_SETTINGS) flow/slice/scan.tcl $(SLICE_FLOW_DIR)/4_global.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/5_stitch.odb: $(SLICE_FLOW_DIR)/5_stitch.sum $(SLICE_FLOW_DIR)/4_global.odb
+	$(call slice_stage,flow/slice/scan.tcl,SCAN_STEP=stitch)
+
+$(SLICE_FLOW_DIR)/placed.sum: $(SLICE_SETTINGS) flow/slice/place.tcl $(SLICE_SDC_FILES) $(SLICE_FLOW_DIR)/5_stitch.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/placed.odb: $(SLICE_FLOW_DIR)/placed.sum $(SLICE_FLOW_DIR)/5_stitch.odb
+	$(call slice_stage,flow/slice/place.tcl,PLACE_STEP=detail)
+
+$(SLICE_FLOW_DIR)/placed.png: $(SLICE_FLOW_DIR)/placed.sum flow/slice/picture.tcl $(SLICE_FLOW_DIR)/placed.odb
+	$(slice_env) PICTURE_DEF=$(SLICE_FLOW_DIR)/placed.def PICTURE_FILE=$@ PICTURE_WIDTH=$(SLICE_PICTURE_WIDTH) \
+	  $(PNR_PICTURE) flow/slice/picture.tcl > $(SLICE_FLOW_DIR)/picture.log 2>&1 || (tail -20 $(SLICE_FLOW_DIR)/picture.log; exit 1)
+
+# The views come from the placed database until the slice is routed
+$(SLICE_FLOW_DIR)/lmu_slice_%.lib: $(SLICE_FLOW_DIR)/placed.sum flow/slice/abstract.tcl $(SLICE_FLOW_DIR)/placed.odb
+	$(slice_env) SDC_FOR_VIEWS=1 VIEW_CORNER=$* $(PNR) flow/slice/abstract.tcl > $(SLICE_FLOW_DIR)/abstract_$*.log 2>&1 \
+	  || (tail -20 $(SLICE_FLOW_DIR)/abstract_$*.log; exit 1)
+$(SLICE_FLOW_DIR)/lmu_slice.lef: $(SLICE_FLOW_DIR)/lmu_slice_slow.lib
+
+slice-floorplan: $(SLICE_FLOW_DIR)/1_floorplan.odb
+slice-pdn: $(SLICE_FLOW_DIR)/2_pdn.odb
+slice-scan: $(SLICE_FLOW_DIR)/3_scan.odb
+slice-global: $(SLICE_FLOW_DIR)/4_global.odb
+slice-stitch: $(SLICE_FLOW_DIR)/5_stitch.odb
+slice-place: $(SLICE_FLOW_DIR)/placed.odb
+slice-ci: slice-place
+slice-picture: $(SLICE_FLOW_DIR)/placed.png
+	cp $< $(SLICE_PICTURE)
+slice-abstract: $(SLICE_FLOW_DIR)/lmu_slice.lef $(SLICE_FLOW_DIR)/lmu_slice_slow.lib $(SLICE_FLOW_DIR)/lmu_slice_fast.lib \
+  $(SLICE_FLOW_DIR)/lmu_slice_typ.lib
+
+# Hold the placed slice and its settings to the floorplan and scan targets
+slice-floorplan-check: $(SLICE_FLOW_DIR)/placed.odb
+	$(slice_env) CHECK_RULES=scripts/floorplan_slice_rules.tcl CHECK_DEF=$(SLICE_FLOW_DIR)/placed.def \
+	  $(PNR_OPEN) scripts/check_floorplan.tcl > $(SLICE_FLOW_DIR)/check.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|^Floorplan check" $(SLICE_FLOW_DIR)/check.log; exit $$status
+
+# Show that the check fails on a slice with a pin moved to its north edge
+floorplan-check-selftest: $(SLICE_FLOW_DIR)/placed.odb
+	$(slice_env) GOOD_DEF=$(SLICE_FLOW_DIR)/placed.def BAD_DEF=$(SLICE_FLOW_DIR)/check_bad.def \
+	  $(PNR_OPEN) tests/cases/slice_pin_north.tcl > $(SLICE_FLOW_DIR)/check_bad_edit.log 2>&1 \
+	  || (tail -20 $(SLICE_FLOW_DIR)/check_bad_edit.log; exit 1)
+	@grep "^Bad case" $(SLICE_FLOW_DIR)/check_bad_edit.log
+	@$(slice_env) CHECK_RULES=scripts/floorplan_slice_rules.tcl CHECK_DEF=$(SLICE_FLOW_DIR)/check_bad.def \
+	  $(PNR_OPEN) scripts/check_floorplan.tcl > $(SLICE_FLOW_DIR)/check_bad.log 2>&1; status=$$?; \
+	  grep "^FAIL\|^Floorplan check" $(SLICE_FLOW_DIR)/check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan-check-selftest: the check passed a bad slice"; exit 1; fi; \
+	  echo "floorplan-check-selftest: the check failed as it must"

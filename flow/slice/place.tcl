@@ -1,0 +1,94 @@
+# Slice placement
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set step $::env(PLACE_STEP)
+set input [dict get {global 3_scan.odb detail 5_stitch.odb} $step]
+
+# Load the database with slow-corner timing
+foreach lib $libs(slow) {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+read_db $out_dir/$input
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Stop on an unconstrained endpoint or another gap in the constraints
+check_setup -verbose > $report_dir/check_setup_$step.rpt
+if {[file size $report_dir/check_setup_$step.rpt] > 0} {
+  error "the constraints leave gaps: $report_dir/check_setup_$step.rpt"
+}
+
+switch $step {
+  global {
+    # Spread the cells with timing weights
+    global_placement -timing_driven -density $place_density
+    write_db $out_dir/4_global.odb
+  }
+
+  detail {
+    # Repair slew, capacitance and fanout
+    estimate_parasitics -placement
+    repair_design
+
+    # Legalize
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    # Report timing at the slow corner
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_count 10 -fields {slew cap fanout} -digits 1 \
+      > $report_dir/placed_setup.rpt
+    report_checks -path_delay min -group_count 5 -digits 1 > $report_dir/placed_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_drv.rpt
+    report_worst_slack -max
+    report_worst_slack -min
+    report_wns
+    report_tns
+    report_design_area
+    report_checks -path_delay max -format end -group_count 20
+
+    # Stop on an unconnected supply pin or an illegal macro
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set box [[$inst getBBox] getBox]
+        if {![$inst isFixed] || ![$die contains $box]} {
+          error "macro [$inst getName] is not fixed inside the die"
+        }
+        foreach other $macros {
+          if {[$box overlaps $other]} {
+            error "macro [$inst getName] overlaps another"
+          }
+        }
+        lappend macros $box
+      }
+    }
+    foreach net [list $power_net $ground_net] {
+      check_power_grid -net $net
+    }
+
+    # Save the placed design
+    write_db $out_dir/placed.odb
+    write_def $out_dir/placed.def
+    write_verilog $out_dir/placed.v
+  }
+
+  default {
+    error "unknown placement step $step"
+  }
+}
