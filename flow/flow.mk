@@ -22,17 +22,18 @@ define slice_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_slice: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
+# Stop when a constraint matches nothing, which the timer only warns of
+slice_unmatched = grep -h "STA-[0-9]*\] .*\(not found\|does nothing\)" $(1)
+
 # Run one stage, keep its log, and show its summary lines
-# A constraint that matches nothing is only a warning in the timer, so the log is searched for it.
 define slice_stage
 	$(slice_env) $(2) $(PNR) $(1) > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 	@grep -h "^Floorplan:\|^Scan:\|PSM-0040\|^worst slack\|^wns\|^tns\|^Design area\|DPL-0009" $(basename $@).log || true
-	@if grep -h "STA-[0-9]*\] .*\(not found\|does nothing\)" $(basename $@).log; then \
-	  echo "flow_slice: a constraint matches nothing"; rm -f $@; exit 1; fi
+	@if $(call slice_unmatched,$(basename $@).log); then echo "flow_slice: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
 .PHONY: slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-picture \
-  slice-abstract slice-ci slice-floorplan-check floorplan-check-selftest FORCE
+  slice-abstract slice-ci slice-floorplan-check floorplan-check-selftest slice-flow-selftest FORCE
 
 $(SLICE_FLOW_DIR)/1_floorplan.sum: $(SLICE_SETTINGS) flow/slice/floorplan.tcl $(SLICE_NETLIST) FORCE
 	$(slice_sums)
@@ -103,3 +104,13 @@ floorplan-check-selftest: $(SLICE_FLOW_DIR)/placed.odb
 	  grep "^FAIL\|^Floorplan check" $(SLICE_FLOW_DIR)/check_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "floorplan-check-selftest: the check passed a bad slice"; exit 1; fi; \
 	  echo "floorplan-check-selftest: the check failed as it must"
+
+# Show that the flow's own checks stop on broken constraints, a cut supply pin and overlapping SRAMs
+slice-flow-selftest: $(SLICE_FLOW_DIR)/placed.odb
+	@$(slice_env) BAD_SDC=tests/cases/slice_bad.sdc $(PNR) tests/cases/slice_flow_bad.tcl \
+	  > $(SLICE_FLOW_DIR)/flow_bad.log 2>&1; status=$$?; \
+	  grep "^Bad case" $(SLICE_FLOW_DIR)/flow_bad.log; \
+	  if [ $$status -ne 0 ]; then echo "slice-flow-selftest: a check passed a broken database"; exit 1; fi
+	@if $(call slice_unmatched,$(SLICE_FLOW_DIR)/flow_bad.log); then \
+	  echo "slice-flow-selftest: the unmatched constraint was found as it must"; \
+	else echo "slice-flow-selftest: the unmatched constraint went unseen"; exit 1; fi

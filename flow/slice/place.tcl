@@ -1,6 +1,7 @@
 # Slice placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 
 set step $::env(PLACE_STEP)
 set input [dict get {global 3_scan.odb detail 5_stitch.odb} $step]
@@ -19,16 +20,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Stop on an unconstrained endpoint or another gap in the constraints
-check_setup -verbose > $report_dir/check_setup_$step.rpt
-if {[file size $report_dir/check_setup_$step.rpt] > 0} {
-  error "the constraints leave gaps: $report_dir/check_setup_$step.rpt"
-}
+# Stop on gaps in the constraints, supplies or macros
+check_constraints $report_dir/check_setup_$step.rpt
+check_supplies
+check_macros
 
 switch $step {
   global {
     # Spread the cells with timing weights
     global_placement -timing_driven -density $place_density
+    check_supplies
     write_db $out_dir/4_global.odb
   }
 
@@ -46,6 +47,8 @@ switch $step {
     estimate_parasitics -placement
     report_checks -path_delay max -group_count 10 -fields {slew cap fanout} -digits 1 \
       > $report_dir/placed_setup.rpt
+    report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -group_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/placed_setup_internal.rpt
     report_checks -path_delay min -group_count 5 -digits 1 > $report_dir/placed_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_drv.rpt
     report_worst_slack -max
@@ -55,29 +58,9 @@ switch $step {
     report_design_area
     report_checks -path_delay max -format end -group_count 20
 
-    # Stop on an unconnected supply pin or an illegal macro
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set macros {}
-    foreach inst [$block getInsts] {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-          error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-        }
-      }
-      if {[[$inst getMaster] isBlock]} {
-        set box [[$inst getBBox] getBox]
-        if {![$inst isFixed] || ![$die contains $box]} {
-          error "macro [$inst getName] is not fixed inside the die"
-        }
-        foreach other $macros {
-          if {[$box overlaps $other]} {
-            error "macro [$inst getName] overlaps another"
-          }
-        }
-        lappend macros $box
-      }
-    }
+    # Check the supplies and macros again after repair
+    check_supplies
+    check_macros
     foreach net [list $power_net $ground_net] {
       check_power_grid -net $net
     }
@@ -86,6 +69,14 @@ switch $step {
     write_db $out_dir/placed.odb
     write_def $out_dir/placed.def
     write_verilog $out_dir/placed.v
+
+    # Estimate congestion and wire timing from a global route, which is not saved
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+    set_routing_layers -clock $min_clock_layer-$max_routing_layer
+    global_route -congestion_report_file $report_dir/placed_congestion.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_tns
   }
 
   default {

@@ -92,3 +92,5 @@ set scan_exclude {*reset_sync*}
 # placement
 set place_density 0.62
 set clock_wire_layer M5
+set routing_adjustment 0.25
+set min_clock_layer M4
