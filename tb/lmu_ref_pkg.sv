@@ -56,7 +56,7 @@ package lmu_ref_pkg;
     return unfold(folded);
   endfunction
 
-  // Check that (slice, set, tag) names every offset once: rebuild must invert the map everywhere.
+  // Check that (slice, set, tag) names every offset once, by rebuilding each offset from its map.
   function automatic int check_map(int slices, int stride_step);
     int failures = 0;
     int shift = shift_of(slices);
@@ -254,7 +254,7 @@ package lmu_ref_pkg;
     loads_outstanding++;
   endfunction
 
-  // Check one return beat, which must carry exactly one group still outstanding; beats come in any order.
+  // Check one return beat, which must carry exactly one group still outstanding. Beats come in any order.
   function automatic string load_return(int tag, logic [LANES-1:0] lanes, half_line_t data, output bit complete);
     bit group_found = 0;
     complete = 0;

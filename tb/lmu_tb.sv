@@ -157,7 +157,7 @@ module lmu_tb;
   endfunction
 
   // watchdog
-  real watchdog_ns = 100000.0;
+  real watchdog_ns = 60000.0;
 
   initial begin
     #1;
@@ -679,7 +679,7 @@ module lmu_tb;
 
   // register port driver
 
-  // result: 1 acknowledged, 0 timed out, -1 abandoned because rst_csr_n asserted
+  // The result is 1 when acknowledged, 0 on a time-out and -1 when rst_csr_n ended the access.
   task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] wdata, input int limit,
                             output logic [31:0] rdata, output int result, output int waited);
     int count = 0;
@@ -1022,7 +1022,7 @@ module lmu_tb;
     $display("run reset_core: write-back of 0x%06h half sent, %0d fills outstanding, at cycle %0d",
              writeback_address, fill_list.size() + l2_queue.size(), cycle);
 
-    // Hold rst_n for 80 cycles; the pending command must end while it is low.
+    // Hold rst_n for 80 cycles, and expect the pending command to end while it is low.
     @(negedge clk);
     #(period_ns * 0.2);
     rst_n = 0;
@@ -1033,7 +1033,7 @@ module lmu_tb;
     read_register(STATUS, status_word(STATE_OFF, 1, 1), "status while rst_n is asserted");
     if (cycle >= asserted_at + 80) fail("STATUS read did not finish while rst_n was asserted");
 
-    // A power-up sent during the reset waits for its end; dirty data lost in the reset then reads as L2 holds it.
+    // Send power-up during the reset. It must wait for the end of the reset, and the dirty data lost then reads as L2 holds it.
     fork
       command(POWER_UP, STATE_ON, 0, 0, "power-up sent while rst_n is asserted");
     join_none
@@ -1201,7 +1201,6 @@ module lmu_tb;
 
   task automatic run_directed();
     int failures;
-    int slice;
     int set;
     offset_t lines [5];
 
@@ -1213,97 +1212,96 @@ module lmu_tb;
     report_strides(8);
     report_strides(6);
 
-    // R3: eight half-waves to one slice issue one per cycle
-    slice = random_range(0, NUM_SLICES - 1);
-    for (int line = 0; line < 4; line++) lines[line] = fresh_line(slice, line);
-    wait_cycles(5);
-    for (int half_wave = 0; half_wave < 8; half_wave++) begin
-      request_t store = make_request(1, half_wave % 2, '1, lines[half_wave / 2]);
-      store.mark = 8'(1 + half_wave);
-      push(store);
-    end
-    wait_idle("R3 stores");
-    expect_consecutive(1, 8, "R3 stores to one slice");
-    for (int half_wave = 0; half_wave < 8; half_wave++) begin
-      request_t load = make_request(0, half_wave % 2, '1, lines[half_wave / 2]);
-      load.mark = 8'(9 + half_wave);
-      push(load);
-    end
-    wait_idle("R3 loads");
-    expect_consecutive(9, 8, "R3 loads to one slice");
-    $display("run directed: R3 done");
+    // Repeat every case in every slice.
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
 
-    // R1: a full store over a set of dirty lines, then reload all five
-    slice = random_range(0, NUM_SLICES - 1);
-    set = random_range(0, SETS - 1);
-    for (int line = 0; line < 5; line++) begin
-      lines[line] = fresh_line(slice, set);
-      push_wave(1, lines[line]);
-    end
-    for (int line = 0; line < 5; line++) push_wave(0, lines[line]);
-    wait_idle("R1");
-    $display("run directed: R1 done");
+      // eight half-waves to one slice at one per cycle (R3)
+      for (int line = 0; line < 4; line++) lines[line] = fresh_line(slice, line);
+      wait_cycles(5);
+      for (int half_wave = 0; half_wave < 8; half_wave++) begin
+        request_t store = make_request(1, half_wave % 2 == 1, '1, lines[half_wave / 2]);
+        store.mark = 8'(1 + half_wave);
+        push(store);
+      end
+      wait_idle("R3 stores");
+      expect_consecutive(1, 8, "R3 stores to one slice");
+      for (int half_wave = 0; half_wave < 8; half_wave++) begin
+        request_t load = make_request(0, half_wave % 2 == 1, '1, lines[half_wave / 2]);
+        load.mark = 8'(9 + half_wave);
+        push(load);
+      end
+      wait_idle("R3 loads");
+      expect_consecutive(9, 8, "R3 loads to one slice");
 
-    // R12: requests with no active lane
-    push(make_request(1, 0, '0, lines[4]));
-    push(make_request(0, 0, '0, lines[4]));
-    push(make_request(1, 1, '0, fresh_line(slice, set)));
-    push(make_request(0, 1, '0, fresh_line(slice, set)));
-    push_wave(0, lines[4]);
-    wait_idle("R12");
-    $display("run directed: R12 done");
-
-    // R14: tag hit with the half invalid, by a partial store and by a load
-    for (int round = 0; round < 2; round++) begin
-      offset_t line = fresh_line(slice, set);
-      push(make_request(1, 0, '1, line));
-      push(make_request(round == 0, 1, 16'h00FF, line));
-      push(make_request(1, 0, '1, line));
-      push_wave(0, line);
-      for (int other = 0; other < 4; other++) push_wave(1, fresh_line(slice, set));
-      push_wave(0, line);
-    end
-    wait_idle("R14");
-    $display("run directed: R14 done");
-
-    // Second review case 1: an access behind a parked miss, to a line that the miss may evict
-    slice = random_range(0, NUM_SLICES - 1);
-    set = random_range(0, SETS - 1);
-    lines[0] = fresh_line(slice, set);
-    push_wave(1, lines[0]);
-    wait_idle("case 1 set-up");
-    begin
-      offset_t absent = fresh_line(slice, set);
-      push(make_request(0, 0, '1, absent));
-      push(make_request(0, 0, '1, lines[0]));
-      push(make_request(0, 1, '1, absent));
-    end
-    wait_idle("case 1 with one line");
-    for (int round = 0; round < 8; round++) begin
-      offset_t absent;
-      for (int line = 0; line < 4; line++) begin
+      // full store over a set of dirty lines, then reload all five (R1)
+      set = random_range(0, SETS - 1);
+      for (int line = 0; line < 5; line++) begin
         lines[line] = fresh_line(slice, set);
         push_wave(1, lines[line]);
       end
-      wait_idle("case 1 full set");
-      absent = fresh_line(slice, set);
-      push(make_request(0, 0, '1, absent));
-      push(make_request(round % 2 == 1, 0, (round % 2 == 1) ? 16'h0F0F : 16'hFFFF, lines[round % 4]));
-      push(make_request(0, 1, '1, absent));
-      push_wave(0, lines[round % 4]);
-      wait_idle("case 1 full set");
+      for (int line = 0; line < 5; line++) push_wave(0, lines[line]);
+      wait_idle("R1");
+
+      // requests with no active lane (R12)
+      push(make_request(1, 0, '0, lines[4]));
+      push(make_request(0, 0, '0, lines[4]));
+      push(make_request(1, 1, '0, fresh_line(slice, set)));
+      push(make_request(0, 1, '0, fresh_line(slice, set)));
+      push_wave(0, lines[4]);
+      wait_idle("R12");
+
+      // tag hit with the half invalid, by a partial store and by a load (R14)
+      for (int round = 0; round < 2; round++) begin
+        offset_t line = fresh_line(slice, set);
+        push(make_request(1, 0, '1, line));
+        push(make_request(round == 0, 1, 16'h00FF, line));
+        push(make_request(1, 0, '1, line));
+        push_wave(0, line);
+        for (int other = 0; other < 4; other++) push_wave(1, fresh_line(slice, set));
+        push_wave(0, line);
+      end
+      wait_idle("R14");
+
+      // access behind a parked miss, to a line that the miss may evict (second review, case 1)
+      set = random_range(0, SETS - 1);
+      lines[0] = fresh_line(slice, set);
+      push_wave(1, lines[0]);
+      wait_idle("case 1 set-up");
+      begin
+        offset_t absent = fresh_line(slice, set);
+        push(make_request(0, 0, '1, absent));
+        push(make_request(0, 0, '1, lines[0]));
+        push(make_request(0, 1, '1, absent));
+      end
+      wait_idle("case 1 with one line");
+      for (int round = 0; round < 4; round++) begin
+        offset_t absent;
+        for (int line = 0; line < 4; line++) begin
+          lines[line] = fresh_line(slice, set);
+          push_wave(1, lines[line]);
+        end
+        wait_idle("case 1 full set");
+        absent = fresh_line(slice, set);
+        push(make_request(0, 0, '1, absent));
+        push(make_request(round % 2 == 1, 0, (round % 2 == 1) ? 16'h0F0F : 16'hFFFF, lines[round]));
+        push(make_request(0, 1, '1, absent));
+        push_wave(0, lines[round]);
+        wait_idle("case 1 full set");
+      end
+      $display("run directed: slice %0d done (R3, R1, R12, R14, second review case 1) at cycle %0d", slice, cycle);
     end
-    $display("run directed: second review case 1 done");
     finish_run();
   endtask
 
   // main
   initial begin
     #0.05;
+
+    // Set the watchdog at about three times the run's length in clk cycles.
     case (test_name)
-      "storm": watchdog_ns = 40000.0;
-      "bist", "commands", "reset_csr": watchdog_ns = 200000.0;
-      default: watchdog_ns = 60000.0;
+      "storm", "load_hit", "neighbor": watchdog_ns = 16000 * period_ns;
+      "bist", "commands", "reset_csr": watchdog_ns = 64000 * period_ns;
+      default: watchdog_ns = 40000 * period_ns;
     endcase
     case (test_name)
       "storm": run_storm();
