@@ -31,7 +31,7 @@ define bench_runs
 	    verdict=FAIL; \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	  printf '%-16s %s %7d ms  %s\n' "$$run" $$verdict $$elapsed "$$(grep '^FIGURE' $$log)"; \
+	  printf '%-16s %s %7d ms  %s\n' "$$run" $$verdict $$elapsed "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "$(1): $$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
