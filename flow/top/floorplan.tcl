@@ -190,24 +190,23 @@ make_region nbr_stage_out EXCLUSIVE \
 set fence_y0 [snap_down [expr {$fence_out_y1 - $nbr_fence_height}] $row_height]
 set fence_y1 [snap_up [expr {$fence_in_y0 + $nbr_fence_height}] $row_height]
 
-# Keep clamps in a strip beside the pin edge of their slice
-dict for {index box} $slice_boxes {
-  lassign $box x0 y0 x1 y1
-  set slice_inst [lindex [lsearch -index 0 -inline $slices $index] 1]
-  set clamps {}
-  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $slice_inst] -filter "direction == output"] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      set clamp [get_cells -of_objects $load]
-      dict set clamps [get_full_name $clamp] $clamp
+# Root the isolation enable at the die centre, since it reaches every clamp of
+# both rows in one cycle
+set clamp_enables {}
+foreach slice [get_cells -filter "ref_name == $slice_master"] {
+  set pin [lindex [get_pins -of_objects $slice -filter "direction == output"] 0]
+  set clamp [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+  foreach clamp_pin [get_pins -of_objects $clamp -filter "direction == input"] {
+    if {[get_nets -of_objects $clamp_pin] ne [get_nets -of_objects $pin]} {
+      lappend clamp_enables $clamp_pin
     }
   }
-  if {$index % 2 == 0} {
-    set strip [list $x0 [expr {$spine_top - $clamp_strip}] $x1 $spine_top]
-  } else {
-    set strip [list $x0 $spine_bottom $x1 [expr {$spine_bottom + $clamp_strip}]]
-  }
-  make_region clamps_$index INCLUSIVE [list $strip] [dict values $clamps]
 }
+set isolation_roots [registers_behind $clamp_enables fanin]
+set root_x0 [snap_down [expr {$die_centre - $isolation_root_width / 2.0}] $site_width]
+make_region isolation_root INCLUSIVE \
+  [list [list $root_x0 $fence_y1 [expr {$root_x0 + $isolation_root_width}] [expr {$fence_y1 + $isolation_root_height}]]] \
+  $isolation_roots
 
 # Keep distribution and grant registers in the column of their slice pair
 set assigned {}

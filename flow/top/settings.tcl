@@ -40,6 +40,8 @@ set spine_gap       0.54
 set clamp_strip     4.32
 set zone_height     10.8
 set zone_density    0.5
+set isolation_root_width  10.8
+set isolation_root_height 2.16
 
 # Neighbor stages: two fences side by side in height, centred on the die
 set nbr_fence_width  72.0
