@@ -93,13 +93,14 @@ slice-floorplan-check: $(SLICE_FLOW_DIR)/placed.odb
 	  $(PNR_OPEN) scripts/check_floorplan.tcl > $(SLICE_FLOW_DIR)/check.log 2>&1; status=$$?; \
 	  grep "^PASS\|^FAIL\|^Floorplan check" $(SLICE_FLOW_DIR)/check.log; exit $$status
 
-# Show that the check fails on a slice with a pin moved to its north edge
+# Show that the check fails on a slice with each target broken once
 floorplan-check-selftest: $(SLICE_FLOW_DIR)/placed.odb
 	$(slice_env) GOOD_DEF=$(SLICE_FLOW_DIR)/placed.def BAD_DEF=$(SLICE_FLOW_DIR)/check_bad.def \
-	  $(PNR_OPEN) tests/cases/slice_pin_north.tcl > $(SLICE_FLOW_DIR)/check_bad_edit.log 2>&1 \
+	  $(PNR_OPEN) tests/cases/slice_floorplan_bad.tcl > $(SLICE_FLOW_DIR)/check_bad_edit.log 2>&1 \
 	  || (tail -20 $(SLICE_FLOW_DIR)/check_bad_edit.log; exit 1)
 	@grep "^Bad case" $(SLICE_FLOW_DIR)/check_bad_edit.log
 	@$(slice_env) CHECK_RULES=scripts/floorplan_slice_rules.tcl CHECK_DEF=$(SLICE_FLOW_DIR)/check_bad.def \
+	  CHECK_SETTINGS=tests/cases/slice_settings_bad.tcl \
 	  $(PNR_OPEN) scripts/check_floorplan.tcl > $(SLICE_FLOW_DIR)/check_bad.log 2>&1; status=$$?; \
 	  grep "^FAIL\|^Floorplan check" $(SLICE_FLOW_DIR)/check_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "floorplan-check-selftest: the check passed a bad slice"; exit 1; fi; \

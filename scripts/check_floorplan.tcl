@@ -1,9 +1,5 @@
 # Floorplan and scan check
 
-# Run in OpenROAD with CHECK_RULES (a rules file) and CHECK_DEF (the placed design). The rules
-# file calls one `rule KIND {options}` per target; a level can add its own kinds there as procs
-# named rule_KIND that take the options and return a list {ok message}.
-
 set failures 0
 set checked 0
 
@@ -58,25 +54,6 @@ proc box_side {box} {
     }
   }
   return $best
-}
-
-# Side of a macro on which most of its signal pins lie
-proc pin_side {inst} {
-  set box [$inst getBBox]
-  set votes [dict create west 0 east 0 south 0 north 0]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set gaps [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
-      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    set nearest [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
-    dict incr votes $nearest
-  }
-  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
 }
 
 proc is_filler {master} {
@@ -215,6 +192,43 @@ proc rule_orientation {options} {
   return [list $ok "$count macros, [llength $wrong] wrongly turned [lrange $wrong 0 3]"]
 }
 
+# Scan inputs and output ports that a net reaches, through buffers and inverters
+proc scan_reach {net flop_pattern} {
+  set flops {}
+  set ports {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match $flop_pattern $master_name]} {
+        lappend flops $inst
+      } elseif {[string match {BUF*} $master_name] || [string match {INV*} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
 # Scan chains: trace each from its scan input through SI and the flop's output to its scan output
 proc rule_chains {options} {
   set block [ord::get_db_block]
@@ -244,12 +258,12 @@ proc rule_chains {options} {
     set net [$bterm getNet]
     set length 0
     set seen [dict create]
+    set out_name "[dict get $options out]\[$k\]"
+    set end_ok 0
     while 1 {
-      set next {}
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match $flop_pattern [[[$iterm getInst] getMaster] getName]]} {
-          lappend next [$iterm getInst]
-        }
+      lassign [scan_reach $net $flop_pattern] next ports
+      if {$out_name in $ports} {
+        set end_ok 1
       }
       if {[llength $next] != 1} {
         break
@@ -262,12 +276,6 @@ proc rule_chains {options} {
       dict set seen [$inst getName] 1
       incr length
       set net [[$inst findITerm QN] getNet]
-    }
-    set end_ok 0
-    foreach end [$net getBTerms] {
-      if {[$end getName] eq "[dict get $options out]\[$k\]"} {
-        set end_ok 1
-      }
     }
     if {!$end_ok} {
       lappend problems "chain $k stops after $length flops short of its output"
@@ -337,9 +345,8 @@ proc rule_layers {options} {
 proc rule_settings {options} {
   set file [dict get $options file]
   set reader [interp create -safe]
-  $reader eval {array set ::env {}}
-  foreach name {PLATFORM_DIR SLICE_NETLIST SLICE_SDC SLICE_OUT TOP_NETLIST TOP_SDC TOP_OUT} {
-    $reader eval [list set ::env($name) unset]
+  foreach {name value} [array get ::env] {
+    $reader eval [list set ::env($name) $value]
   }
   set handle [open $file]
   set text [read $handle]
@@ -361,60 +368,9 @@ proc rule_settings {options} {
   return [list $ok "[file tail $file]: [expr {[llength [dict get $options values]] / 2}] values [join $wrong {, }]"]
 }
 
-# Channels: gaps between neighbouring macros of one master, and to the die edge away from the pins
-proc rule_channels {options} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set limit [expr {round([dict get $options max] * $dbu)}]
-  set master_name [dict get $options master]
-  set boxes {}
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend boxes [$inst getBBox]
-      lappend insts $inst
-    }
-  }
-  if {[llength $boxes] == 0} {
-    return [list 0 "no $master_name placed"]
-  }
-  set die [$block getDieArea]
-  set wide {}
-  foreach box $boxes inst $insts {
-    set sides [dict get $options sides]
-    if {[dict exists $options skip_pin_side] && [dict get $options skip_pin_side]} {
-      set sides [lsearch -all -inline -not -exact $sides [pin_side $inst]]
-    }
-    foreach side $sides {
-      switch $side {
-        west {set gap [expr {[$box xMin] - [$die xMin]}]}
-        east {set gap [expr {[$die xMax] - [$box xMax]}]}
-        south {set gap [expr {[$box yMin] - [$die yMin]}]}
-        north {set gap [expr {[$die yMax] - [$box yMax]}]}
-      }
-      foreach other $boxes {
-        if {$other eq $box} {
-          continue
-        }
-        set overlap_y [expr {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]}]
-        set overlap_x [expr {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]}]
-        switch $side {
-          west {if {$overlap_y && [$other xMax] <= [$box xMin]} {set gap [expr {min($gap, [$box xMin] - [$other xMax])}]}}
-          east {if {$overlap_y && [$other xMin] >= [$box xMax]} {set gap [expr {min($gap, [$other xMin] - [$box xMax])}]}}
-          south {if {$overlap_x && [$other yMax] <= [$box yMin]} {set gap [expr {min($gap, [$box yMin] - [$other yMax])}]}}
-          north {if {$overlap_x && [$other yMin] >= [$box yMax]} {set gap [expr {min($gap, [$other yMin] - [$box yMax])}]}}
-        }
-      }
-      if {$gap > $limit} {
-        lappend wide [format "%s of (%.1f %.1f) %.1f um" $side [um [$box xMin]] [um [$box yMin]] [um $gap]]
-      }
-    }
-  }
-  set ok [expr {[llength $wide] == 0}]
-  return [list $ok "[llength $boxes] macros, [llength $wide] channels over [dict get $options max] um [lrange $wide 0 3]"]
-}
-
 # Read the design and run the rules
+# The rules file sets lefs and rules, a list of {KIND options}. A level can add its own kinds
+# there as procs named rule_KIND that return {ok message}.
 set rules_file $::env(CHECK_RULES)
 set def_file $::env(CHECK_DEF)
 puts "Floorplan check of $def_file against $rules_file"

@@ -34,8 +34,9 @@ switch $step {
   }
 
   detail {
-    # Repair slew, capacitance and fanout
+    # Buffer the ports, then repair slew, capacitance and fanout
     estimate_parasitics -placement
+    buffer_ports
     repair_design
 
     # Legalize

@@ -48,7 +48,6 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M6
 set pin_layers {M3 M5}
-set pin_edge south
 
 # Pin order along the south edge, west to east. Lanes 0 to 7 sit above the west SRAM column and
 # lanes 8 to 15 above the east column, and the beat-wide write-back and fill buses feed both columns
