@@ -43,6 +43,38 @@ proc floorplan_top_rules {block max_channel max_layer} {
   floorplan_top_report "slice rows" [expr {[llength $north] > 0 && [llength $north] == [llength $south]}] \
     "[llength $north] north and [llength $south] south"
 
+  # Clamps beside the slice output pins they read
+  set farthest 0
+  set unclamped 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set loads 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] eq $inst} {
+          continue
+        }
+        incr loads
+        set load_box [[$load getInst] getBBox]
+        set dx [expr {max(0, max([$load_box xMin] - [$pin_box xMax], [$pin_box xMin] - [$load_box xMax]))}]
+        set dy [expr {max(0, max([$load_box yMin] - [$pin_box yMax], [$pin_box yMin] - [$load_box yMax]))}]
+        set farthest [expr {max($farthest, $dx + $dy)}]
+      }
+      if {$loads != 1} {
+        incr unclamped
+      }
+    }
+  }
+  floorplan_top_report "clamps beside pins" [expr {$unclamped == 0 && $farthest <= 6 * $dbu}] \
+    [format "%d slice outputs without exactly one reader, farthest clamp %.3f um from its pin, at most 6 um" \
+      $unclamped [expr {double($farthest) / $dbu}]]
+
   # Channels between slices and to the die edge
   set widest 0
   foreach row [list $north $south] {

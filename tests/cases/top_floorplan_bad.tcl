@@ -30,4 +30,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move one clamp 20 um away from its slice pin
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [lindex [lsearch -all -inline -not [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : ""}}] {}] 0]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        set clamp [$load getInst]
+        set location [$clamp getLocation]
+        $clamp setPlacementStatus PLACED
+        $clamp setLocation [expr {[lindex $location 0] + 20000}] [lindex $location 1]
+        puts "bad case: [$clamp getName] moved 20 um from its pin"
+      }
+    }
+    break
+  }
+}
+
 write_def $::env(TOP_RULES_DEF)
