@@ -181,15 +181,13 @@ module lmu_csr
           port <= PORT_DROP;
         end
 
-        PORT_DROP: begin
+        // wait for the request to drop
+        default: begin
           if (!csr_req) begin
             port <= PORT_IDLE;
           end
         end
 
-        default: begin
-          port <= PORT_IDLE;
-        end
       endcase
     end
   end

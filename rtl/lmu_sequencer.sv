@@ -284,14 +284,11 @@ module lmu_sequencer
         end
 
         // raise done a cycle after the state so that the state crosses first
-        STEP_FINISH: begin
+        default: begin
           command_done <= 1'b1;
           step <= (state_code == STATE_ON) ? STEP_ON : STEP_OFF;
         end
 
-        default: begin
-          step <= STEP_OFF;
-        end
       endcase
     end
   end
