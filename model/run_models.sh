@@ -6,25 +6,31 @@ set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 work="$root/build/model"
 limit=300
-threads=4
+threads=${MODEL_THREADS:-4}
 
 usage() {
-  echo "usage: $0 [--old-case1]"
+  echo "usage: $0 [--old-case1 | --set MODEL:CONSTANT=VALUE]"
   echo "  --old-case1  check the slice pipeline under the superseded lookup rule;"
   echo "               the model must find a counterexample, so the run fails"
+  echo "  --set        check one model with one constant changed"
 }
 
-old_case1=0
+override=""
 case "${1:-}" in
   "") ;;
-  --old-case1) old_case1=1 ;;
+  --old-case1) override="slice_pipe:OLD_CASE1_RULE=true" ;;
+  --set) override="${2:-}" ;;
   *) usage; exit 2 ;;
 esac
 if [ "${MODEL_OLD_CASE1:-0}" = 1 ]; then
-  old_case1=1
+  override="slice_pipe:OLD_CASE1_RULE=true"
+fi
+if [ -n "$override" ] && ! [[ "$override" =~ ^(l2_link|slice_pipe):[A-Z0-9_]+=[a-z0-9]+$ ]]; then
+  usage
+  exit 2
 fi
 
-# Check the checker
+# Check the tools
 if ! command -v rumur > /dev/null; then
   echo "model: rumur is not installed (apt-get install -y rumur)"
   exit 1
@@ -37,7 +43,7 @@ echo "model: $(rumur --version)"
 # Copy a model with one constant set, and fail if the constant is absent
 set_constant() {
   local source=$1 target=$2 name=$3 value=$4
-  sed -E "s/^([[:space:]]*$name:)[[:space:]]*[a-z]+;/\1 $value;/" "$source" > "$target"
+  sed -E "s/^([[:space:]]*$name:)[[:space:]]*[A-Za-z0-9]+;/\1 $value;/" "$source" > "$target"
   if ! grep -Eq "^[[:space:]]*$name: $value;" "$target"; then
     echo "model: constant $name not found in $source"
     return 1
@@ -81,7 +87,8 @@ check() {
   fi
   if [ $status -ne 0 ] || ! grep -q "No error found" "$log" || [ -z "$summary" ]; then
     sed -n '/error trace for the error/,/End of the error trace/p' "$log" \
-      | grep -E "error|failed|^Rule|^Startstate" | head -60
+      | awk 'NR > 1 && !message && NF { sub(/^[[:space:]]+/, ""); print; message = 1; next } /^(Startstate|Rule)/' > "$work/$name.trace"
+    head -60 "$work/$name.trace"
     echo "model: $name: FAIL (exit $status, $summary, full trace in $log)"
     return 1
   fi
@@ -90,13 +97,15 @@ check() {
 
 failed=0
 
-check l2_link "$root/model/l2_link.m" || failed=1
-
-if [ $old_case1 = 1 ]; then
-  set_constant "$root/model/slice_pipe.m" "$work/slice_pipe_old_case1.m" OLD_CASE1_RULE true
-  check slice_pipe_old_case1 "$work/slice_pipe_old_case1.m" || failed=1
-else
+if [ -z "$override" ]; then
+  check l2_link "$root/model/l2_link.m" || failed=1
   check slice_pipe "$root/model/slice_pipe.m" || failed=1
+else
+  model=${override%%:*}
+  setting=${override#*:}
+  name="${model}_$(echo "${setting%%=*}" | tr 'A-Z' 'a-z')"
+  set_constant "$root/model/$model.m" "$work/$name.m" "${setting%%=*}" "${setting#*=}"
+  check "$name" "$work/$name.m" || failed=1
 fi
 
 if [ $failed = 0 ]; then
