@@ -62,7 +62,7 @@ module lmu_csr
   logic [CSR_DATA_BITS-1:0]  read_word;
   logic                      command_write;
 
-  // core-side levels
+  // synchronize the core-side levels
   lmu_sync #(
     .WIDTH(6 + NUM_SLICES + 1)
   ) u_core_sync (
@@ -82,11 +82,11 @@ module lmu_csr
 
   assign settled = &settle_count;
 
-  // off 00, busy 01, on 11; 10 is only seen while a core reset crosses
+  // decode the crossed state, in which 10 appears only while a core reset crosses
   assign state_value = (state_sync == 2'b00) ? 2'd0 : (state_sync == 2'b11) ? 2'd1 : 2'd2;
   assign core_busy = (state_value == 2'd2);
 
-  // register contents
+  // assemble the register contents
   assign status_word = {16'b0, 8'(NUM_SLICES), 4'b0, aborted, error, state_value};
   assign bist_word = {23'b0, bist_completed_sync, 8'(bist_fail_sync)};
 

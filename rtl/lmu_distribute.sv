@@ -30,7 +30,7 @@ module lmu_distribute
 
   localparam int COLUMNS = NUM_SLICES / 2;
 
-  // one valid per slice
+  // load one valid per slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acc_valid <= '0;
@@ -41,7 +41,7 @@ module lmu_distribute
 
   assign empty = ~|acc_valid;
 
-  // one register per column of two slices, loaded only for its own slices
+  // load each column's register only for its own two slices
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic                      column_load;
     logic                      column_clk;

@@ -60,7 +60,7 @@ module lmu_issue
     end
   end
 
-  // access fields
+  // load the access fields
   lmu_clock_gate u_issue_gate (
     .clk_in(clk),
     .enable(issue_load),
@@ -88,7 +88,7 @@ module lmu_issue
     end
   end
 
-  // one counter per slice, zero while the slice is held in reset
+  // count credits per slice, holding zero while the slice is in reset
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_credit
     logic taken;
     assign taken = issue_send & issue_slice[s];

@@ -43,7 +43,7 @@ module lmu_l2_port
   localparam int CREDIT_BITS = 4;
   localparam int FOLD_BITS = SET_SHIFT + SET_BITS;
 
-  // undo the fold: the bits above the set are the tag, and they give back the low bits
+  // undo the fold, since the tag bits above the set give back the low offset bits
   function automatic logic [OFFSET_BITS-1:0] rebuild(
     input logic [TAG_BITS-1:0]  tag,
     input logic [FOLD_BITS-1:0] folded
@@ -93,7 +93,7 @@ module lmu_l2_port
   logic [NUM_SLICES-1:0][L2_ADDR_BITS-1:0] outstanding_addr;
   logic [NUM_SLICES-1:0]       fill_match;
 
-  // requests not already granted in this cycle
+  // skip requests already granted in this cycle
   assign miss_request = miss_valid & ~miss_grant;
   assign wb_request = wb_valid & ~wb_beat & ~wb_grant;
 
@@ -120,7 +120,7 @@ module lmu_l2_port
   assign start_miss = ~wb_first & ~choose_wb & (|miss_request) & (credits != '0);
   assign beat_taken = wb_first | start_wb | start_miss;
 
-  // grant registers; beat 1 follows beat 0 of the same slice in the next cycle
+  // grant beat 1 of a write-back in the cycle after beat 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_grant <= '0;
@@ -144,7 +144,7 @@ module lmu_l2_port
     end
   end
 
-  // credits, taken at grant so that a write-back holds both of its own
+  // take credits at grant, so that a write-back holds both of its own
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_pulse <= 1'b0;
@@ -155,7 +155,7 @@ module lmu_l2_port
     end
   end
 
-  // fields of the granted slice
+  // select the fields of the granted slice
   assign granted = miss_grant | wb_grant;
 
   always_comb begin
@@ -178,7 +178,7 @@ module lmu_l2_port
   // slice index modulo 2^SET_SHIFT equals the low folded bits
   assign request_addr = {rebuild(granted_tag, {granted_set, granted_low}), granted_half};
 
-  // request register, loaded every cycle so that it reads zero when idle
+  // load the request register every cycle so that it reads zero when idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_req_valid <= 1'b0;
@@ -196,7 +196,7 @@ module lmu_l2_port
 
   assign idle = ~wb_first & ~(|granted) & ~l2_req_valid;
 
-  // fill input register
+  // register the fill beat at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_in_valid <= 1'b0;
@@ -218,7 +218,7 @@ module lmu_l2_port
     fill_in_data <= l2_fill_data;
   end
 
-  // outstanding fill address of each slice, kept from its miss grant to its beat 1
+  // keep each slice's fill address from its miss grant to its beat 1
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_fill
     assign fill_match[s] = fill_in_valid & outstanding_valid[s] & (outstanding_addr[s] == fill_in_addr);
 
@@ -239,7 +239,7 @@ module lmu_l2_port
     end
   end
 
-  // route each beat to its slice; a beat that matches none is dropped
+  // route each beat to its slice and drop one that matches none
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= '0;

@@ -16,7 +16,7 @@ module lmu_nbr_pipe
   logic                      stage_clk;
   logic                      out_clk;
 
-  // valid bits, never reset so that no beat in flight is lost
+  // keep the valid bits without reset so that no beat in flight is lost
   always_ff @(posedge clk) begin
     stage_valid <= in_valid;
     out_valid <= stage_valid;

@@ -59,7 +59,7 @@ module lmu_request
     return offset ^ (offset >> 7) ^ (offset >> 14);
   endfunction
 
-  // head: the request whose groups are being issued
+  // head request, whose groups are being issued
   logic                         head_store;
   logic                         head_half;
   logic [ID_BITS-1:0]           head_tag;
@@ -68,7 +68,7 @@ module lmu_request
   logic [LANES-1:0]             head_remaining;
   logic                         head_clk;
 
-  // skid: one request taken while the head waits for the issuer
+  // skid entry, filled while the head waits for the issuer
   logic                         skid_valid;
   logic                         skid_single;
   logic                         skid_store;
@@ -122,7 +122,7 @@ module lmu_request
     end
   end
 
-  // lanes still to issue
+  // track the lanes still to issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_remaining <= '0;
@@ -133,7 +133,7 @@ module lmu_request
     end
   end
 
-  // head fields
+  // load the head fields
   lmu_clock_gate u_head_gate (
     .clk_in(clk),
     .enable(head_load),
@@ -149,7 +149,7 @@ module lmu_request
     head_data <= skid_valid ? skid_data : req_data;
   end
 
-  // skid fields
+  // load the skid fields
   lmu_clock_gate u_skid_gate (
     .clk_in(clk),
     .enable(skid_load),
@@ -176,7 +176,7 @@ module lmu_request
     assign lane_line[i] = {offset[OFFSET_BITS-1:FOLD_BITS], folded};
   end
 
-  // lowest remaining lane leads the group
+  // let the lowest remaining lane lead the group
   always_comb begin
     logic seen;
     seen = 1'b0;
@@ -195,16 +195,16 @@ module lmu_request
     end
   end
 
-  // lanes that share the leader's line
+  // group the lanes that share the leader's line
   for (genvar i = 0; i < LANES; i++) begin : g_group
     assign group[i] = head_remaining[i] & (lane_line[i] == leader_line);
   end
 
-  // slice index: the folded offset modulo NUM_SLICES
+  // take the slice index as the folded offset modulo NUM_SLICES
   if (POWER_OF_TWO) begin : g_slice_mask
     assign slice_index = leader_line[SLICE_BITS-1:0];
   end else begin : g_slice_mod3
-    // NUM_SLICES is 3 << SET_SHIFT: the index is {(h >> SET_SHIFT) mod 3, h[SET_SHIFT-1:0]}
+    // NUM_SLICES is 3 << SET_SHIFT, so the index is {(h >> SET_SHIFT) mod 3, h[SET_SHIFT-1:0]}
     function automatic logic [1:0] residue3(input logic [OFFSET_BITS-1:0] value);
       logic [31:0] padded;
       logic [1:0]  digit [16];
@@ -222,7 +222,7 @@ module lmu_request
       return digit[0];
     endfunction
 
-    // residues are taken per lane so that they run beside the leader select
+    // take residues per lane so that they run beside the leader select
     logic [LANES-1:0][1:0] lane_residue;
     logic [1:0]            leader_residue;
 
@@ -240,7 +240,7 @@ module lmu_request
     assign slice_index = SLICE_BITS'({leader_residue, leader_line[SET_SHIFT-1:0]});
   end
 
-  // line access for the issue register
+  // present the line access to the issue register
   assign access_valid = head_valid;
   assign access_store = head_store;
   assign access_half = head_half;

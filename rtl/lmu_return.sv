@@ -34,7 +34,7 @@ module lmu_return
     .pick(pick)
   );
 
-  // grant register
+  // load the grant register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_grant <= '0;
@@ -47,7 +47,7 @@ module lmu_return
     end
   end
 
-  // return register, loaded every cycle so that it reads zero between beats
+  // load the return register every cycle so that it reads zero between beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;

@@ -39,7 +39,7 @@ module lmu_sequencer
   // cycles a drain, flush or wake condition must hold before the next step
   localparam int QUIET_CYCLES = 4;
 
-  // state as it crosses to the register port: one bit changes per step
+  // encode the state so that one bit changes per step as it crosses
   localparam logic [1:0] STATE_OFF = 2'b00;
   localparam logic [1:0] STATE_BUSY = 2'b01;
   localparam logic [1:0] STATE_ON = 2'b11;
@@ -80,7 +80,7 @@ module lmu_sequencer
   logic                  quiet;
   logic                  quiet_done;
 
-  // register-port levels
+  // synchronize the register-port levels
   lmu_sync #(
     .WIDTH(4)
   ) u_command_sync (
@@ -143,7 +143,7 @@ module lmu_sequencer
 
   assign all_idle = &idle_q;
 
-  // condition of the current waiting step
+  // select the condition of the current waiting step
   always_comb begin
     case (step)
       STEP_WAKE: quiet = all_idle;
@@ -226,7 +226,7 @@ module lmu_sequencer
           step <= STEP_WAKE;
         end
 
-        // every slice idle: open the request port
+        // open the request port once every slice is idle
         STEP_WAKE: begin
           if (quiet_done) begin
             request_open <= 1'b1;
@@ -235,7 +235,7 @@ module lmu_sequencer
           end
         end
 
-        // every access returned and every credit back
+        // wait until every access has returned and every credit is back
         STEP_DRAIN: begin
           if (quiet_done) begin
             flush_request <= 1'b1;
@@ -244,7 +244,7 @@ module lmu_sequencer
           end
         end
 
-        // every dirty half-line written back and its last beat gone to L2
+        // wait until every dirty half-line is written back and its last beat has left
         STEP_FLUSH: begin
           if (quiet_done) begin
             flush_request <= 1'b0;
