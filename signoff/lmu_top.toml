@@ -67,7 +67,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "lmu_slice"
 lef = "$slice_views/lmu_slice.lef"
 gds = "build/flow_slice/final.gds"
-lib = { slow = "$slice_views/lmu_slice_slow.lib", typical = "$slice_views/lmu_slice_typical.lib", fast = "$slice_views/lmu_slice_fast.lib" }
+lib = { slow = "$slice_views/lmu_slice_slow.lib", typical = "$slice_views/lmu_slice_typ.lib", fast = "$slice_views/lmu_slice_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
