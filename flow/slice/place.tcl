@@ -39,6 +39,9 @@ switch $step {
     buffer_ports
     repair_design
 
+    # Repair setup paths on the placement's wire estimate
+    repair_timing -setup
+
     # Legalize
     detailed_placement
     optimize_mirroring
