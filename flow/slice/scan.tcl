@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set step $::env(SCAN_STEP)
 set db [ord::get_db]
 
+# Net of a port, made when the port has none
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -67,6 +68,7 @@ proc remove_tie {net} {
   }
 }
 
+# Every scan flop of the block
 proc scan_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {

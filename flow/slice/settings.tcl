@@ -33,7 +33,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* *_ASAP7_75t_SL}
 
 # floorplan
 set target_utilization 0.53
-set utilization_tolerance 0.03
 set core_aspect 0.70
 set core_margin 1.08
 set site asap7sc7p5t
