@@ -75,7 +75,7 @@ equiv-slice equiv-top:
 	  echo "equiv: the RTL leaves values open, so an x of the reference may take any value"; \
 	  relax="s/^golden_x: free/golden_x: dont_care/"; \
 	fi; \
-	sed -e '/^module /,/);/ s/, *scan_out\b//' -e 's/^\( *\)output\( .*\)\? scan_out;/\1wire\2 scan_out;/' $$netlist > $$job/in/net.v; \
+	sed -e '/^module /,/);/ { /^ *scan_out,$$/d; s/, *scan_out\b//; s/ *scan_out,//; }' -e 's/^\( *\)output\( .*\)\? scan_out;/\1wire\2 scan_out;/' $$netlist > $$job/in/net.v; \
 	cp -r $(SYNTH_DIR)/$(EQUIV_LEVEL)/stages $$job/in/stages; \
 	{ sed -e "$$relax" tools/eqcheck_$(EQUIV_LEVEL).yaml; echo "liberty_files: [$$libs]"; } > $$job/job.yaml; \
 	start=$$(date +%s); \
