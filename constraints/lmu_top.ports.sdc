@@ -49,7 +49,7 @@ set_input_delay {*}$csr -min 0 $csr_in
 set_output_delay {*}$csr -max 2500 $csr_out
 set_output_delay {*}$csr -min 0 $csr_out
 
-# Scan pins sit beside the request and return pins and take their budgets. The last chain runs on clk_csr.
+# Scan pins carry no functional traffic and shift runs at 10 ns, so they keep a nominal 100 ps outside the unit in both modes. The last chain runs on clk_csr.
 set last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
@@ -57,13 +57,13 @@ for {set chain 0} {$chain < $last} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 330 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 380 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$csr -max 330 [get_ports "scan_in\[$last\]"]
+set_input_delay {*}$csr -max 100 [get_ports "scan_in\[$last\]"]
 set_input_delay {*}$csr -min 0 [get_ports "scan_in\[$last\]"]
-set_output_delay {*}$csr -max 380 [get_ports "scan_out\[$last\]"]
+set_output_delay {*}$csr -max 100 [get_ports "scan_out\[$last\]"]
 set_output_delay {*}$csr -min 0 [get_ports "scan_out\[$last\]"]
 
 # rst_n and rst_csr_n are asynchronous and reach only the clear pins of their reset synchronizers.

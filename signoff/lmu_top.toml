@@ -19,11 +19,11 @@ sdc = ["constraints/lmu_top.shift.sdc"]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.33]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.38]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "req_*"
