@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Continuous-integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+threads=${CI_THREADS:-8}
+SIGNOFF_CMD=${SIGNOFF_CMD:-signoff}
+passed=0
+failed=0
+failed_steps=()
+
+# Run one step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "ci: $name FAIL ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+  grep -h "^SIGNOFF \|^FIGURE\|^floorplan check\|passed, .* failed" "$log_dir/$name.log" | sed 's/^/    /' | tail -n 5
+}
+
+# Judge the RTL and the testbench of both levels
+step function-slice $SIGNOFF_CMD run signoff/lmu_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff_function_slice
+step function-top $SIGNOFF_CMD run signoff/lmu_top.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff_function_top
+
+# Synthesize both levels and place the slice through global placement
+step synth make -s synth
+step slice-place make -s slice-ci
+
+# Prove the placed slice netlist equal to its RTL
+step equiv-slice make -s equiv-slice NETLIST=build/flow_slice/placed.v
+
+# Hold each level's constraints to its limits
+step early-slice $SIGNOFF_CMD run signoff/lmu_slice.toml -j "$threads" --early build/flow_slice/placed.def --out build/ci/signoff_early_slice
+step early-top $SIGNOFF_CMD run signoff/lmu_top.toml -j "$threads" --early build/synth/lmu_top/synth.v --out build/ci/signoff_early_top
+
+# Hold the placed slice to its floorplan and scan targets, and see the check fail on a bad case
+step floorplan-slice make -s slice-floorplan-check
+step floorplan-selftest make -s floorplan-check-selftest
+
+# Run the project's own checks on the RTL and their bad-input cases
+step reset-xcheck make -s reset-xcheck
+step isolation-rtl make -s check-isolation-rtl
+step checks-selftest make -s check-selftest
+
+echo "ci: failed steps: ${failed_steps[*]:-none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
