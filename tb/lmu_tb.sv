@@ -1233,11 +1233,17 @@ module lmu_tb;
       wait_idle("R3 loads");
       expect_consecutive(9, 8, "R3 loads to one slice");
 
-      // full store over a set of dirty lines, then reload all five (R1)
+      // full store over a set of dirty lines, then reload all five (R1), and again with the upper half first
       set = random_range(0, SETS - 1);
       for (int line = 0; line < 5; line++) begin
         lines[line] = fresh_line(slice, set);
         push_wave(1, lines[line]);
+      end
+      for (int line = 0; line < 5; line++) push_wave(0, lines[line]);
+      for (int line = 0; line < 5; line++) begin
+        lines[line] = fresh_line(slice, set);
+        push(make_request(1, 1, '1, lines[line]));
+        push(make_request(1, 0, '1, lines[line]));
       end
       for (int line = 0; line < 5; line++) push_wave(0, lines[line]);
       wait_idle("R1");
