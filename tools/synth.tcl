@@ -76,6 +76,10 @@ if {[llength $clamps]} {
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+set isolation_gate [get_cells -quiet -hierarchical u_isolation_gate]
+if {[llength $isolation_gate]} {
+    set_dont_touch $isolation_gate
+}
 puts "synth: [llength $clamps] clamp cells and [llength $gates] clock gates held"
 
 file delete -force $out/stages
