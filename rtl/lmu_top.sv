@@ -61,6 +61,7 @@ module lmu_top
   logic core_rst_n;
   logic csr_rst_n;
   logic isolation_pass;
+  logic isolation_open;
 
   // request path
   logic                                 request_open;
@@ -161,7 +162,16 @@ module lmu_top
 
   // Clamps pass while scan shifts, so that slice chains reach the top. Otherwise
   // they follow the sequencer and hold from the moment the core reset asserts.
-  assign isolation_pass = scan_en | (~isolate & core_rst_n);
+  // The enable is one kit gate so that synthesis cannot duplicate it, and the
+  // isolation audit and the power intent find it by this instance name.
+  assign isolation_open = ~isolate;
+
+  AO21x2_ASAP7_75t_L u_isolation_gate (
+    .A1(isolation_open),
+    .A2(core_rst_n),
+    .B(scan_en),
+    .Y(isolation_pass)
+  );
 
   // request register and address generator
   lmu_request u_request (

@@ -612,6 +612,23 @@ def trace_enable(driver_of, design, net, target, buffer_pattern):
     return net, inversions
 
 
+def fan_in_sources(driver_of, design, nets, root_name, depth):
+    """Names the instances and input ports within a few cell levels behind a net."""
+    found = set()
+    frontier = [net for net in nets.values() if net.name == root_name]
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for instance, pin in net.drivers:
+                if instance == "<port>":
+                    found.add(f"<port>/{pin}")
+                    continue
+                found.add(instance)
+                following += [entry[0] for entry in driver_of.get(instance, []) if entry[1] == "input"]
+        frontier = following
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks that every slice output pin reaches exactly one isolation clamp.")
     parser.add_argument("netlist", nargs="+", help="Verilog netlist files or one DEF")
@@ -619,6 +636,9 @@ def main():
     parser.add_argument("--slice-module", default="lmu_slice")
     parser.add_argument("--slices", type=int, default=8, help="expected number of slice instances")
     parser.add_argument("--enable", default="isolation_pass", help="net of the isolation enable (1 passes)")
+    parser.add_argument("--enable-source", default=None,
+                        help="regular expression of the isolation register; where synthesis renamed the enable net, "
+                             "the one common enable root must have this register and the scan_en port in its fan-in")
     parser.add_argument("--clamp-cells", default=r"AND2x\d+_ASAP7_75t_(L|R|SL|SRAM)$")
     parser.add_argument("--buffer-cells", default=r"(BUFx\d+\w*|HB\dxp67|INVx\d+\w*)_ASAP7_75t_(L|R|SL|SRAM)$")
     parser.add_argument("--lef", action="append", default=[], help="LEF files with pin directions")
@@ -704,7 +724,7 @@ def main():
             enable_net = nets.get(design.find(key))
     enable_roots = {}
     violations = []
-    if enable_net is None:
+    if enable_net is None and not arguments.enable_source:
         violations.append(f"isolation enable net {arguments.enable} not found")
     if len(slices) != arguments.slices:
         violations.append(f"{len(slices)} instances of {arguments.slice_module}, expected {arguments.slices}")
@@ -751,6 +771,23 @@ def main():
             if instance in clamps:
                 violations.append(f"{label}: clamp {instance} also serves another slice pin")
             clamps.add(instance)
+
+    if enable_net is None and arguments.enable_source:
+        if len(enable_roots) != 1:
+            violations.append(f"the clamps are enabled from {len(enable_roots)} different nets, not one: "
+                              + ", ".join(f"{name} ({count})" for name, count in sorted(enable_roots.items())))
+        else:
+            root_name = next(iter(enable_roots))
+            sources = fan_in_sources(driver_of, design, nets, root_name, depth=6)
+            source_pattern = re.compile(arguments.enable_source)
+            registers = sorted(name for name in sources if source_pattern.search(name))
+            print(f"check_isolation: enable net {root_name} (renamed), fan-in holds {', '.join(registers) or 'no isolation register'}"
+                  f"{' and port scan_en' if '<port>/scan_en' in sources else ''}")
+            if not registers:
+                violations.append(f"enable net {root_name} has no register matching {arguments.enable_source} in its fan-in")
+            if "<port>/scan_en" not in sources:
+                violations.append(f"enable net {root_name} does not depend on the port scan_en")
+        enable_roots = {}
 
     for name, count in sorted(enable_roots.items()):
         violations.append(f"{count} clamps are enabled from net {name}, which is not {arguments.enable}")

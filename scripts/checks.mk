@@ -14,11 +14,13 @@ $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v &: scrip
 	AUDIT_NETLIST_DIR=$(CHECKS_DIR)/netlist AUDIT_NETLIST_RTL="$(CHECKS_TOP_RTL)" \
 	  yosys -q -l $(CHECKS_DIR)/netlist/yosys.log -c scripts/check_isolation_netlist.tcl
 
-# Isolation audit of a top netlist (Verilog or DEF; a DEF also needs the slice LEF in ISOLATION_FLAGS)
+# Isolation audit of a top netlist (Verilog or DEF; a DEF also needs the slice LEF in ISOLATION_FLAGS).
+# Synthesis renames the enable net, so the audit finds it as the clamps' one common enable behind the sequencer's isolation register.
+ISOLATION_SOURCE ?= ^u_isolation_gate$$
 check-isolation: ISOLATION_NETLIST = $(or $(NETLIST),build/synth/lmu_top/synth.v)
 check-isolation: $(CHECKS_DIR)/netlist/lmu_slice_ports.v
 	$(PYTHON) scripts/check_isolation.py $(ISOLATION_NETLIST) --kit-lef \
-	  --slice-interface $(CHECKS_DIR)/netlist/lmu_slice_ports.v $(ISOLATION_FLAGS)
+	  --slice-interface $(CHECKS_DIR)/netlist/lmu_slice_ports.v --enable-source '$(ISOLATION_SOURCE)' $(ISOLATION_FLAGS)
 
 check-isolation-rtl: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_ports.v
 	$(PYTHON) scripts/check_isolation.py $(CHECKS_DIR)/netlist/lmu_top.v --kit-lef \
@@ -35,7 +37,7 @@ check-vt-unit:
 	$(PYTHON) scripts/check_vt_share.py lmu_top=$(TOP_NETLIST) lmu_slice=$(SLICE_NETLIST):8
 
 # Four-state reset check, on the RTL
-XCHECK_MODELS = tb/models/AND2x2_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_128x64.sv
+XCHECK_MODELS = tb/models/AND2x2_ASAP7_75t_L.sv tb/models/AO21x2_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_128x64.sv
 XCHECK_FILES = $(CHECKS_TOP_RTL) $(XCHECK_MODELS) tests/reset_xcheck_tb.sv
 
 reset-xcheck:

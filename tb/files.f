@@ -23,6 +23,7 @@ rtl/lmu_sram.sv
 rtl/lmu_sync.sv
 rtl/lmu_top.sv
 tb/models/AND2x2_ASAP7_75t_L.sv
+tb/models/AO21x2_ASAP7_75t_L.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
 tb/models/fakeram7_128x64.sv
 tb/lmu_ref_pkg.sv
