@@ -48,10 +48,12 @@ step early-top $SIGNOFF_CMD run signoff/lmu_top.toml -j "$threads" --early build
 # Hold the placed slice to its floorplan and scan targets, and see the check fail on a bad case
 step floorplan-slice make -s slice-floorplan-check
 step floorplan-selftest make -s floorplan-check-selftest
+step flow-selftest make -s slice-flow-selftest
 
 # Run the project's own checks on the RTL and their bad-input cases
 step reset-xcheck make -s reset-xcheck
 step isolation-rtl make -s check-isolation-rtl
+step isolation-synth make -s check-isolation
 step checks-selftest make -s check-selftest
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
