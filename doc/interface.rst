@@ -21,8 +21,8 @@ of the wave, and the word of lane ``i`` of a half-wave is always word ``i`` of i
 half-line. Two lanes of one half-wave therefore never write the same word. L2
 addresses are half-line addresses ``{o, h}`` (21 bits).
 
-``NUM_SLICES`` is a constant of the package ``lmu_pkg`` and is 8 or 6. It sets the
-following values.
+``NUM_SLICES`` is a constant of the package ``lmu_pkg``. It is 8, and the unit also
+supports 6. It sets the following values.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +313,11 @@ The unit compares the offsets of the active lanes and groups lanes with equal
 offsets. Each group becomes one access to one half-line, which carries the group's
 lanes. The unit issues one group per cycle, in the order of each group's lowest
 lane. A request in which every active lane has the same offset (a converged
-half-wave) is one access. When a request with ``K`` groups is taken at edge ``n``,
-``req_ready`` is low at edges ``n+1`` to ``n+K-1`` at least, and it can stay low
-longer while the slice that the next access needs has no queue space.
+half-wave) is one access. When a request with ``K`` groups (``K`` of 2 or more) is
+taken at edge ``n``, ``req_ready`` is low at edges ``n+1`` to ``n+K``, one edge
+longer than issuing the groups needs. A converged request leaves ``req_ready`` high,
+so converged requests can be taken in every cycle. ``req_ready`` can stay low longer
+while the slice that the next access needs has no queue space.
 
 A store writes the data of its active lanes and no other word. A store of all 16
 lanes to one offset allocates the half-line without reading L2. A store produces no
@@ -362,28 +364,38 @@ L2 link
 Requests
 ~~~~~~~~
 
-The L2 port sends one beat per cycle, and each beat uses one credit. A fill request
-is one beat with ``l2_req_write`` low and ``l2_req_beat`` low. A write-back is two
-beats with ``l2_req_write`` high and the same address, beat 0 (words 0 to 7) and
-then beat 1 (words 8 to 15) in consecutive cycles. A write-back starts only when the
-port holds two credits. The port arbitrates fairly between fill requests and
-write-backs, so neither waits without bound.
+The L2 port sends one beat per cycle, and each beat uses one credit, which the port
+takes when it grants the beat. A fill request is one beat with ``l2_req_write`` low
+and ``l2_req_beat`` low. A write-back is two beats with ``l2_req_write`` high and
+the same address, beat 0 (words 0 to 7) and then beat 1 (words 8 to 15) in
+consecutive cycles. A write-back starts only when the port holds two credits.
+
+Fill requests and write-backs take turns when both wait. When it is a write-back's
+turn, the port grants no fill request until it holds two credits, so fills that
+each take one credit cannot starve a write-back. Neither kind waits without bound.
 
 The beats of one slice leave in the order in which the slice made them, and a slice
 presents a fill request only after all of its earlier write-back beats have left.
 L2 must process the requests to one half-line in the order it receives them, so a
-fill that follows a write-back of the same half-line returns the written data.
-Requests to different half-lines may be processed in any order, and the order
-between the beats of different slices is free.
+fill that follows a write-back of the same half-line returns the written data. L2
+writes a write-back into its memory only when beat 1 arrives, and beat 1 without a
+beat 0 before it is a protocol error. Requests to different half-lines may be
+processed in any order, and the order between the beats of different slices is free.
 
 Credits
 ~~~~~~~
 
-Each cycle with ``l2_credit`` high returns one credit. The port holds no credit after
-reset. L2 announces its initial credits as pulses on ``l2_credit``, and the first may
-be sampled no earlier than the fourth ``clk`` edge after the first edge at which
-``rst_n`` is sampled high. L2 must give at least 2 credits and at most 15. The port
-keeps its credits across power-down, power-up and BIST.
+Each cycle with ``l2_credit`` high returns one credit. L2 returns the credit of a
+request when it takes the request from its buffer. For a fill request this is before
+the fill data leaves, not after. L2 must give at least 2 credits and at most 15. The
+port keeps its credits across power-down, power-up and BIST.
+
+The port holds no credit after reset. L2 announces its initial credits as pulses on
+``l2_credit`` only after the port's reset has ended. The first pulse may be sampled
+no earlier than the fourth ``clk`` edge after the first edge at which ``rst_n`` is
+sampled high. The port's reset ends two edges after that first edge, so the port
+counts pulses from the third edge on, and the rule leaves one edge of margin. A
+credit announced while the port is in reset would be lost for good.
 
 Fills
 ~~~~~
@@ -391,18 +403,23 @@ Fills
 L2 answers each fill request with two beats on ``l2_fill``, beat 0 (words 0 to 7)
 before beat 1 (words 8 to 15), both carrying the address of the request. The beats
 of one fill may have gaps between them, and the beats of fills for different slices
-may interleave. Each slice has at most one fill outstanding. The port routes each
-fill beat to the slice whose outstanding fill address matches ``l2_fill_addr``, and
-drops a beat that matches none. Fill beats are never refused, and they use no
-credit.
+may interleave. Fill beats are never refused, and they use no credit.
+
+Each slice has at most one fill outstanding. The port records a slice's fill address
+in the cycle in which it grants the slice's fill request, before the request leaves
+on ``l2_req``, and clears it when fill beat 1 of that address arrives. It routes each
+fill beat to the slice whose outstanding fill address matches ``l2_fill_addr``. A
+beat that matches none cannot occur under the rules of this section, and the port
+drops such a beat as a guard.
 
 Link reset
 ~~~~~~~~~~
 
-``rst_n`` is also the link reset. While it is low, L2 drops every unfinished request
-of this port, including a write-back with only one beat sent, and sends no fill and
-no credit for them. L2 ignores ``l2_req_valid`` at every edge at which ``rst_n`` is
-low. The port clears its credits, and ignores ``l2_credit`` and ``l2_fill_valid``
+``rst_n`` is also the link reset. While it is low, L2 drops every request in its
+buffer, including a write-back with only beat 0 received, and every fill beat and
+credit that it has not yet sent, and sends no fill and no credit for them. L2 ignores
+``l2_req_valid`` at every edge at which ``rst_n`` is low. The port clears its
+credits and its fill addresses, and ignores ``l2_credit`` and ``l2_fill_valid``
 until its own reset has ended, two ``clk`` edges after ``rst_n`` is first sampled
 high.
 
@@ -421,7 +438,32 @@ lie at multiples of 4.
 A read, a write to an address other than ``COMMAND``, a write of 0 to ``COMMAND``
 and an illegal command are acknowledged within 16 ``clk_csr`` cycles of the first
 edge at which ``csr_req`` is sampled high. A legal command is acknowledged when its
-transition is complete.
+transition is complete. The table gives the edge at which you first sample
+``csr_ack`` high, counting the edge that first samples ``csr_req`` as edge 1, as the
+testbench measured it (``test=commands`` and ``test=bist``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - ``csr_ack`` sampled high at edge
+   * - Read, write to another address, write of 0 to ``COMMAND``
+     - 2
+   * - Command while the unit is busy
+     - 4
+   * - Illegal command while the unit is off or on
+     - 7
+   * - Power-up
+     - 11
+   * - Power-down
+     - 35 to 400, with the amount of dirty data
+   * - BIST
+     - about 2,000
+
+After ``rst_csr_n``, the register port takes a request no earlier than the sixth
+edge at which ``rst_csr_n`` is sampled high. A request raised before then is held and
+taken at that edge.
 
 Registers
 ~~~~~~~~~
@@ -495,10 +537,12 @@ changes nothing, the error bits included. ``csr_rdata`` in the acknowledge cycle
 
 One handshake carries one command, so you can meet the busy state only after
 ``rst_csr_n`` has ended a handshake while the core was still carrying out its
-command. A command that the register port takes while the core is still busy is
-illegal. When the core has finished that command but its side of the handshake is
-not yet idle, a new command waits without acknowledge until it is idle, and is then
-judged against the new state.
+command. A command that reaches the register side while the state that it has
+synchronized is busy is illegal. It is acknowledged at once with ``STATUS.error`` set
+and never reaches the core. When the core has finished that command but its side of
+the handshake has not yet returned to idle, which takes a few ``clk_csr`` cycles, a
+new command waits without acknowledge until it is idle and is then judged against
+the new state.
 
 Power sequencing
 ----------------
@@ -507,9 +551,10 @@ The slice rail (VDD_SW) is switched by the chip's regulator. The top is always o
 The unit cannot sense the rail, so it leaves the off state only on a power-up
 command, and you must write that command only after the rail is up and stable.
 
-Power-up holds the slices in synchronous reset until every valid bit is clear,
-releases the reset and the isolation, waits until every slice is idle, loads the
-slice credits and then raises ``req_ready`` and acknowledges. The cache is empty
+Power-up holds the slices in synchronous reset for 16 ``clk`` cycles, which clears
+every valid bit, releases the reset, loads the slice credits and releases the
+isolation. It waits until every slice is idle, and then raises ``req_ready`` and
+acknowledges. The cache is empty
 after power-up, so every first access to a line reads L2 or allocates.
 
 Power-down drops ``req_ready``, completes every request that was taken before,
@@ -522,18 +567,20 @@ the acknowledge, and must keep it up from the power-up command until the next
 power-down acknowledge.
 
 While the unit is off, whether the rail is up or not, ``req_ready``, ``rsp_valid``
-and ``l2_req_valid`` are low and every output of the unit is at a known level. The neighbor bus and the register port keep working.
+and ``l2_req_valid`` are low and every output of the unit but ``nbr_out_data`` is at
+a known level (see Neighbor bus). The neighbor bus and the register port keep working.
 
 Memory BIST
 -----------
 
 A BIST command drops ``req_ready`` and drains and flushes the slices as power-down
-does. Every slice then runs a March C- test on its eight SRAMs, one
-SRAM at a time, so no slice accesses more than one SRAM in a cycle. The unit records the
-pass or fail of each slice in ``BIST_RESULT``, sets ``BIST_RESULT[8]``, resets the
-slices, reloads the credits, raises ``req_ready`` and acknowledges. The test takes
-10 SRAM cycles for each of the 128 words of each of the eight SRAMs, about 10,300
-``clk`` cycles after the flush. The cache is empty afterwards, and the flush has put
+does. Every slice then runs a March C- test on its eight SRAMs, one SRAM at a time,
+so no slice accesses more than one SRAM in a cycle. The unit records the pass or
+fail of each slice in ``BIST_RESULT``, sets ``BIST_RESULT[8]``, resets the slices,
+reloads the credits, raises ``req_ready`` and acknowledges. March C- makes 10 SRAM
+operations on each of the 128 words of each of the eight SRAMs, and a slice's test
+lasts 10,242 ``clk`` cycles. The whole command takes about 2,000 ``clk_csr`` cycles
+when little data is dirty. The cache is empty afterwards, and the flush has put
 its contents in L2, so traffic goes on with the same data.
 
 Neighbor bus
@@ -545,6 +592,9 @@ Neighbor bus
 its last value. The two stages have no reset and do not depend on the state of the
 unit, on either reset or on the slice rail, so no beat is lost while the unit is
 reset or off. ``nbr_out_valid`` is known two cycles after ``nbr_in_valid`` is known.
+``nbr_out_data`` is loaded only with a valid beat, so it is unknown until the first
+valid beat has reached it. Every other output is at a known level from the second
+edge of its clock after its reset is asserted.
 
 Scan
 ----

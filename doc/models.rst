@@ -83,44 +83,73 @@ the slice model checks deadlock only.
 Rules the models settle
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These rules belong to the specification. The models are written to them and pass
-with them.
+The models are written to the following rules and pass with them. Each rule belongs
+to the specification and is stated where it applies: the link rules in the
+Tolosa-LMU interface, section L2 link, and the slice rules in section Slice of this
+plan.
 
-#. A fill request takes a credit when the port sends it, and L2 returns that credit
-   when it takes the request, not when the fill data leaves.
-#. The port records a slice's outstanding fill address in the cycle in which it
-   grants the fill request, and clears it with fill beat 1. Fill beats of different
-   slices may interleave.
-#. When the port's arbiter picks a write-back with fewer than two credits in hand, it
-   holds that choice and grants no fill request until two credits are in hand.
-#. L2 writes a write-back into its memory only when beat 1 arrives. A write-back
-   with beat 0 received and beat 1 not yet processed is dropped at ``rst_n``, and L2
-   treats beat 1 without beat 0 as a protocol error.
-#. ``rst_n`` drops every request in L2's buffer, whether or not both beats of a
-   write-back have arrived, and every fill beat and credit in flight.
-#. L2 announces its initial credits only after the port's reset synchronizer has
-   released (the rule of at least 4 ``clk`` cycles after ``rst_n`` rises).
-#. With these rules no fill beat arrives that matches no outstanding address, so
-   dropping such a beat at the port is a guard only.
-#. A partial store sets its dirty bit at the end of its lookup cycle, together with
-   its read, and not with the merged write one cycle later, so that the same-cycle
-   bypass covers the access behind it.
-#. The SRAM output holds a load's data while the response register still holds an
-   ungranted beat. While it does, the lookup stage holds any access that reads the
-   SRAM (a load, a partial store, a victim read or a replayed load). Stores and
-   fill writes may proceed, because a write does not change the SRAM output.
-#. The miss register reads one dirty half of the victim at a time into the
-   write-back buffer, and reads the next only when both beats of the last have been
-   granted. A read clears that half's valid and dirty bits.
-#. The victim way is invalidated when its last dirty half has been read. The new
-   tag and valid bit are written with fill beat 1, or with the data of a full store
-   that needs no fill, so no way shows a new tag over old data.
-#. A full store to a present line whose half is invalid writes the half directly
-   and sets it valid and dirty.
-#. A parked load replays by reading the SRAM after fill beat 1 has been written.
-#. The sequencer raises ``flush_req`` only while the slice is idle. The flush reads
-   out the dirty halves one at a time, then clears every valid bit, and
-   ``flush_done`` rises once the write-back buffer is empty.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Rule
+     - Content
+     - Stated in
+   * - 1
+     - L2 returns a fill request's credit when it takes the request.
+     - Interface, L2 link, Credits
+   * - 2
+     - The port records a slice's fill address at the grant of its fill request and
+       clears it with fill beat 1.
+     - Interface, L2 link, Fills
+   * - 3
+     - A write-back whose turn it is holds out fill requests until two credits are
+       in hand.
+     - Interface, L2 link, Requests
+   * - 4
+     - L2 writes a write-back into its memory only when beat 1 arrives.
+     - Interface, L2 link, Requests
+   * - 5
+     - ``rst_n`` drops every request in L2's buffer, half-sent write-backs
+       included, and every fill beat and credit in flight.
+     - Interface, L2 link, Link reset
+   * - 6
+     - L2 announces its initial credits only after the port's reset has ended.
+     - Interface, L2 link, Credits
+   * - 7
+     - A fill beat that matches no outstanding address cannot occur, so dropping it
+       is a guard only.
+     - Interface, L2 link, Fills
+   * - 8
+     - A partial store sets its dirty bit at the end of its lookup cycle.
+     - Slice, Hits and stores
+   * - 9
+     - While the SRAM outputs hold an unread load result, no access reads the SRAMs.
+     - Slice, Queue and lookup
+   * - 10
+     - The victim's dirty halves are read out one at a time.
+     - Slice, Misses
+   * - 11
+     - No way shows a new tag over old data.
+     - Slice, Misses
+   * - 12
+     - A full store to a present line whose half is invalid writes directly.
+     - Slice, Hits and stores
+   * - 13
+     - A parked load replays by reading the SRAMs after fill beat 1 is written.
+     - Slice, Misses
+   * - 14
+     - The sequencer raises ``flush_req`` only while the slice is idle.
+     - Slice, Flush
+
+The RTL keeps two of these rules in a form that differs from the model, and the
+models' properties still hold for it. For rule 3, the port's arbiter lets fills and
+write-backs take turns, so a write-back that was picked only because no fill was
+waiting can be passed by one fill before it holds. For rules 10 and 11, the model
+clears a victim half's valid and dirty bits when the half is read, while the RTL
+keeps the victim's state until its last beat is granted and then writes the new tag
+with both halves invalid. No lookup runs during a miss, so no access sees the
+difference.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~

@@ -22,24 +22,29 @@ switched rail hold the data.
      - Module
      - Supply
      - Copies
-     - Planned cells
+     - Logic cells
      - SRAMs
    * - Top
      - ``lmu_top``
      - VDD (always on)
      - 1
-     - 19,000
+     - 27,624
      - none
    * - Slice
      - ``lmu_slice``
      - VDD_SW (switched)
      - ``NUM_SLICES``
-     - 25,000 each
+     - 19,349 each
      - 8 ``fakeram7_128x64`` each
 
-``NUM_SLICES`` is a constant of the package ``lmu_pkg``, because a hardened block
-is instantiated with no parameter override. It is 8 or 6. Peak bandwidth does not
-depend on it. Each slice holds 64 lines as 16 sets of 4 ways, each line as two
+The cell counts are those of the first synthesis, which also set ``NUM_SLICES``
+(see Size at first synthesis). ``NUM_SLICES`` is a constant of the package
+``lmu_pkg``, because a hardened block is instantiated with no parameter override.
+It is 8. The requirements also accept 6, and peak bandwidth does not depend on the
+choice. ``NUM_SLICES`` must be 6 or a power of two no larger than 8, because the RTL
+takes the slice index either as the low bits of the folded offset or as a residue
+modulo 3 above its lowest bit, and ``BIST_RESULT`` holds eight fail bits. Only 8 and
+6 have been synthesized and simulated. Each slice holds 64 lines as 16 sets of 4 ways, each line as two
 half-lines of 64 bytes, in eight SRAMs of 128 words by 64 bits. Tags, and the valid
 and dirty bits of each half-line, are flops. With 8 slices the unit holds 64 KB in
 64 SRAMs, and with 6 it holds 48 KB in 48.
@@ -82,6 +87,14 @@ and sets:
 package), 3 for 8 slices and 1 for 6. The tag is therefore 13 bits with 8 slices and
 15 with 6. ``NUM_SLICES`` divided by ``2^S`` is odd, so the lines of one slice
 spread over all 16 sets.
+
+With 8 slices the fold spreads a power-of-two stride over every slice and set. The
+directed bench run (``test=directed``) reports 128 lines at a stride of ``2^7``
+lines reaching all 8 slices and all 128 sets. With 6 slices the same stride is
+poorly spread: 96 lines from offset 0 reach only 2 of the 6 slices and 32 of the 96
+sets. The folded index of such a line is ``129k`` for the ``k``-th line, and 129 is
+a multiple of 3, so the residue modulo 3 never changes. This is a weakness of the
+6-slice option only.
 
 The SRAM address is ``{set, way, half}``. SRAM ``j`` holds the words of lanes ``2j``
 and ``2j+1`` of every half-line, lane ``2j`` in bits 31:0. L2 beat 0 (lanes 0 to 7)
@@ -154,10 +167,12 @@ Request register and address generator
 The request register takes one half-wave per cycle. The address generator compares
 the offsets of the active lanes, groups equal offsets and sends one line access per
 group per cycle to the issue register, lowest lane first. It also folds each group's
-offset into slice, set and tag. ``req_ready`` is low while the generator has groups
-of the current half-wave left, while the issuer stalls, while the unit is off or
-busy, and while the core reset synchronizer's output is asserted, which it gates
-directly so that it drops at once.
+offset into slice, set and tag. ``req_ready`` comes from a register. It drops in the
+cycle after a request of two or more groups is taken and opens again once the last
+group has entered the issue register. It also drops one cycle after the issuer
+stalls, and a skid entry holds the one request that can be taken in that cycle. It
+is low while the unit is off or busy, and while the core reset synchronizer's output
+is asserted, which gates it directly so that it drops at once.
 
 Issuer and distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +181,9 @@ The issuer sends each access on a broadcast bus with a valid bit per slice. A
 distribution register in each column of two slices repeats the bus into its slices.
 The issuer holds a credit counter per slice. Each counter is zero while its slice is
 held in reset and is loaded with ``QUEUE_DEPTH`` when the sequencer releases that
-reset. The issuer stalls in order when the target slice has no credit.
+reset. The issuer registers each ``acc_credit`` pulse where it arrives from the spine
+and adds it to the count in the next cycle. The issuer stalls in order when the
+target slice has no credit.
 
 Return mux
 ~~~~~~~~~~
@@ -184,9 +201,13 @@ L2 port
 The L2 port merges the slices' fill requests and write-back beats onto ``l2_req``
 with a fair arbiter. It counts credits, starts a write-back only with two credits in
 hand, grants a write-back's two beats on consecutive cycles, and rebuilds ``o`` from
-the slice index, set and tag. It keeps the one outstanding fill address of each
-slice, routes each fill beat to the slice whose address matches, and drops a beat
-that matches none. ``rst_n`` resets the port and its credits.
+the slice index, set and tag. Fill requests and write-backs take turns when both
+wait. It keeps the one outstanding fill address of each slice, routes each fill beat
+to the slice whose address matches, and drops a beat that matches none. Fill beats
+are registered at the port's input and again after the address match, so a beat
+reaches its slice two cycles after ``l2_fill_valid``. ``rst_n`` resets the port and its
+credits. The rules that the port and L2 keep are given in the Tolosa-LMU interface,
+section L2 link.
 
 Register port and sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,8 +280,9 @@ Handshakes with the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top sends one access per cycle at most, and only with a credit in hand.
-``acc_credit`` pulses for one cycle for each access that passes from the queue into
-lookup for the first time, a bypassed access included.
+``acc_credit`` comes from a register. It is high for one cycle for each access, in
+the cycle after the edge at which the access enters the lookup register, a bypassed
+access included. An access that replays after its own miss returns no second credit.
 
 ``rsp_valid`` holds with its data until the cycle in which ``rsp_grant`` is 1.
 ``rsp_grant`` is 1 for one cycle per beat, and the slice treats the beat as taken at
@@ -284,51 +306,90 @@ valid with it.
 Queue and lookup
 ~~~~~~~~~~~~~~~~
 
-Accesses enter a queue, which is bypassed when empty. An
-access enters the lookup register together with a copy of its set's four tags, valid
-bits and dirty bits, with a bypass for a tag or state bit written in the same cycle.
-The lookup cycle then compares the tags, chooses the hit way or a victim (an invalid
-way first, else the set's replacement pointer), and drives the SRAM address, chip
+Accesses enter a queue, which is bypassed when empty. An access enters the lookup
+register together with a copy of its set's four tags, valid bits, dirty bits and
+replacement pointer, with a bypass for set state that is written in the same cycle.
+The lookup cycle then compares the tags, chooses the hit way or a victim (the lowest
+invalid way, else the set's replacement pointer), and drives the SRAM address, chip
 enables and write enables. The requirements fix this path at one cycle, and it is
 the slice's critical path.
 
-An access leaves the queue only when its lookup completes. When the access ahead
-parks in the miss register, an access already in the lookup register is discarded,
-stays queued, and reads the tags again after the miss completes. Without this rule
-it would work from tags that the fill has since changed. Such an access has already
-returned its credit, so the queue holds one entry beyond the ``QUEUE_DEPTH`` that the
-credits cover.
+An access leaves the queue only when its lookup completes. The lookup register loads
+the next access at the edge at which the access in it completes or parks, so that
+the compare never reaches the register's load enable. When the access parks in the
+miss register, the access loaded behind it is discarded at once and stays queued.
+After the miss, the parked access and then those behind it read the tags again, so
+no access works from tags that the fill has since changed. The parked access keeps
+its queue entry after its credit has gone back, so the queue has ``QUEUE_DEPTH + 1``
+entries.
+
+The SRAM outputs hold a read result until the next read, so they serve as a second
+response stage. While they hold a load result and the response register holds a
+beat that is not granted in this cycle, the lookup stage holds a load or a partial
+store, because either would read the SRAMs. A full store and the fill writes may go
+on, because a write does not change the SRAM outputs. The miss register reads a
+victim only after the last load result has moved into the response register.
 
 Hits and stores
 ~~~~~~~~~~~~~~~
 
 A load hit reads the half-line from all eight SRAMs into the response register. A
-store of all 16 lanes writes the half-line directly when its line is present, or when
-it misses and the chosen victim has no dirty half, and then allocates without a
-fill. On such a miss the other half of the new line becomes invalid. A partial store
-whose half-line is valid is read, merged and written, which holds the SRAM port for
-one extra cycle.
+store of all 16 lanes writes the half-line directly when its tag hits, whether its
+half is valid or not, or when it misses and the chosen victim has no dirty half. It
+sets its half valid and dirty. On a miss it takes the victim way, whose other half
+becomes invalid, and no fill is made.
+
+A partial store whose half-line is valid is read, merged and written, which holds the
+SRAM port for one extra cycle. Its dirty bit is set at the end of the lookup cycle,
+together with the read, so that the same-cycle bypass gives it to the access behind.
 
 Misses
 ~~~~~~
 
-Every other case parks in the slice's single miss register, and the slice processes
-nothing else until it completes. These cases are a load or a partial store whose
-half-line is invalid, and a full store whose victim has a dirty half. When the tag
-hits but the half is invalid, the fill goes into the hit way, with no victim.
-Otherwise the victim's dirty halves are read into the write-back buffer and leave as
-two beats each. A load or a partial store then sends its fill request, the two fill
-beats are written into SRAMs 0 to 3 and 4 to 7, and the parked access replays. A full
-store writes its data once the victim is out, with no fill request. Replacement is
-per set.
+Every other case parks in the slice's single miss register, and the slice looks up
+nothing else until the miss completes. These cases are a load or a partial store
+whose half-line is invalid, and a full store whose victim has a dirty half. When the
+tag hits but the half is invalid, the fill goes into the hit way, with no victim.
 
-Flush and BIST
-~~~~~~~~~~~~~~
+Otherwise the miss register writes back the victim's dirty halves one at a time. It
+reads one half from all eight SRAMs into the write-back buffer, which sends it as two
+beats, and reads the next dirty half only after beat 1 of the last has been granted.
+The victim keeps its tag, valid and dirty bits while its halves leave, which is safe
+because no lookup runs during a miss. In the cycle after the last beat is granted, or
+at once when the victim has no dirty half, the miss register writes the new tag into
+the way with both halves invalid. No way therefore shows a new tag over old data.
 
-A flush writes back every dirty half-line and clears every valid bit. The memory
-BIST runs March C- (10 operations on each word) on one SRAM at a time, through a mux
-in front of the SRAM pins, so a slice never accesses more than one SRAM per cycle
-during BIST. Eight SRAMs of 128 words take 10,240 SRAM cycles.
+A load or a partial store then sends its fill request. Fill beat 0 is written into
+SRAMs 0 to 3 and beat 1 into SRAMs 4 to 7, and beat 1 also sets the half valid and
+clean. The miss register is then free, and the parked access replays from the head
+of the queue through a new lookup, which hits and reads the SRAMs after beat 1 has
+been written. A full store sends no fill request. It replays once the new tag is
+written, finds the way empty and writes it as a store over a clean victim.
+Replacement is per set, and the pointer moves past each way that is allocated.
+
+Flush
+~~~~~
+
+The sequencer raises ``flush_req`` only after it has drained the unit and every
+slice reports ``idle``. The slice also waits until its queue, its lookup register
+and its access input are empty. It then walks its 128 half-lines in ``{set, way,
+half}`` order, one per cycle, and writes back each dirty one as a miss does, clearing
+its dirty bit when beat 1 is granted. It then clears every valid bit and raises
+``flush_done``, which stays high until ``flush_req`` falls.
+
+BIST
+~~~~
+
+The memory BIST runs March C- on one SRAM at a time, through a mux in front of the
+SRAM pins, so a slice never accesses more than one SRAM per cycle during BIST. March
+C- makes ten operations on each word (w0, then r0 w1 and r1 w0 upwards, r0 w1 and
+r1 w0 downwards, then r0), and each read is compared over all 64 bits one cycle
+later. The 128 words of one SRAM take 1,280 cycles, and the eight SRAMs 10,240. A
+slice's test lasts 10,242 ``clk`` cycles, from the edge that samples ``bist_start``
+to the first edge that samples ``bist_done`` high: the 10,240 SRAM cycles, one cycle
+in which the last read is compared, and the cycle in which ``bist_done`` is first
+high. ``bist_fail`` is
+set when any read of any SRAM differs from its expected value.
 
 SRAM wrapper
 ~~~~~~~~~~~~
@@ -347,9 +408,10 @@ synchronous reset, the credit counters are zero and ``req_ready`` is low, becaus
 the unit cannot know whether the regulator has the slice rail up.
 
 Power-up runs only on a command that the register port writes after the rail is up.
-It holds the slices in synchronous reset for a fixed number of cycles that clears
-every valid bit, releases the reset, releases isolation, checks that every slice
-reports ``idle``, loads the credit counters, opens ``req_ready`` and acknowledges.
+It holds the slices in synchronous reset for 16 ``clk`` cycles, which clears every
+valid bit, then releases the reset, loads the credit counters and releases isolation.
+Once every slice has reported ``idle`` for 4 cycles, it opens ``req_ready`` and
+acknowledges.
 
 Power-down closes ``req_ready``, drains every access in flight, raises ``flush_req``
 in every slice, waits for every ``flush_done`` and for the last write-back beat to
@@ -377,10 +439,12 @@ Tolosa-LMU interface, sections Register port and Resets.
 Floorplan
 ---------
 
-The top is about 570 um by 285 um. The slices form two rows of four around an
-east-west spine about 80 um tall. The north row is placed in R0 and the south row in
-MX, so that every slice's pin edge faces the spine. Channels between slices, and
-between slices and the die edge, are 12 um wide at most.
+The top's die is 568.0 um by 283.2 um. The slices form two rows of four around an
+east-west spine, which is 80.2 um tall between the slice rows and holds 79.1 um of
+standard-cell rows. The north row is placed in R0 and the south row in MX, so that
+every slice's pin edge faces the spine. The channels between slices and at the west
+and east edges are 10.0 um wide, and those at the north and south edges 10.3 um,
+within the requirements' 12 um. The channels hold no cell rows.
 
 The west end of the spine holds the request register, the address generator, the
 issuer and the return register. The east end holds the L2 port, the register port
@@ -393,8 +457,8 @@ south edge. The slices use M1 to M6 only, so M7 is free above them, but no
 repeater can sit inside a slice. The bus therefore spans a slice row without a
 repeater, and its repeaters sit in the edge channels and the spine.
 
-A slice is about 130 um by 92 um. Its signal pins lie on the spine-facing edge on M3
-and M5. The SRAMs stand in two columns of four on the east and west sides. The SRAM's
+A slice's die is 129.4 um by 91.3 um, around a core of 127.3 um by 89.1 um. Its
+signal pins lie on the spine-facing edge on M3 and M5. The SRAMs stand in two columns of four on the east and west sides. The SRAM's
 pins are on its west edge, so the west column is mirrored (MY) and both columns face
 a central logic column. The queue and the response register sit next to the pin
 edge, and the tags and lookup between the two SRAM columns.
@@ -468,42 +532,49 @@ store, half, set, tag, id, lanes and data), fill data west (256), return data we
 control signals at the densest point, about 1,750 signals run east-west on the two
 horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), which give 20.8 and 15.6
 tracks per um. If 60% of these tracks carry the buses, and the rest serves the
-spine's own cells and grid, the spine needs 1,750 / (0.6 x 36.4) = 80 um. The cells
-of the top (clamps, wide registers, muxes) fill only a small part of 570 um by 80 um,
-so wiring, not area, sets the height.
+spine's own cells and grid, the spine needs 1,750 / (0.6 x 36.4) = 80 um. The top's
+27,624 cells take 3,880 um² at synthesis, under a tenth of the spine's rows, so
+wiring, not area, sets the height.
 
 Slice size
 ~~~~~~~~~~
 
-The requirements estimate 25,000 cells per slice. About 6,100 of them are scan flops (queue,
-lookup, miss and response registers, write-back and merge buffers, tags and state)
-at 0.3645 um² each, and the rest are gates at about 0.065 um² on average, which
-gives about 3,450 um² of logic. The eight SRAMs take 8 x 16.72 um x 21.6 um =
-2,889 um². At 53% utilization the slice needs (3,450 + 2,889) / 0.53 = 11,960 um²,
-which is 130 um by 92 um. A column of four SRAMs is 86.4 um tall and fits the 92 um
-height. These figures are estimates until the first synthesis.
+The slice floorplan is sized from the synthesized netlist. Its 19,358 cells (the
+19,349 logic cells with their buffers and ties) take 2,761.3 um². The 4,910 flops
+that become scan flops add 357.9 um², and the eight SRAMs take 8 x 16.72 um x
+21.6 um = 2,889.2 um². At the requirements' 53% utilization the core needs
+(2,761.3 + 357.9 + 2,889.2) / 0.53 = 11,336.7 um². At an aspect of 0.7 the core is
+89.1 um tall, which holds a column of four SRAMs (87.5 um with their spacing), and
+127.3 um wide. A margin of 1.08 um on every side gives the die of 129.4 um by
+91.3 um. After placement, with port buffers and timing repair, the cells and SRAMs
+fill 55.3% of the core.
+
+The plan estimated 25,000 cells per slice, about 6,100 of them scan flops, and a
+slice of 130 um by 92 um. Synthesis gives fewer flops (4,918) and fewer gates.
 
 Slice pins
 ~~~~~~~~~~
 
 A slice has 824 inputs and 839 outputs with 8 slices (1,663 pins, six more with 6
-slices). On the 130 um pin edge, M3 (36 nm pitch) and M5 (48 nm pitch) give 3,611 and
-2,708 tracks, so the pins use about one track in four. Every output has a clamp, so
+slices). On the 129.4 um pin edge, M3 (36 nm pitch) and M5 (48 nm pitch) give 3,594
+and 2,696 tracks, so the pins use about one track in four. Every output has a clamp, so
 the top holds 8 x 839 = 6,712 clamps.
 
 Floorplan arithmetic
 ~~~~~~~~~~~~~~~~~~~~
 
-Four slices of 130 um in 570 um leave 50 um, which is five gaps of 10 um. Two slices
-of 92 um and the 80 um spine in 285 um leave 21 um, which is two edge channels of
-10.5 um. Both are under the 12 um limit.
+Four slices of 129.4 um and five channels of 10.0 um make the die 568.0 um wide.
+Two slices of 91.3 um, the spine of 80.2 um and two edge channels of 10.3 um make it
+283.2 um tall, about half its width. The channels are 10 um rounded up to the site
+and row grids, under the 12 um limit.
 
 Credit loop
 ~~~~~~~~~~~
 
-A credit spent at the issue register (edge 1) is spent again only after the access
-passes the distribution register (edge 2), enters lookup (edge 3) and its credit is
-counted in the issuer (edge 4). The issuer can use it at edge 5, so the loop is 4
+An access takes its credit when it moves from the issue register into the
+distribution register (edge 2). It enters lookup at edge 3, and ``acc_credit`` is
+high in the next cycle. The issuer registers the pulse at edge 4 and adds it to the
+count at edge 5, so the credit can send another access at edge 6. The loop is 4
 cycles, and one access per cycle to one slice needs 4 credits. ``QUEUE_DEPTH`` is 4,
 so the loop has no spare cycle. The slice therefore returns the credit from the
 edge at which the access enters lookup, and a register added anywhere on the loop
@@ -564,11 +635,42 @@ Slice port budgets
 Size at first synthesis
 -----------------------
 
-``NUM_SLICES`` is set at the first synthesis. You count the logic cells of one slice
-and of the top, and choose the value (6 or 8) whose total of top plus
-``NUM_SLICES`` slices comes nearest 219,000 cells. Both values must elaborate and
-pass the short bench runs. The counts, and the correction of the top's planned size
-that they give, are in the README's targets table.
+``NUM_SLICES`` was set at the first synthesis, to the value whose total of the top
+plus ``NUM_SLICES`` slices comes nearest the requirements' 219,000 cells. Both levels
+were synthesized with the project's synthesis script at high effort, at the SS
+corner with LVT cells (``make synth``). The counts below are logic cells, without
+buffers or tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 8 slices
+     - 6 slices
+   * - ``lmu_slice``
+     - 19,349
+     - 19,517
+   * - ``lmu_top``
+     - 27,624
+     - 24,918
+   * - Unit
+     - 8 x 19,349 + 27,624 = 182,416
+     - 6 x 19,517 + 24,918 = 142,020
+
+The 6-slice counts come from a synthesis with ``NUM_SLICES`` set to 6 in a copy of
+the package, which is not kept. 182,416 is nearer 219,000, so ``NUM_SLICES`` is 8.
+The unit is 17% below the requirements' figure because the slice is smaller than
+estimated. With 6 slices the storm, load-hit, random, core-reset, command and
+directed runs of the testbench also passed, with 63.10 bytes per cycle in the storm
+and a load hit of 7 cycles.
+
+The top exceeds its planned 19,000 cells because it holds 6,712 clamps, one for each
+slice output, and about 7,300 flops in its request, issue, distribution, return, L2
+and register-port stages. Its planned size is corrected to the synthesized count,
+with no function removed. The slice is below its estimate of 25,000 cells, with
+4,918 flops against the 6,100 estimated. Later syntheses of the RTL move the counts
+by a few tens of cells (27,600 for the top in the latest ``make synth``), which does
+not change the choice.
 
 Verification
 ------------
@@ -576,13 +678,16 @@ Verification
 The testbench is self-checking and uses a reference model package that holds private
 memory by half-line and lane, L2's memory, the address map and the return rules. It
 checks every return and register read, that no transfer is accepted while its logic
-is in reset, and that no output is unknown after reset. Every run starts with the
-power-up command on the register port and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+is in reset, and that no valid, ready or scan output is unknown after reset. Its L2
+model keeps the link rules of the Tolosa-LMU interface, section L2 link, and gives
+8 credits, or 2 in the back-pressure run. Every run starts with the power-up command
+on the register port and ends with ``BENCH PASS`` or ``BENCH FAIL``. ``make bench``
+runs the twelve runs in the four-state simulator and ``make bench-verilator`` in
+Verilator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - Run
      - Traffic
@@ -591,9 +696,9 @@ power-up command on the register port and ends with ``BENCH PASS`` or
        allocating stores over dirty victims. Prints ``FIGURE bytes_per_cycle``.
    * - ``test=load_hit``
      - Single load hits without contention. Prints ``FIGURE load_hit_cycles``.
-   * - ``test=random``
-     - Divergence, partial stores, misses, power-of-two strides, loads with no
-       active lane.
+   * - ``test=random``, seeds 1 and 2
+     - Divergence, partial stores, misses, crowded sets, power-of-two strides, loads
+       with no active lane.
    * - ``test=backpressure``
      - Random traffic with L2 at its minimum of two credits.
    * - ``test=reset_core``
@@ -611,12 +716,38 @@ power-up command on the register port and ends with ``BENCH PASS`` or
    * - ``test=neighbor``
      - Neighbor traffic every cycle across an ``rst_n`` pulse.
    * - ``test=directed``
-     - Directed cases for review findings R1, R3, R12 and R14 and second-review case
-       S1.
+     - The address map over all 2^20 offsets for 8 and 6 slices, with the stride
+       report, then in every slice the cases of review findings R1, R3, R12 and R14
+       and of second-review case S1.
 
 ``bytes_per_cycle`` counts active-lane bytes accepted per cycle over the measured
-window, and its goal is at least 60. ``load_hit_cycles`` is counted as in the
-pipeline table, and its goal is 8 at most. The measured figures, with the runs that
-made them, are in the README's targets table.
+window. ``load_hit_cycles`` is counted as in the pipeline table. All twelve runs pass
+in both simulators on the current RTL, with the figures below in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Measured
+     - Run
+   * - Bytes per cycle in the storm
+     - 60 or more
+     - 64.00
+     - ``test=storm``
+   * - Load hit without contention
+     - 8 cycles or fewer
+     - 7 cycles
+     - ``test=load_hit``
+
+The project's own checks beside the testbench are the four-state reset check of the
+top (``make reset-xcheck``), in which no control output is unknown after either
+reset, with the slice outputs forced unknown while the slices are off, and the
+isolation audit of every net from a slice into the top. Both run in CI on the RTL.
+The reset check passes with 1,738 output checks and none unknown. The audit
+(``make check-isolation-rtl``) finds the 6,712 clamps and no net that reaches another
+cell first. The audit on the routed netlists, the power-cycle simulation on the
+routed netlists, the scan shift simulation through every chain and flat timing
+across the hierarchy are planned and have not run.
 
 .. include:: models.rst
