@@ -14,6 +14,7 @@ include tools/pnr_top.mk
 include flow/flow.mk
 include flow/flow_top.mk
 include scripts/checks.mk
+include scripts/sims.mk
 
 .PHONY: help ci model signoff-function signoff-early signoff views
 
