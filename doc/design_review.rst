@@ -7,7 +7,8 @@ findings of that review, and rows S1 to S4 come from a second review of the fixe
 plan. No requirement was eased.
 
 Bench runs are named by their plusarg (``test=storm`` and so on). The two protocol
-models are the L2 link model and the slice pipeline model.
+models are the L2 link model and the slice pipeline model. A cover marked planned has
+not run yet. Every bench run named here passes on the current RTL in both simulators.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,8 @@ models are the L2 link model and the slice pipeline model.
      - serious
      - A full store writes directly only on a hit or over a clean victim. Otherwise
        it parks, writes back the victim's dirty halves, then writes with no fill.
-     - ``test=directed``, slice pipeline model
+     - ``test=directed`` (a full store over four dirty lines of one set, with
+       either half stored first, then loads of all five), slice pipeline model
    * - R2
      - A store-heavy storm needs two write-back beats per stored half-line, and the
        L2 port carries one beat per cycle, so allocating stores alone cap the unit at
@@ -34,7 +36,7 @@ models are the L2 link model and the slice pipeline model.
      - The storm is defined as about 5/8 loads that hit and 3/8 allocating stores
        over fully dirty victims, which uses about 75% of the L2 port. The goal stays
        at 60 bytes per cycle.
-     - ``test=storm`` (``bytes_per_cycle``)
+     - ``test=storm`` (64.00 bytes per cycle)
    * - R3
      - With a two-entry queue the credit loop stalls the second access of a wave to
        the same slice, and the in-order issuer then stalls every slice (32 to 57 bytes
@@ -42,7 +44,8 @@ models are the L2 link model and the slice pipeline model.
      - serious
      - The queue, and so the credits, hold at least 4 accesses, sized to the
        measured loop. An access that bypasses the queue returns its credit.
-     - ``test=directed`` (8 half-waves in a row to one slice), ``test=storm``
+     - ``test=directed`` (8 half-waves to one slice, taken on consecutive cycles),
+       ``test=storm``
    * - R4
      - The kit's SRAM Liberty charges 1.345 pJ on every clock edge, accessed or not.
        IR analysis would see about 7 times the SRAM power of the budget.
@@ -50,15 +53,16 @@ models are the L2 link model and the slice pipeline model.
      - Each SRAM clock is gated by its chip enable. The macro power setting stays
        unset, and the IR report states 2.85 mW per access against the requirements'
        2.0 mW.
-     - Sign-off power and IR at both levels
+     - Sign-off power and IR at both levels (planned, needs the routed layout)
    * - R5
      - Power-of-two wave strides put every wave's copy of a stack slot in one slice
        and one set, so half the sets go unused and a storm hits one slice.
      - serious
      - Offsets are folded (``h = o ^ (o >> 7) ^ (o >> 14)``) before the slice and set
-       are taken. The tag is taken from ``o``, so ``o`` is rebuilt exactly.
-     - Reference-model check that the map is one-to-one for 6 and 8 slices,
-       ``test=random`` (power-of-two strides)
+       are taken. The tag is taken from ``o``, so ``o`` is rebuilt exactly. With 6
+       slices a stride of ``2^7`` lines still reaches only 2 of the 6 slices.
+     - ``test=directed`` (map one-to-one for 8 and 6 slices over all ``2^20``
+       offsets, stride report), ``test=random`` (power-of-two strides)
    * - R6
      - ``rst_n`` alone while the slice rail is off. Power-up ran at once and released
        isolation on a dead rail, so unknown values reached ``rsp_valid`` and
@@ -67,7 +71,8 @@ models are the L2 link model and the slice pipeline model.
      - The sequencer resets to off, with isolation on from the reset synchronizer,
        slices in reset, no credits and ``req_ready`` low. Power-up runs only on
        command.
-     - ``test=commands``, power-cycle simulation on the final netlists
+     - ``test=commands``, four-state reset check (slice outputs forced unknown),
+       power-cycle simulation on the routed netlists (planned)
    * - R7
      - ``rst_n`` alone with a fill outstanding. A new miss after the reset received
        the old fill. A half-sent write-back or credits counted twice also broke the
@@ -76,7 +81,8 @@ models are the L2 link model and the slice pipeline model.
      - ``rst_n`` is the link reset. L2 drops unfinished requests and announces its
        credits again at least 4 cycles after release. The port keeps each slice's
        fill address and drops unmatched beats.
-     - ``test=reset_core``, L2 link model
+     - ``test=reset_core``, L2 link model (traces of a half-sent write-back and of
+       early credits)
    * - R8
      - ``rst_csr_n`` pulses during a long BIST. The next power-down raised the request
        again, the old BIST acknowledge completed it, and the rail was dropped with
@@ -119,7 +125,8 @@ models are the L2 link model and the slice pipeline model.
      - minor
      - L2 gives at least two credits, a write-back starts only with two, and fills
        and write-backs are arbitrated fairly.
-     - L2 link model (deadlock), ``test=backpressure`` (two credits)
+     - L2 link model (deadlock, one-credit trace), ``test=backpressure`` (two
+       credits)
    * - R14
      - A partial store to a line whose tag hits with the half invalid chose a victim,
        so the line could sit in two ways.
@@ -132,50 +139,55 @@ models are the L2 link model and the slice pipeline model.
      - minor
      - The tree leads each slice clock pin by the slice's insertion delay, and flat
        timing checks the crossings.
-     - Flat timing at FF and SS
+     - Flat timing at FF and SS (planned)
    * - R16
      - Reading the tags, comparing and driving the SRAM address in one cycle came to
        about 1,040 ps at SS with derate and uncertainty.
      - minor
      - The set's tags and state are read into the lookup register with the access,
        with a same-cycle bypass. The lookup cycle keeps only compare to address.
-     - Slack of the lookup path at SS, slice pipeline model (bypass)
+     - Slice timing after placement at SS (worst slack +32.7 ps), sign-off timing
+       (planned), slice pipeline model (bypass trace)
    * - R17
      - The top's fixed items (clamps, wide registers, muxes) already come near the
        19,000-cell estimate.
      - minor
      - The top is counted at the first synthesis and its planned size corrected,
        with no function cut.
-     - Cell count at first synthesis, in the README's targets table
+     - First synthesis: top 27,624 cells, slice 19,349 (specification, section Size
+       at first synthesis)
    * - S1
      - A load to absent line X parks in the miss register while the next access to
        that set already holds a copy of the old tags in the lookup register. After
        the fill, a load to the other half of X misses again and puts X in a second
        way, and a load to line V in way 0 hits even if X has replaced V.
      - serious
-     - An access leaves the queue only when its lookup completes. When the access
-       ahead parks, the one in the lookup register is discarded, stays queued and
-       reads the tags again after the miss.
+     - Fixed in the slice RTL. An access leaves the queue only when its lookup
+       completes. The access loaded behind one that parks is discarded, stays
+       queued and reads the tags again after the miss.
      - Slice pipeline model (counterexample under the old rule), ``test=directed``
    * - S2
      - The other half of a wave reuses the tag of a load whose lanes have not all
        returned. The return port cannot tell the two loads apart.
      - serious
-     - A tag names one half-wave load and is not reused, by either half of the wave,
-       until all of its lanes have returned. This is a rule for the user.
-     - ``test=storm``, ``test=random`` (each outstanding load has its own tag)
+     - Fixed in the specification. A tag names one half-wave load and is not
+       reused, by either half of the wave, until all of its lanes have returned.
+       This is a rule for the user.
+     - The testbench keeps the rule in every run, so each outstanding load has its
+       own tag
    * - S3
      - BIST on all eight SRAMs of every slice at once makes 64 SRAM accesses per
        cycle, far above the storm's about 11, which sets the IR budget.
      - serious
-     - Each slice tests one SRAM at a time with March C-, 8 accesses per cycle with 8
-       slices.
-     - ``test=bist``, sign-off IR at storm power
+     - Fixed in the slice RTL. Each slice tests one SRAM at a time with March C-,
+       8 accesses per cycle with 8 slices.
+     - ``test=bist``, sign-off IR at storm power (planned)
    * - S4
      - ``rst_n`` alone while a register command is pending. The register side waited
        forever for an acknowledge that the reset core would never send.
      - serious
-     - The core side holds a reset indication until the register side has seen it.
-       The register side then acknowledges the pending command with error and
-       aborted set, and starts no new command until the core side is idle.
-     - ``test=reset_core``, ``test=commands``
+     - Fixed in the top RTL. The core side holds a reset indication until the
+       register side has seen it. ``rst_n`` ends a pending command, which the
+       register side acknowledges with error and aborted set, and it starts no new
+       command until the core side is idle.
+     - ``test=reset_core`` (a power-down ended by ``rst_n``)
