@@ -1,8 +1,8 @@
 Tolosa-LMU integration notes
 ============================
 
-Tolosa-LMU is placed once in each shader core, as a hard block about 570 um by
-285 um. It has an always-on top on VDD and ``NUM_SLICES`` slices on the switched
+Tolosa-LMU is placed once in each shader core, as a hard block of 568.0 um by
+283.2 um. It has an always-on top on VDD and ``NUM_SLICES`` slices on the switched
 rail VDD_SW, with a shared VSS. The chip's regulator switches VDD_SW, and the unit's
 sequencer, driven through the register port, prepares the slices for each change.
 These notes give what you need to place the block in the chip. The behaviour at the
@@ -11,7 +11,10 @@ ports is specified in the Tolosa-LMU interface.
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from a clean checkout (see the README).
+The views below are handed over. The constraints and the UPF are kept in the
+repository. The slice's placement flow writes its LEF and timing views, which the top
+uses while it is built. The routed views (GDS, netlists, SPEF, and the top's LEF and
+Liberty) and the audit of the routed netlists are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +158,9 @@ asserted, until the next power-up command is written. While the unit is busy or 
 and during scan, VDD_SW must stay up. Before you write the power-up command, the
 rail must be up and stable, because the unit cannot sense it.
 
-While the unit is off, every output of the block stays at a known level, the
-register port answers, and the neighbor bus runs.
+While the unit is off, every output of the block but ``nbr_out_data`` stays at a
+known level, the register port answers, and the neighbor bus runs. ``nbr_out_data``
+has no reset and is unknown until the first neighbor beat has passed.
 
 Power-down and power-up sequence
 --------------------------------
