@@ -8,3 +8,6 @@ sims_sim = $(SIMS_SIM) sim --top $(1) --seed 1 --threads $(SIMS_THREADS) --times
 
 # Netlists run without cell timing; DEFINES are macro names: $(call sims_netlist,DEFINES)
 sims_netlist = -nospecify $(addprefix -D ,$(1))
+
+# Include folder for a generated header: $(call sims_incdir,DIR)
+sims_incdir = -I $(1)
