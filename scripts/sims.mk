@@ -3,6 +3,7 @@
 include tools/sims_sim.mk
 
 SIMS_DIR = build/sims
+PYTHON ?= python3
 SIMS_PERIOD_NS ?= 0.943
 
 .PHONY: power-cycle power-cycle-netlist power-cycle-selftest
@@ -58,3 +59,59 @@ power-cycle-selftest:
 	if ! grep -q '^power_cycle: .* slices off: rsp_valid is unknown' $(SIMS_DIR)/power_cycle/no_isolation.log; then \
 	  echo "power-cycle-selftest: the run without isolation failed, but not on an unknown rsp_valid"; exit 1; fi; \
 	echo "power-cycle-selftest: the run without isolation failed as expected (exit $$status)"
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
+
+# Stitched netlists: routed when they exist, else placed. A top without its own chains
+# falls back to the synthesized netlist, whose top chains then fail as not run.
+SCAN_SLICE_NETLIST ?= $(firstword $(wildcard build/flow_slice/final.v build/flow_slice/placed.v) build/flow_slice/final.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard build/flow_top/final.v build/flow_top/placed.v) build/synth/lmu_top/synth.v)
+SCAN_DIR = $(SIMS_DIR)/scan
+SCAN_MODELS = $(SIMS_DIR)/models/asap7_cells.v tb/models/fakeram7_128x64.sv
+SCAN_TRACE = $(PYTHON) scripts/scan_shift.py trace
+
+# Shift through the chains listed in DIR/scan_chains.svh: $(call scan_shift,DIR,FILES,ARGUMENTS)
+define scan_shift
+	@echo "scan-shift: running $(1)/shift.log"
+	@start=$$(date +%s); status=0; \
+	$(call sims_sim,scan_shift_tb,$(2) tests/scan_shift_tb.sv,$(call sims_incdir,$(1)) $(3)) > $(1)/shift.log 2>&1 || status=$$?; \
+	grep -E '^scan_shift: chain .*(checked|not run)|^SCAN SHIFT' $(1)/shift.log; \
+	echo "scan-shift: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(1)/shift.log
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SIMS_DIR)/models/asap7_cells.v
+	@mkdir -p $(SCAN_DIR)/lmu_slice
+	$(SCAN_TRACE) $(SCAN_SLICE_NETLIST) --flow-log $(dir $(SCAN_SLICE_NETLIST))5_stitch.log --out $(SCAN_DIR)/lmu_slice
+	$(call scan_shift,$(SCAN_DIR)/lmu_slice,$(SCAN_SLICE_NETLIST) $(SCAN_MODELS),$(call sims_netlist,))
+
+scan-shift-top: $(SIMS_DIR)/models/asap7_cells.v
+	@mkdir -p $(SCAN_DIR)/lmu_top
+	$(SCAN_TRACE) $(SCAN_TOP_NETLIST) --block lmu_slice=$(SCAN_SLICE_NETLIST) --partial --out $(SCAN_DIR)/lmu_top
+	$(call scan_shift,$(SCAN_DIR)/lmu_top,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_MODELS),$(call sims_netlist,SCAN_SHIFT_TOP))
+
+# Run a command that must fail and print a given line: $(call sims_expect_failure,NAME,COMMAND,LINE)
+define sims_expect_failure
+	@echo "scan-shift-selftest: $(1)"
+	@status=0; $(2) > $(SCAN_DIR)/selftest/$(1).log 2>&1 || status=$$?; \
+	grep -E 'BROKEN|wrong|SCAN SHIFT' $(SCAN_DIR)/selftest/$(1).log | grep -v ' 0 wrong' | head -n 6; \
+	if [ $$status -eq 0 ]; then echo "scan-shift-selftest: $(1) passed a bad netlist"; exit 1; fi; \
+	if ! grep -qE -- '$(3)' $(SCAN_DIR)/selftest/$(1).log; then \
+	  echo "scan-shift-selftest: $(1) failed without '$(3)'"; tail -n 5 $(SCAN_DIR)/selftest/$(1).log; exit 1; fi; \
+	echo "scan-shift-selftest: $(1) failed as expected (exit $$status)"
+endef
+
+# A slice netlist with chain 1 cut in its middle, and one with scan_out[0] and [1] swapped
+SCAN_SELFTEST_SIM = $(call sims_sim,scan_shift_tb,$(1) $(SCAN_MODELS) tests/scan_shift_tb.sv,$(call sims_incdir,$(SCAN_DIR)/lmu_slice) $(call sims_netlist,))
+
+scan-shift-selftest: scan-shift-slice
+	@mkdir -p $(SCAN_DIR)/selftest
+	$(PYTHON) scripts/scan_shift.py fault $(SCAN_SLICE_NETLIST) --kind cut --chain 1 --out $(SCAN_DIR)/selftest/cut.v
+	$(PYTHON) scripts/scan_shift.py fault $(SCAN_SLICE_NETLIST) --kind swap --swap 0 1 --out $(SCAN_DIR)/selftest/swap.v
+	$(call sims_expect_failure,trace_cut,$(SCAN_TRACE) $(SCAN_DIR)/selftest/cut.v --out $(SCAN_DIR)/selftest/trace_cut,chain 1: .*BROKEN)
+	$(call sims_expect_failure,trace_swap,$(SCAN_TRACE) $(SCAN_DIR)/selftest/swap.v --out $(SCAN_DIR)/selftest/trace_swap,chain 0: .*BROKEN, ends at scan_out\[1\])
+	$(call sims_expect_failure,shift_cut,$(call SCAN_SELFTEST_SIM,$(SCAN_DIR)/selftest/cut.v),chain 1: 256 bits checked, [1-9][0-9]* wrong)
+	$(call sims_expect_failure,shift_swap,$(call SCAN_SELFTEST_SIM,$(SCAN_DIR)/selftest/swap.v),chain 0: 256 bits checked, [1-9][0-9]* wrong)
+	@echo "scan-shift-selftest: every bad netlist failed as expected"
