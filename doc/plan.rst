@@ -37,17 +37,18 @@ switched rail hold the data.
      - 19,349 each
      - 8 ``fakeram7_128x64`` each
 
-The cell counts are those of the first synthesis, which also set ``NUM_SLICES``
-(see Size at first synthesis). ``NUM_SLICES`` is a constant of the package
-``lmu_pkg``, because a hardened block is instantiated with no parameter override.
-It is 8. The requirements also accept 6, and peak bandwidth does not depend on the
-choice. ``NUM_SLICES`` must be 6 or a power of two no larger than 8, because the RTL
-takes the slice index either as the low bits of the folded offset or as a residue
-modulo 3 above its lowest bit, and ``BIST_RESULT`` holds eight fail bits. Only 8 and
-6 have been synthesized and simulated. Each slice holds 64 lines as 16 sets of 4 ways, each line as two
-half-lines of 64 bytes, in eight SRAMs of 128 words by 64 bits. Tags, and the valid
-and dirty bits of each half-line, are flops. With 8 slices the unit holds 64 KB in
-64 SRAMs, and with 6 it holds 48 KB in 48.
+Each slice holds 64 lines as 16 sets of 4 ways, each line as two half-lines of
+64 bytes, in eight SRAMs of 128 words by 64 bits. Tags, and the valid and dirty bits
+of each half-line, are flops. The cell counts are those of the first synthesis (see
+Size at first synthesis).
+
+``NUM_SLICES`` is a constant of the package ``lmu_pkg``, because a hardened block is
+instantiated with no parameter override. It is 8, and the unit then holds 64 KB in
+64 SRAMs. The requirements also accept 6 (48 KB in 48 SRAMs), and peak bandwidth does
+not depend on the choice. ``NUM_SLICES`` must be 6 or a power of two no larger than
+8, because the RTL takes the slice index either as the low bits of the folded offset
+or as a residue modulo 3 above its lowest bit, and ``BIST_RESULT`` holds eight fail
+bits. Only 8 and 6 have been synthesized and simulated.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -90,11 +91,12 @@ spread over all 16 sets.
 
 With 8 slices the fold spreads a power-of-two stride over every slice and set. The
 directed bench run (``test=directed``) reports 128 lines at a stride of ``2^7``
-lines reaching all 8 slices and all 128 sets. With 6 slices the same stride is
-poorly spread: 96 lines from offset 0 reach only 2 of the 6 slices and 32 of the 96
-sets. The folded index of such a line is ``129k`` for the ``k``-th line, and 129 is
-a multiple of 3, so the residue modulo 3 never changes. This is a weakness of the
-6-slice option only.
+lines reaching all 8 slices and all 128 sets. At a stride of ``2^14`` the 20-bit
+offset has only 64 distinct lines, and they reach all 8 slices and 64 different sets.
+With 6 slices a stride of ``2^7`` is poorly spread: 96 lines from offset 0 reach only
+2 of the 6 slices and 32 of the 96 sets. Line ``k`` (``o = 128k``, ``k`` below 128)
+has the folded index ``129k``, and 129 is a multiple of 3, so the residue modulo 3 is
+always 0. This is a weakness of the 6-slice option only.
 
 The SRAM address is ``{set, way, half}``. SRAM ``j`` holds the words of lanes ``2j``
 and ``2j+1`` of every half-line, lane ``2j`` in bits 31:0. L2 beat 0 (lanes 0 to 7)
@@ -204,8 +206,8 @@ hand, grants a write-back's two beats on consecutive cycles, and rebuilds ``o`` 
 the slice index, set and tag. Fill requests and write-backs take turns when both
 wait. It keeps the one outstanding fill address of each slice, routes each fill beat
 to the slice whose address matches, and drops a beat that matches none. Fill beats
-are registered at the port's input and again after the address match, so a beat
-reaches its slice two cycles after ``l2_fill_valid``. ``rst_n`` resets the port and its
+are registered at the port's input and again after the address match, so a slice
+writes a beat at the second edge after the port samples it. ``rst_n`` resets the port and its
 credits. The rules that the port and L2 keep are given in the Tolosa-LMU interface,
 section L2 link.
 
@@ -220,7 +222,9 @@ starts no command until it sees the core side idle, and the core side acknowledg
 only a request that it latched after its own last reset. The core side also holds a
 level that says the core was reset, until the register side has acknowledged it.
 The register side then ends a pending command with error and aborted set. A level is
-used so that a reset pulse of any width is seen.
+used so that a reset pulse of any width is seen. A command that reaches the register
+side while the state that it has synchronized is busy is rejected there at once,
+without a request to the core side.
 
 Neighbor pass-through
 ~~~~~~~~~~~~~~~~~~~~~
