@@ -553,8 +553,9 @@ that become scan flops add 357.9 um², and the eight SRAMs take 8 x 16.72 um x
 91.3 um. After placement, with port buffers and timing repair, the cells and SRAMs
 fill 55.3% of the core.
 
-The plan estimated 25,000 cells per slice, about 6,100 of them scan flops, and a
-slice of 130 um by 92 um. Synthesis gives fewer flops (4,918) and fewer gates.
+The requirements' estimate of 25,000 cells per slice, with about 6,100 scan flops,
+gave a slice of 130 um by 92 um. Synthesis gives fewer flops (4,918) and fewer
+gates.
 
 Slice pins
 ~~~~~~~~~~
@@ -668,11 +669,11 @@ estimated. With 6 slices the storm, load-hit, random, core-reset, command and
 directed runs of the testbench also passed, with 63.10 bytes per cycle in the storm
 and a load hit of 7 cycles.
 
-The top exceeds its planned 19,000 cells because it holds 6,712 clamps, one for each
-slice output, and about 7,300 flops in its request, issue, distribution, return, L2
-and register-port stages. Its planned size is corrected to the synthesized count,
-with no function removed. The slice is below its estimate of 25,000 cells, with
-4,918 flops against the 6,100 estimated. Later syntheses of the RTL move the counts
+The top exceeds the requirements' estimate of 19,000 cells because it holds 6,712
+clamps, one for each slice output, and about 7,300 flops in its request, issue,
+distribution, return, L2 and register-port stages. Its planned size is corrected to
+the synthesized count, with no function removed. The slice is below its estimate of
+25,000 cells, with 4,918 flops against the 6,100 estimated. Later syntheses of the RTL move the counts
 by a few tens of cells (27,600 for the top in the latest ``make synth``), which does
 not change the choice.
 
