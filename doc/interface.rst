@@ -439,8 +439,8 @@ A read, a write to an address other than ``COMMAND``, a write of 0 to ``COMMAND`
 and an illegal command are acknowledged within 16 ``clk_csr`` cycles of the first
 edge at which ``csr_req`` is sampled high. A legal command is acknowledged when its
 transition is complete. The table gives the edge at which you first sample
-``csr_ack`` high, counting the edge that first samples ``csr_req`` as edge 1, as the
-testbench measured it (``test=commands`` and ``test=bist``).
+``csr_ack`` high, counting the edge that first samples ``csr_req`` as edge 1, as
+measured by the testbench, which prints the count of every command.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +457,7 @@ testbench measured it (``test=commands`` and ``test=bist``).
    * - Power-up
      - 11
    * - Power-down
-     - 35 to 400, with the amount of dirty data
+     - 35 to 400, growing with the dirty data to write back
    * - BIST
      - about 2,000
 
