@@ -12,7 +12,6 @@ module power_cycle_top;
   localparam logic [1:0] POWER_DOWN = 2'd2;
   localparam logic [1:0] STATE_OFF = 2'd0;
   localparam logic [1:0] STATE_ON = 2'd1;
-  localparam int SLICE_SCAN_BITS = NUM_SLICES * SLICE_SCAN_CHAINS;
   localparam int REPORT_LIMIT = 20;
 
   lmu_tb lmu_tb ();
