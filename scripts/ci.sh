@@ -56,6 +56,13 @@ step isolation-rtl make -s check-isolation-rtl
 step isolation-synth make -s check-isolation
 step checks-selftest make -s check-selftest
 
+# Power the slices off with their outputs unknown, and shift through the slice chains
+step power-cycle make -s power-cycle
+step power-cycle-netlist make -s power-cycle-netlist
+step power-cycle-selftest make -s power-cycle-selftest
+step scan-shift-slice make -s scan-shift-slice
+step scan-shift-selftest make -s scan-shift-selftest
+
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
