@@ -3,8 +3,10 @@
 TOP_FLOW_DIR   ?= build/flow_top
 TOP_NETLIST    ?= build/synth/lmu_top/synth.v
 TOP_SDC        ?= constraints/lmu_top.func.sdc
+TOP_SDC_FILES  := $(TOP_SDC) constraints/lmu_top.ports.sdc
 SLICE_LEF      ?= build/flow_slice/lmu_slice.lef
 SLICE_LIB      ?= build/flow_slice/lmu_slice_slow.lib
+SLICE_VIEW_DIR  = $(dir $(SLICE_LIB))
 TOP_PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 TOP_CHECK      ?= openroad -no_splash -exit
 TOP_SCRIPTS    := flow/top/settings.tcl
@@ -13,16 +15,18 @@ top_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_
   TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
   TOP_OUT_DIR=$(abspath $(TOP_FLOW_DIR))
 
-# A stage reruns only when the content of its inputs changes
+# A stage reruns only when the content of its inputs changes. The slice views are
+# read as they stand, so that the top never starts a build of the slice.
 define top_stamp
 	@mkdir -p $(dir $@)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@md5sum $(filter-out FORCE,$^) $(TOP_VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-picture top-rules top-rules-bad FORCE
+.PHONY: top-floorplan top-pdn top-place top-cts top-picture top-rules top-rules-bad FORCE
 
-$(TOP_FLOW_DIR)/floorplan.sum: $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) FORCE
+$(TOP_FLOW_DIR)/floorplan.sum: TOP_VIEWS = $(SLICE_LEF) $(SLICE_LIB)
+$(TOP_FLOW_DIR)/floorplan.sum: $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC_FILES) FORCE
 	$(top_stamp)
 
 $(TOP_FLOW_DIR)/floorplan.odb: $(TOP_FLOW_DIR)/floorplan.sum
@@ -32,25 +36,51 @@ $(TOP_FLOW_DIR)/floorplan.odb: $(TOP_FLOW_DIR)/floorplan.sum
 $(TOP_FLOW_DIR)/pdn.sum: $(TOP_FLOW_DIR)/floorplan.sum $(TOP_SCRIPTS) flow/top/pdn.tcl flow/top/bumps.tcl FORCE
 	$(top_stamp)
 
-$(TOP_FLOW_DIR)/pdn.odb: $(TOP_FLOW_DIR)/pdn.sum $(TOP_FLOW_DIR)/floorplan.odb
+$(TOP_FLOW_DIR)/pdn.odb: $(TOP_FLOW_DIR)/pdn.sum | $(TOP_FLOW_DIR)/floorplan.odb
 	$(top_env) $(PNR_TOP) flow/top/pdn.tcl > $(TOP_FLOW_DIR)/pdn.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/pdn.log; exit 1)
 	$(top_env) $(PNR_TOP) flow/top/bumps.tcl > $(TOP_FLOW_DIR)/bumps.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/bumps.log; exit 1)
 	@grep -h "^pdn:\|^bumps:\|PSM-0040\|PSM-00[0-9][0-9]" $(TOP_FLOW_DIR)/pdn.log $(TOP_FLOW_DIR)/bumps.log
 
-$(TOP_FLOW_DIR)/place.sum: $(TOP_FLOW_DIR)/pdn.sum $(TOP_SCRIPTS) flow/top/place.tcl FORCE
+# Run one stage of the top and show its summary lines
+define top_stage
+	$(top_env) $(2) $(PNR_TOP) $(1) > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
+	@grep -h "^[a-z]*: \|^worst slack\|^wns\|^tns\|^Design area" $(basename $@).log || true
+endef
+
+$(TOP_FLOW_DIR)/scan.sum: $(TOP_FLOW_DIR)/pdn.sum $(TOP_SCRIPTS) flow/top/scan.tcl FORCE
 	$(top_stamp)
+$(TOP_FLOW_DIR)/scan.odb: $(TOP_FLOW_DIR)/scan.sum | $(TOP_FLOW_DIR)/pdn.odb
+	$(call top_stage,flow/top/scan.tcl,SCAN_STEP=swap)
 
-$(TOP_FLOW_DIR)/placed.odb: $(TOP_FLOW_DIR)/place.sum $(TOP_FLOW_DIR)/pdn.odb
-	$(top_env) $(PNR_TOP) flow/top/place.tcl > $(TOP_FLOW_DIR)/place.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/place.log; exit 1)
-	@grep -h "^place:\|^worst slack\|^wns\|^tns\|^Design area" $(TOP_FLOW_DIR)/place.log
+$(TOP_FLOW_DIR)/global.sum: $(TOP_FLOW_DIR)/scan.sum $(TOP_SCRIPTS) flow/top/place.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/global.odb: $(TOP_FLOW_DIR)/global.sum | $(TOP_FLOW_DIR)/scan.odb
+	$(call top_stage,flow/top/place.tcl,PLACE_STEP=global)
 
-$(TOP_FLOW_DIR)/placed.png: $(TOP_FLOW_DIR)/placed.odb flow/top/picture.tcl
+$(TOP_FLOW_DIR)/stitch.sum: $(TOP_FLOW_DIR)/global.sum $(TOP_SCRIPTS) flow/top/scan.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/stitch.odb: $(TOP_FLOW_DIR)/stitch.sum | $(TOP_FLOW_DIR)/global.odb
+	$(call top_stage,flow/top/scan.tcl,SCAN_STEP=stitch)
+
+$(TOP_FLOW_DIR)/place.sum: $(TOP_FLOW_DIR)/stitch.sum $(TOP_SCRIPTS) flow/top/place.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/placed.odb: $(TOP_FLOW_DIR)/place.sum | $(TOP_FLOW_DIR)/stitch.odb
+	$(call top_stage,flow/top/place.tcl,PLACE_STEP=detail)
+
+$(TOP_FLOW_DIR)/cts.sum: TOP_VIEWS = $(SLICE_VIEW_DIR)lmu_slice_fast.lib
+$(TOP_FLOW_DIR)/cts.sum: $(TOP_FLOW_DIR)/place.sum $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/cts.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/cts.odb: $(TOP_FLOW_DIR)/cts.sum | $(TOP_FLOW_DIR)/placed.odb
+	$(call top_stage,flow/top/cts.tcl)
+
+$(TOP_FLOW_DIR)/placed.png: $(TOP_FLOW_DIR)/place.sum flow/top/picture.tcl | $(TOP_FLOW_DIR)/placed.odb
 	$(top_env) PICTURE_DEF=$(abspath $(TOP_FLOW_DIR))/placed.def PICTURE_PNG=$(abspath $@) \
 	  $(TOP_PICTURE) flow/top/picture.tcl > $(TOP_FLOW_DIR)/picture.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/picture.log; exit 1)
 
 top-floorplan: $(TOP_FLOW_DIR)/floorplan.odb
 top-pdn: $(TOP_FLOW_DIR)/pdn.odb
 top-place: $(TOP_FLOW_DIR)/placed.odb
+top-cts: $(TOP_FLOW_DIR)/cts.odb
 top-picture: $(TOP_FLOW_DIR)/placed.png
 
 # Hold the placed top to its floorplan rules

@@ -2,11 +2,14 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+set step $::env(PLACE_STEP)
+set input [dict get {global scan.odb detail stitch.odb} $step]
+
 foreach lib $slow_libs {
   read_liberty $lib
 }
 read_liberty $slice_lib
-read_db $out_dir/pdn.odb
+read_db $out_dir/$input
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -27,153 +30,169 @@ foreach slice [get_cells -filter "ref_name == $slice_master"] {
 }
 puts "place: $clamp_nets slice output nets kept as synthesized"
 
-# Note what blocks each spine row for the clamps: taps, end caps and gaps between row pieces
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_blocked {}
-set row_orient {}
-set row_pieces {}
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  dict lappend row_pieces [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
-  dict set row_orient [$row_box yMin] [$row getOrient]
-}
-dict for {row_y pieces} $row_pieces {
-  set edge -1
-  foreach piece [lsort -integer -index 0 $pieces] {
-    dict lappend row_blocked $row_y [list $edge [lindex $piece 0]]
-    set edge [lindex $piece 1]
-  }
-  dict lappend row_blocked $row_y [list $edge [expr {[[$block getDieArea] xMax] + 1}]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tap_master} {
-    set box [$inst getBBox]
-    dict lappend row_blocked [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
 
-# Place each clamp beside its slice pin, in the rows nearest the pin edge, and
-# fix it there so that the net from the pin stays a short stub
-set clamp_count 0
-set clamp_shift 0
-set clamp_depth [expr {round($clamp_strip * $dbu)}]
-foreach slice_inst [$block getInsts] {
-  if {[[$slice_inst getMaster] getName] ne $slice_master} {
-    continue
-  }
-  set slice_box [$slice_inst getBBox]
-  set rows {}
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  dict for {row_y orient} $row_orient {
-    if {[$slice_inst getOrient] eq "R0"} {
-      set distance [expr {[$slice_box yMin] - $row_y - $row_height}]
-    } else {
-      set distance [expr {$row_y - [$slice_box yMax]}]
+switch $step {
+  global {
+    # Note what blocks each spine row for the clamps: taps, end caps and gaps between row pieces
+    set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_blocked {}
+    set row_orient {}
+    set row_pieces {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      dict lappend row_pieces [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+      dict set row_orient [$row_box yMin] [$row getOrient]
     }
-    if {$distance >= 0 && $distance < $clamp_depth} {
-      lappend rows [list $distance $row_y $orient]
+    dict for {row_y pieces} $row_pieces {
+      set edge -1
+      foreach piece [lsort -integer -index 0 $pieces] {
+        dict lappend row_blocked $row_y [list $edge [lindex $piece 0]]
+        set edge [lindex $piece 1]
+      }
+      dict lappend row_blocked $row_y [list $edge [expr {[[$block getDieArea] xMax] + 1}]]
     }
-  }
-  set rows [lsort -integer -index 0 $rows]
-  set next_free [lrepeat [llength $rows] 0]
-
-  set clamps {}
-  foreach iterm [$slice_inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne $slice_inst} {
-        set pin_box [$iterm getBBox]
-        lappend clamps [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$load getInst]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $tap_master} {
+        set box [$inst getBBox]
+        dict lappend row_blocked [$box yMin] [list [$box xMin] [$box xMax]]
       }
     }
-  }
 
-  foreach entry [lsort -integer -index 0 $clamps] {
-    lassign $entry pin_x clamp
-    set width [[$clamp getMaster] getWidth]
-    set wanted [expr {(($pin_x - $width / 2) / $site_dbu) * $site_dbu}]
-    set best {}
-    for {set r 0} {$r < [llength $rows]} {incr r} {
-      set row_y [lindex $rows $r 1]
-      set x [expr {max($wanted, [lindex $next_free $r])}]
-      set moved 1
-      while {$moved} {
-        set moved 0
-        foreach span [dict get $row_blocked $row_y] {
-          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-            set x [lindex $span 1]
-            set moved 1
+    # Place each clamp beside its slice pin, in the rows nearest the pin edge, and
+    # fix it there so that the net from the pin stays a short stub
+    set clamp_count 0
+    set clamp_shift 0
+    set clamp_depth [expr {round($clamp_strip * $dbu)}]
+    foreach slice_inst [$block getInsts] {
+      if {[[$slice_inst getMaster] getName] ne $slice_master} {
+        continue
+      }
+      set slice_box [$slice_inst getBBox]
+      set rows {}
+      set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+      dict for {row_y orient} $row_orient {
+        if {[$slice_inst getOrient] eq "R0"} {
+          set distance [expr {[$slice_box yMin] - $row_y - $row_height}]
+        } else {
+          set distance [expr {$row_y - [$slice_box yMax]}]
+        }
+        if {$distance >= 0 && $distance < $clamp_depth} {
+          lappend rows [list $distance $row_y $orient]
+        }
+      }
+      set rows [lsort -integer -index 0 $rows]
+      set next_free [lrepeat [llength $rows] 0]
+
+      set clamps {}
+      foreach iterm [$slice_inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ne $slice_inst} {
+            set pin_box [$iterm getBBox]
+            lappend clamps [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$load getInst]]
           }
         }
       }
-      if {$best eq "" || $x < [lindex $best 1]} {
-        set best [list $r $x]
+
+      foreach entry [lsort -integer -index 0 $clamps] {
+        lassign $entry pin_x clamp
+        set width [[$clamp getMaster] getWidth]
+        set wanted [expr {(($pin_x - $width / 2) / $site_dbu) * $site_dbu}]
+        set best {}
+        for {set r 0} {$r < [llength $rows]} {incr r} {
+          set row_y [lindex $rows $r 1]
+          set x [expr {max($wanted, [lindex $next_free $r])}]
+          set moved 1
+          while {$moved} {
+            set moved 0
+            foreach span [dict get $row_blocked $row_y] {
+              if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set x [lindex $span 1]
+                set moved 1
+              }
+            }
+          }
+          if {$best eq "" || $x < [lindex $best 1]} {
+            set best [list $r $x]
+          }
+        }
+        lassign $best r x
+        lset next_free $r [expr {$x + $width}]
+        $clamp setOrient [lindex $rows $r 2]
+        $clamp setLocation $x [lindex $rows $r 1]
+        set clamp_box [$clamp getBBox]
+        $clamp setLocation [expr {2 * $x - [$clamp_box xMin]}] [expr {2 * [lindex $rows $r 1] - [$clamp_box yMin]}]
+        $clamp setPlacementStatus FIRM
+        set clamp_shift [expr {max($clamp_shift, $x - $wanted)}]
+        incr clamp_count
       }
     }
-    lassign $best r x
-    lset next_free $r [expr {$x + $width}]
-    $clamp setOrient [lindex $rows $r 2]
-    $clamp setLocation $x [lindex $rows $r 1]
-    set clamp_box [$clamp getBBox]
-    $clamp setLocation [expr {2 * $x - [$clamp_box xMin]}] [expr {2 * [lindex $rows $r 1] - [$clamp_box yMin]}]
-    $clamp setPlacementStatus FIRM
-    set clamp_shift [expr {max($clamp_shift, $x - $wanted)}]
-    incr clamp_count
+    puts [format "place: %d clamps fixed beside their slice pins, at most %.3f um along the edge from the pin" \
+      $clamp_count [expr {double($clamp_shift) / $dbu}]]
+
+
+    # Place globally, timing driven
+    global_placement -timing_driven -density $place_density
+    estimate_parasitics -placement
+    report_wns
+    report_tns
+    write_db $out_dir/global.odb
+    puts "place: written $out_dir/global.odb"
   }
-}
-puts [format "place: %d clamps fixed beside their slice pins, at most %.3f um along the edge from the pin" \
-  $clamp_count [expr {double($clamp_shift) / $dbu}]]
 
-# Note the floorplan's region members, since repair adds its buffers to the
-# driver's group and legalizing would then pull them back into the region
-set region_members {}
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    dict set region_members [$inst getName] 1
-  }
-}
-
-# Place globally, timing driven
-global_placement -timing_driven -density $place_density
-estimate_parasitics -placement
-report_wns
-report_tns
-
-# Repair slew, capacitance and setup
-repair_design
-repair_timing -setup
-
-# Release repair buffers from the regions before legalizing
-set released 0
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    if {![dict exists $region_members [$inst getName]]} {
-      $group removeInst $inst
-      incr released
+  detail {
+    # Note the floorplan's region members, since repair adds its buffers to the
+    # driver's group and legalizing would then pull them back into the region
+    set region_members {}
+    foreach group [$block getGroups] {
+      foreach inst [$group getInsts] {
+        dict set region_members [$inst getName] 1
+      }
     }
+
+    # Buffer the ports, then repair slew, capacitance and setup
+    estimate_parasitics -placement
+    buffer_ports
+    repair_design
+    repair_timing -setup
+
+    # Release repair buffers from the regions before legalizing
+    set released 0
+    foreach group [$block getGroups] {
+      foreach inst [$group getInsts] {
+        if {![dict exists $region_members [$inst getName]]} {
+          $group removeInst $inst
+          incr released
+        }
+      }
+    }
+    puts "place: released $released repair cells from their regions"
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+
+    # Report timing at the slow corner
+    puts "place: timing at SS with [expr {round($setup_derate * 100)}] % derates"
+    report_worst_slack -max
+    report_wns
+    report_tns
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+
+    # Estimate congestion
+    global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+
+    write_db $out_dir/placed.odb
+    write_def $out_dir/placed.def
+    puts "place: written $out_dir/placed.odb"
+  }
+
+  default {
+    error "unknown placement step $step"
   }
 }
-puts "place: released $released repair cells from their regions"
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Report timing at the slow corner
-puts "place: timing at SS with [expr {round($setup_derate * 100)}] % derates"
-report_worst_slack -max
-report_wns
-report_tns
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-# Estimate congestion
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
-
-write_db $out_dir/placed.odb
-write_def $out_dir/placed.def
-puts "place: written $out_dir/placed.odb"

@@ -6,6 +6,7 @@ set netlist_file $::env(TOP_NETLIST)
 set sdc_file     $::env(TOP_SDC)
 set slice_lef    $::env(SLICE_LEF)
 set slice_lib    $::env(SLICE_LIB)
+set slice_view_dir [file dirname $slice_lib]
 set out_dir      $::env(TOP_OUT_DIR)
 set top_module   lmu_top
 
@@ -15,16 +16,23 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set lib_dir $platform_dir/lib/NLDM
-set slow_libs {}
-foreach flavor {LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+foreach {corner tag} {slow SS fast FF typ TT} {
+  set libs($corner) {}
+  foreach flavor {LVT SLVT} {
+    lappend libs($corner) \
+      $lib_dir/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
+  }
+  set slice_libs($corner) $slice_view_dir/lmu_slice_$corner.lib
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set slow_libs $libs(slow)
+set slice_libs(slow) $slice_lib
+# The hold buffers HB1xp67 to HB4xp67 stay free, since each stands for several plain buffers on
+# the input ports, whose registers need about 30 ps of hold at FF once derated.
+set dont_use_cells {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5* DFFHQx4*}
 
 # Floorplan
 set site_name       asap7sc7p5t
@@ -83,8 +91,27 @@ set via89_cut_pitch    0.114
 set bump_pitch    50.0
 set bump_pad_size 16.0
 
+# Scan: chains on clk, then the one on clk_csr, after the slices' own bits
+set scan_flop_pattern {DFFHQNx*}
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_clocks {clk clk clk clk clk clk clk clk clk_csr}
+set slice_scan_chains 4
+set sync_first_stage {^(.*_sync)\.stage\\?\[([0-9]+)\\?\](.*)$}
+
 # Placement
 set place_density   0.55
 set place_threads   4
 set setup_derate    0.05
 set placed_image_width 800
+
+# Clock tree
+set clock_wire_layer   M5
+set clock_min_layer    M4
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     25
+set clock_max_slew     60
+set slice_delay_buffer BUFx2_ASAP7_75t_L
+set slice_delay_step   20
+set cts_setup_margin   10
+set cts_hold_margin    3

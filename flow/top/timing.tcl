@@ -1,0 +1,95 @@
+# lmu_top timing setup shared by the stages after placement
+
+# Load the kit and slice views at the slow and fast corners
+proc load_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::slice_libs($corner)
+  }
+}
+
+# Read the functional constraints with scan_en left free, so that shift paths get hold repair too
+proc read_flow_constraints {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+  set_timing_derate -early [expr {1.0 - $::setup_derate}]
+  set_timing_derate -late [expr {1.0 + $::setup_derate}]
+}
+
+proc set_layout_rules {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_min_layer-$::signal_max_layer -clock $::clock_min_layer-$::signal_max_layer
+}
+
+# Keep repair cells off the nets from slice outputs to their clamps, which would
+# otherwise see a floating input while the slice rail is down
+proc keep_clamp_nets {} {
+  set count 0
+  foreach slice [get_cells -filter "ref_name == $::slice_master"] {
+    foreach pin [get_pins -of_objects $slice -filter "direction == output"] {
+      set_dont_touch [get_nets -of_objects $pin]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Insertion delay of the slice from its timing view at the sharpest clock edge, in ps
+proc slice_insertion {corner kind} {
+  set file [open $::slice_libs($corner)]
+  set text [read $file]
+  close $file
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+  if {$at < 0 || ![regexp {values\("([-0-9.eE+]+)} [string range $text $at [expr {$at + 400}]] -> value]} {
+    error "no ${kind}_clock_tree_path in $::slice_libs($corner)"
+  }
+  return $value
+}
+
+# Clock arrival at a pin, midway between early and late, in ps
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] ($corner)"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Take repair cells out of the floorplan's regions before legalizing, or
+# the legalizer pulls them back into the region of their driver
+proc release_repair_cells {members} {
+  set released 0
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      if {![dict exists $members [$inst getName]]} {
+        $group removeInst $inst
+        incr released
+      }
+    }
+  }
+  return $released
+}
+
+proc region_members {} {
+  set members {}
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] 1
+    }
+  }
+  return $members
+}
+
+# Worst setup and hold slack of each corner, one line each
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, worst setup %.1f ps, worst hold %.1f ps, hold TNS %.1f ps" \
+      $stage $corner [expr {min(0.0, [worst_slack -max -corner $corner])}] [total_negative_slack -max -corner $corner] \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
