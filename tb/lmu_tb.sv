@@ -25,6 +25,10 @@ module lmu_tb;
   localparam int ILLEGAL_LIMIT = 16;
   localparam int COMMAND_LIMIT = 20000;
 
+  // March C- makes ten operations on each word of every SRAM, one SRAM at a time.
+  localparam int BIST_CYCLES = 10 * SRAM_WORDS * SRAMS;
+  localparam int BIST_OVERHEAD_LIMIT = 240;
+
   // ports
   logic clk = 0;
   logic rst_n = 1;
@@ -225,12 +229,24 @@ module lmu_tb;
   int announce_delay = 4;
   int credits_available = 0;
   int credit_pending = 0;
+  bit credit_hold = 0;
+  bit credit_owed = 0;
   bit writeback_open = 0;
   half_address_t writeback_address = '0;
   logic [BEAT_BITS-1:0] writeback_low = '0;
   longint writebacks = 0;
   longint fills = 0;
   longint writeback_seen_at = -1;
+  bit ready_seen = 0;
+  longint closed_at = 0;
+  longint closed_beat = 0;
+  longint reopened_at = 0;
+  longint reopened_beat = 0;
+  bit turn_watch = 0;
+  int turn_last_write = -1;
+  int turn_fills_left = 0;
+  int turn_writebacks_left = 0;
+  bit fill_stray = 0;
 
   // neighbor state
   int neighbor_mode = 0;
@@ -239,6 +255,8 @@ module lmu_tb;
   int neighbor_samples = 0;
   longint neighbor_beats = 0;
   logic [HALF_LINE_BITS-1:0] neighbor_last = '0;
+
+  half_address_t changed_lines [$];
 
   // register port state
   bit csr_busy = 0;
@@ -343,6 +361,7 @@ module lmu_tb;
     credits_available = 0;
     credit_pending = 0;
     writeback_open = 0;
+    credit_owed = 0;
     announce_delay = random_range(4, 7);
   endfunction
 
@@ -443,6 +462,18 @@ module lmu_tb;
     end
   endfunction
 
+  // While fill requests and write-backs both wait, they must take turns.
+  function automatic void check_turn(bit write);
+    if (!turn_watch) return;
+    if (turn_last_write == int'(write) && (write ? turn_fills_left : turn_writebacks_left) > 0)
+      fail($sformatf("%s started twice in a row while %0d %s waited", write ? "write-back" : "fill request",
+                     write ? turn_fills_left : turn_writebacks_left, write ? "fill requests" : "write-backs"));
+    if (write) turn_writebacks_left--;
+    else turn_fills_left--;
+    turn_last_write = write;
+    if (turn_writebacks_left <= 0 && turn_fills_left <= 0) turn_watch = 0;
+  endfunction
+
   function automatic void l2_receive();
     if (writeback_open && !(l2_req_valid === 1'b1 && l2_req_write === 1'b1 && l2_req_beat === 1'b1)) begin
       fail($sformatf("write-back of 0x%06h: beat 1 is not in the cycle after beat 0", writeback_address));
@@ -457,6 +488,7 @@ module lmu_tb;
       if (credits_available < 1) fail("write-back started with fewer than two credits");
       if (!private_memory.exists(l2_req_addr))
         fail($sformatf("write-back of half-line 0x%06h, which no store has written", l2_req_addr));
+      check_turn(1);
       writeback_open = 1;
       writeback_address = l2_req_addr;
       writeback_low = l2_req_data;
@@ -474,6 +506,7 @@ module lmu_tb;
       writeback_open = 0;
     end else begin
       if (l2_req_beat) fail("fill request with l2_req_beat high");
+      check_turn(0);
       l2_queue.push_back('{0, l2_req_addr, l2_read(l2_req_addr), cycle});
       fills++;
     end
@@ -497,10 +530,28 @@ module lmu_tb;
       return;
     end
     if (checks_armed && unit_off && l2_req_valid === 1'b1) fail("l2_req_valid while the unit is off");
-    if (release_edges == announce_delay) credit_pending += l2_initial_credits;
+    if (release_edges == announce_delay) begin
+      if (credit_hold) credit_owed = 1;
+      else credit_pending += l2_initial_credits;
+    end
     if (l2_credit) credits_available++;
     l2_receive();
     l2_process();
+  endfunction
+
+  // Keep the last beat of each long closing of req_ready, on L2 or the return port, for timing a BIST.
+  function automatic void track_closing();
+    if (req_ready !== 1'b1) begin
+      if (ready_seen) begin
+        closed_at = cycle;
+        closed_beat = cycle;
+      end
+      if (l2_req_valid === 1'b1 || rsp_valid === 1'b1 || (l2_fill_valid && !fill_stray)) closed_beat = cycle;
+    end else if (!ready_seen && cycle - closed_at > 1000) begin
+      reopened_at = cycle;
+      reopened_beat = closed_beat;
+    end
+    ready_seen = req_ready === 1'b1;
   endfunction
 
   always @(posedge clk) begin
@@ -512,6 +563,7 @@ module lmu_tb;
     if (checks_armed && unit_off && reset_edges == 0 && rsp_valid === 1'b1) fail("rsp_valid while the unit is off");
     else check_return();
     sample_l2();
+    track_closing();
     -> cycle_done;
   end
 
@@ -578,6 +630,7 @@ module lmu_tb;
 
   function automatic void random_fill_beat();
     l2_fill_valid = 1;
+    fill_stray = 1;
     l2_fill_beat = next_random() % 2;
     l2_fill_addr = half_address_t'(next_random());
     for (int word = 0; word < 8; word++) l2_fill_data[word*WORD_BITS +: WORD_BITS] = next_random();
@@ -587,6 +640,7 @@ module lmu_tb;
     int pick = -1;
     l2_credit = 0;
     l2_fill_valid = 0;
+    fill_stray = 0;
 
     // The port must ignore credits and fill beats while its reset is asserted.
     if (rst_n !== 1'b1) begin
@@ -720,10 +774,26 @@ module lmu_tb;
                      state, error, aborted));
   endfunction
 
+  // Time the test from the later of the request and the last beat that the drain and flush moved, to req_ready.
+  function automatic void check_bist_length(longint raised);
+    longint start = (reopened_beat > raised) ? reopened_beat : raised;
+    longint length = reopened_at - start;
+    if (reopened_at <= raised) begin
+      fail("BIST acknowledged with no closing of req_ready as long as March C-");
+      return;
+    end
+    $display("run %s: req_ready open %0d clk cycles after the flush, March C- takes %0d", test_name, length, BIST_CYCLES);
+    if (length < BIST_CYCLES)
+      fail($sformatf("BIST over in %0d clk cycles, fewer than March C- needs", length));
+    else if (length > BIST_CYCLES + BIST_OVERHEAD_LIMIT)
+      fail($sformatf("BIST over in %0d clk cycles, more than %0d", length, BIST_CYCLES + BIST_OVERHEAD_LIMIT));
+  endfunction
+
   task automatic command(int code, int state, bit error, bit aborted, string what);
     logic [31:0] rdata;
     int result;
     int waited;
+    longint raised = cycle;
     if ((code & 3) == POWER_UP && state == STATE_ON && !error) unit_off = 0;
     csr_access(1, COMMAND, 32'(code), COMMAND_LIMIT, rdata, result, waited);
     if (result < 0) begin
@@ -739,6 +809,7 @@ module lmu_tb;
     if ((error && !aborted || (code & 3) == 0) && waited > ILLEGAL_LIMIT)
       fail($sformatf("%s: illegal command took %0d register cycles", what, waited));
     if (state == STATE_OFF) unit_off = 1;
+    if ((code & 3) == RUN_BIST && !error) check_bist_length(raised);
   endtask
 
   task automatic read_register(logic [7:0] address, logic [31:0] expected, string what);
@@ -1145,6 +1216,29 @@ module lmu_tb;
     finish_run();
   endtask
 
+  // Rewrite half-lines in L2 while the unit is off, as another agent may, so that only L2's new copy is right.
+  function automatic void change_l2(int count);
+    changed_lines.delete();
+    foreach (private_memory[address]) begin
+      if (changed_lines.size() >= count) break;
+      changed_lines.push_back(address);
+    end
+    foreach (changed_lines[index]) begin
+      half_line_t line;
+      for (int lane = 0; lane < LANES; lane++) line[lane*WORD_BITS +: WORD_BITS] = next_random();
+      l2_write(changed_lines[index], line);
+      private_memory.delete(changed_lines[index]);
+    end
+    $display("run %s: %0d half-lines rewritten in L2 while the unit is off", test_name, changed_lines.size());
+  endfunction
+
+  task automatic load_changed_lines();
+    traffic_random = 0;
+    foreach (changed_lines[index])
+      push(make_request(0, changed_lines[index][0], '1, offset_t'(changed_lines[index] >> 1)));
+    wait_idle("loads of half-lines rewritten in L2");
+  endtask
+
   task automatic run_power_cycle();
     start_run();
     build_pool();
@@ -1153,11 +1247,13 @@ module lmu_tb;
       run_traffic(300, "traffic before power-down");
       command(POWER_DOWN, STATE_OFF, 0, 0, "power-down");
       check_flush("power-down");
+      change_l2(24);
 
       // Keep offering a request while the slices are off.
       wait_cycles(300);
       read_register(STATUS, status_word(STATE_OFF, 0, 0), "status while off");
       command(POWER_UP, STATE_ON, 0, 0, "power-up");
+      load_changed_lines();
     end
     run_traffic(300, "traffic after power-up");
     finish_run();
@@ -1197,6 +1293,50 @@ module lmu_tb;
       if (mark_cycle[mark] != mark_cycle[mark - 1] + 1)
         fail($sformatf("%s: request %0d accepted at cycle %0d, %0d cycles after the one before", what,
                        mark - first_mark, mark_cycle[mark], mark_cycle[mark] - mark_cycle[mark - 1]));
+  endtask
+
+  // Let fill requests and write-backs wait together for L2's first credits after a core reset.
+  task automatic l2_turns();
+    int set = random_range(0, SETS - 1);
+    int waited = 0;
+    longint sent;
+    credit_hold = 1;
+    pulse_core_reset(4);
+    repeat (10) @(posedge clk_csr);
+    command(POWER_UP, STATE_ON, 0, 0, "power-up with L2 credits held");
+    sent = fills + writebacks;
+
+    // Fill one set of slices 0 to 3 with dirty lines, which needs no L2 request.
+    for (int slice = 0; slice < 4; slice++)
+      for (int way = 0; way < WAYS; way++) push(make_request(1, 0, '1, fresh_line(slice, set)));
+    wait_idle("dirty set-up");
+
+    // a store over a dirty victim in slices 0 to 3 and a load miss in slices 4 to 7
+    for (int slice = 0; slice < 4; slice++) begin
+      push(make_request(1, 0, '1, fresh_line(slice, set)));
+      push(make_request(0, 0, '1, fresh_line(slice + 4, set)));
+    end
+    while (request_queue.size() != 0 || current_valid) begin
+      @(cycle_done);
+      if (++waited > 2000) begin
+        fail("requests that wait for L2 credits were not accepted");
+        end_run();
+      end
+    end
+    wait_cycles(50);
+    if (fills + writebacks != sent) fail("L2 request sent before L2 announced any credit");
+
+    turn_watch = 1;
+    turn_last_write = -1;
+    turn_fills_left = 4;
+    turn_writebacks_left = 4;
+    credit_hold = 0;
+    if (credit_owed) credit_pending += l2_initial_credits;
+    credit_owed = 0;
+    wait_idle("fill requests and write-backs after the credits");
+    if (turn_watch) fail($sformatf("%0d fill requests and %0d write-backs never started", turn_fills_left,
+                                   turn_writebacks_left));
+    else $display("run directed: 4 fill requests and 4 write-backs took turns at the first L2 credits");
   endtask
 
   task automatic run_directed();
@@ -1296,6 +1436,7 @@ module lmu_tb;
       end
       $display("run directed: slice %0d done (R3, R1, R12, R14, second review case 1) at cycle %0d", slice, cycle);
     end
+    l2_turns();
     finish_run();
   endtask
 
