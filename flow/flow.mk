@@ -11,6 +11,8 @@ SLICE_SDC_FILES ?= $(SLICE_SDC) constraints/lmu_slice.ports.sdc
 SLICE_SETTINGS := flow/slice/settings.tcl
 SLICE_PICTURE ?= doc/images/slice_placed.png
 SLICE_PICTURE_WIDTH ?= 560
+SLICE_ROUTED_PICTURE ?= doc/images/slice_routed.png
+SLICE_STREAM ?= klayout -zz -r
 
 slice_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_NETLIST=$(SLICE_NETLIST) \
   SLICE_SDC=$(SLICE_SDC) SLICE_OUT=$(SLICE_FLOW_DIR)
@@ -28,12 +30,13 @@ slice_unmatched = grep -h "STA-[0-9]*\] .*\(not found\|does nothing\)" $(1)
 # Run one stage, keep its log, and show its summary lines
 define slice_stage
 	$(slice_env) $(2) $(PNR) $(1) > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
-	@grep -h "^Floorplan:\|^Scan:\|PSM-0040\|^worst slack\|^wns\|^tns\|^Design area\|DPL-0009" $(basename $@).log || true
+	@grep -h "^Floorplan:\|^Scan:\|^Clock:\|^Timing:\|^Route:\|^ECO:\|PSM-0040\|^worst slack\|^wns\|^tns\|^Design area\|DPL-0009" $(basename $@).log || true
 	@if $(call slice_unmatched,$(basename $@).log); then echo "flow_slice: a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
 .PHONY: slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-picture \
-  slice-abstract slice-ci slice-floorplan-check floorplan-check-selftest slice-flow-selftest FORCE
+  slice-cts slice-route slice-eco slice-gds slice-final slice-routed-picture slice-abstract slice-ci \
+  slice-floorplan-check floorplan-check-selftest slice-flow-selftest FORCE
 
 $(SLICE_FLOW_DIR)/1_floorplan.sum: $(SLICE_SETTINGS) flow/slice/floorplan.tcl $(SLICE_NETLIST) FORCE
 	$(slice_sums)
@@ -69,11 +72,44 @@ $(SLICE_FLOW_DIR)/placed.png: $(SLICE_FLOW_DIR)/placed.sum flow/slice/picture.tc
 	$(slice_env) PICTURE_DEF=$(SLICE_FLOW_DIR)/placed.def PICTURE_FILE=$@ PICTURE_WIDTH=$(SLICE_PICTURE_WIDTH) \
 	  $(PNR_PICTURE) flow/slice/picture.tcl > $(SLICE_FLOW_DIR)/picture.log 2>&1 || (tail -20 $(SLICE_FLOW_DIR)/picture.log; exit 1)
 
-# The views come from the placed database until the slice is routed
-$(SLICE_FLOW_DIR)/lmu_slice_%.lib: $(SLICE_FLOW_DIR)/placed.sum flow/slice/abstract.tcl $(SLICE_FLOW_DIR)/placed.odb
+# Tree, routing and the scripted ECO, each from the saved database of the stage before
+SLICE_TIMING = flow/slice/timing.tcl flow/slice/checks.tcl $(SLICE_SDC_FILES) constraints/lmu_slice.shift.sdc
+
+$(SLICE_FLOW_DIR)/6_cts.sum: $(SLICE_SETTINGS) flow/slice/cts.tcl $(SLICE_TIMING) $(SLICE_FLOW_DIR)/placed.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/6_cts.odb: $(SLICE_FLOW_DIR)/6_cts.sum $(SLICE_FLOW_DIR)/placed.odb
+	$(call slice_stage,flow/slice/cts.tcl)
+
+$(SLICE_FLOW_DIR)/7_route.sum: $(SLICE_SETTINGS) flow/slice/route.tcl $(SLICE_TIMING) $(SLICE_FLOW_DIR)/6_cts.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/7_route.odb: $(SLICE_FLOW_DIR)/7_route.sum $(SLICE_FLOW_DIR)/6_cts.odb
+	$(call slice_stage,flow/slice/route.tcl)
+
+$(SLICE_FLOW_DIR)/final.sum: $(SLICE_SETTINGS) flow/slice/eco.tcl $(SLICE_TIMING) $(SLICE_FLOW_DIR)/7_route.sum FORCE
+	$(slice_sums)
+$(SLICE_FLOW_DIR)/final.odb: $(SLICE_FLOW_DIR)/final.sum $(SLICE_FLOW_DIR)/7_route.odb
+	$(call slice_stage,flow/slice/eco.tcl)
+
+# Stream the routed slice with the kit's cells and an SRAM layout made from its LEF
+$(SLICE_FLOW_DIR)/final.gds: $(SLICE_FLOW_DIR)/final.sum flow/slice/gds.py $(SLICE_FLOW_DIR)/final.odb
+	$(slice_env) $(SLICE_STREAM) flow/slice/gds.py > $(SLICE_FLOW_DIR)/gds.log 2>&1 || (tail -20 $(SLICE_FLOW_DIR)/gds.log; exit 1)
+	@grep "^GDS:" $(SLICE_FLOW_DIR)/gds.log
+
+# Views for the top, one corner a session, from the final database
+$(SLICE_FLOW_DIR)/lmu_slice_%.lib: $(SLICE_FLOW_DIR)/final.sum flow/slice/abstract.tcl $(SLICE_TIMING) $(SLICE_FLOW_DIR)/final.odb
 	$(slice_env) SDC_FOR_VIEWS=1 VIEW_CORNER=$* $(PNR) flow/slice/abstract.tcl > $(SLICE_FLOW_DIR)/abstract_$*.log 2>&1 \
 	  || (tail -20 $(SLICE_FLOW_DIR)/abstract_$*.log; exit 1)
+	@grep "^View:" $(SLICE_FLOW_DIR)/abstract_$*.log
 $(SLICE_FLOW_DIR)/lmu_slice.lef: $(SLICE_FLOW_DIR)/lmu_slice_slow.lib
+
+# The top's configuration still reads the typical view by its older name
+$(SLICE_FLOW_DIR)/lmu_slice_typ.lib: $(SLICE_FLOW_DIR)/lmu_slice_typical.lib
+	cp $< $@
+
+$(SLICE_FLOW_DIR)/routed.png: $(SLICE_FLOW_DIR)/final.sum flow/slice/picture.tcl $(SLICE_FLOW_DIR)/final.odb
+	$(slice_env) PICTURE_DEF=$(SLICE_FLOW_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(SLICE_PICTURE_WIDTH) \
+	  $(PNR_PICTURE) flow/slice/picture.tcl > $(SLICE_FLOW_DIR)/picture_routed.log 2>&1 \
+	  || (tail -20 $(SLICE_FLOW_DIR)/picture_routed.log; exit 1)
 
 slice-floorplan: $(SLICE_FLOW_DIR)/1_floorplan.odb
 slice-pdn: $(SLICE_FLOW_DIR)/2_pdn.odb
@@ -81,11 +117,18 @@ slice-scan: $(SLICE_FLOW_DIR)/3_scan.odb
 slice-global: $(SLICE_FLOW_DIR)/4_global.odb
 slice-stitch: $(SLICE_FLOW_DIR)/5_stitch.odb
 slice-place: $(SLICE_FLOW_DIR)/placed.odb
+slice-cts: $(SLICE_FLOW_DIR)/6_cts.odb
+slice-route: $(SLICE_FLOW_DIR)/7_route.odb
+slice-eco: $(SLICE_FLOW_DIR)/final.odb
+slice-gds: $(SLICE_FLOW_DIR)/final.gds
 slice-ci: slice-place
 slice-picture: $(SLICE_FLOW_DIR)/placed.png
 	cp $< $(SLICE_PICTURE)
+slice-routed-picture: $(SLICE_FLOW_DIR)/routed.png
+	cp $< $(SLICE_ROUTED_PICTURE)
 slice-abstract: $(SLICE_FLOW_DIR)/lmu_slice.lef $(SLICE_FLOW_DIR)/lmu_slice_slow.lib $(SLICE_FLOW_DIR)/lmu_slice_fast.lib \
-  $(SLICE_FLOW_DIR)/lmu_slice_typ.lib
+  $(SLICE_FLOW_DIR)/lmu_slice_typical.lib $(SLICE_FLOW_DIR)/lmu_slice_typ.lib
+slice-final: slice-gds slice-abstract
 
 # Hold the placed slice and its settings to the floorplan and scan targets
 slice-floorplan-check: $(SLICE_FLOW_DIR)/placed.odb

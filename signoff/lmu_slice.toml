@@ -60,4 +60,6 @@ stage = "layout"
 reason = "The chains are stitched after placement, and the RTL ties each scan_out low."
 
 [power]
-
+workload = "test=storm"
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"

@@ -40,3 +40,16 @@ proc check_macros {} {
     lappend boxes $box
   }
 }
+
+# Count the router's markers on the routed design, keeping them in a report
+proc count_route_markers {report_file} {
+  file delete $report_file
+  detailed_route -check_only -output_drc $report_file -verbose 0
+  if {![file exists $report_file]} {
+    error "the router wrote no marker report $report_file"
+  }
+  set handle [open $report_file]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}

@@ -68,7 +68,7 @@ puts [format "Floorplan: core = (%.1f + %.1f + %.1f) / %.2f = %.1f um2" \
   $cell_area $scan_growth $sram_area $target_utilization $core_area]
 
 set height [expr {sqrt($core_area * $core_aspect)}]
-set stack_height [expr {$sram_rows * $sram_height + $sram_halo_y}]
+set stack_height [expr {$sram_rows * $sram_height + ($sram_rows - 1) * $sram_gap_y + $sram_halo_y}]
 puts [format "Floorplan: height = sqrt(%.1f x %.2f) = %.2f um, SRAM stack %.2f um" \
   $core_area $core_aspect $height $stack_height]
 if {$height < $stack_height + 4 * $row_height} {
@@ -108,14 +108,14 @@ set tech [$db getTech]
 set pin_grid [$block findTrackGrid [$tech findLayer M4]]
 set pin_ys [$pin_grid getGridY]
 set pin_pitch [expr {double([lindex $pin_ys 1] - [lindex $pin_ys 0]) / $dbu}]
-set stack_bottom [expr {$core_ury - $sram_rows * $sram_height}]
+set stack_bottom [expr {$core_ury - $sram_rows * $sram_height - ($sram_rows - 1) * $sram_gap_y}]
 set stack_bottom [expr {floor($stack_bottom / $pin_pitch) * $pin_pitch}]
 set index 0
 foreach name [lsort -dictionary $sram_names] {
   set inst [$block findInst $name]
   set column [expr {$index / $sram_rows}]
   set level [expr {$index % $sram_rows}]
-  set y [expr {$stack_bottom + $level * $sram_height}]
+  set y [expr {$stack_bottom + $level * ($sram_height + $sram_gap_y)}]
   if {$column == 0} {
     place_macro -macro_name $name -location [list $core_llx $y] -orientation MY
   } else {

@@ -5,6 +5,7 @@ set design lmu_slice
 set platform_dir $::env(PLATFORM_DIR)
 set netlist_file $::env(SLICE_NETLIST)
 set sdc_file $::env(SLICE_SDC)
+set shift_sdc_file [expr {[info exists ::env(SLICE_SHIFT_SDC)] ? $::env(SLICE_SHIFT_SDC) : "constraints/lmu_slice.shift.sdc"}]
 set out_dir $::env(SLICE_OUT)
 
 # kit views
@@ -15,7 +16,7 @@ set cell_lefs [list \
 set sram_master fakeram7_128x64
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
-foreach {corner tag} {slow SS fast FF typ TT} {
+foreach {corner tag} {slow SS fast FF typical TT} {
   set libs($corner) {}
   foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
     foreach vt {LVT SLVT} {
@@ -42,6 +43,9 @@ set sram_columns 2
 set sram_rows 4
 set sram_halo_x 2.16
 set sram_halo_y 1.08
+# Stacked SRAMs stand apart, so that the wire into each one's lowest read pin keeps the M4
+# wide-metal spacing of 72 nm to the obstruction of the SRAM below.
+set sram_gap_y 0.192
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set min_routing_layer M2
@@ -92,3 +96,16 @@ set place_density 0.62
 set clock_wire_layer M5
 set routing_adjustment 0.25
 set min_clock_layer M4
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 45
+# Sign-off read hold 4.5 ps below the router's own extraction at the fast corner, and the top's flat
+# timing reads a few ps less again, so hold is repaired to 10 ps.
+set hold_margin 10
+set setup_margin 10
+
+# routing
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
