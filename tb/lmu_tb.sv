@@ -464,10 +464,17 @@ module lmu_tb;
 
   // While fill requests and write-backs both wait, they must take turns.
   function automatic void check_turn(bit write);
+    string kind = "fill request";
+    string other = "write-backs";
+    int others_left = turn_writebacks_left;
     if (!turn_watch) return;
-    if (turn_last_write == int'(write) && (write ? turn_fills_left : turn_writebacks_left) > 0)
-      fail($sformatf("%s started twice in a row while %0d %s waited", write ? "write-back" : "fill request",
-                     write ? turn_fills_left : turn_writebacks_left, write ? "fill requests" : "write-backs"));
+    if (write) begin
+      kind = "write-back";
+      other = "fill requests";
+      others_left = turn_fills_left;
+    end
+    if (turn_last_write == int'(write) && others_left > 0)
+      fail($sformatf("%s started twice in a row while %0d %s waited", kind, others_left, other));
     if (write) turn_writebacks_left--;
     else turn_fills_left--;
     turn_last_write = write;
@@ -1065,6 +1072,38 @@ module lmu_tb;
     finish_run();
   endtask
 
+  // A power-up written while the register side learns of a core reset may be ended, or may run after the reset.
+  task automatic command_while_reset_learnt();
+    logic [31:0] rdata;
+    int result;
+    int waited;
+    @(negedge clk_csr);
+    #0.1;
+    rst_n = 0;
+    fork
+      begin
+        repeat (80) @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1;
+        if (csr_busy) unit_off = 0;
+      end
+    join_none
+    csr_access(1, COMMAND, 32'(POWER_UP), COMMAND_LIMIT, rdata, result, waited);
+    if (result != 1) begin
+      fail("power-up written as rst_n asserted was not acknowledged");
+      end_run();
+    end
+    if (rdata === status_word(STATE_OFF, 1, 1)) begin
+      $display("run reset_core: power-up written as rst_n asserted was ended after %0d register cycles", waited);
+      wait (rst_n === 1'b1);
+      command(POWER_UP, STATE_ON, 0, 0, "power-up after the ended one");
+    end else if (rdata === status_word(STATE_ON, 0, 0) && rst_n === 1'b1) begin
+      $display("run reset_core: power-up written as rst_n asserted ran after the reset");
+    end else begin
+      fail($sformatf("power-up written as rst_n asserted: STATUS %08h, rst_n %b", rdata, rst_n));
+    end
+  endtask
+
   task automatic run_reset_core();
     int waited = 0;
     longint asserted_at;
@@ -1120,6 +1159,8 @@ module lmu_tb;
     repeat (10) @(posedge clk_csr);
     command(POWER_UP, STATE_ON, 0, 0, "power-up after a short rst_n");
     run_traffic(200, "traffic after the short core reset");
+    command_while_reset_learnt();
+    run_traffic(200, "traffic after a command ended by rst_n");
     finish_run();
   endtask
 
