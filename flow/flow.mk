@@ -15,7 +15,7 @@ SLICE_ROUTED_PICTURE ?= doc/images/slice_routed.png
 SLICE_STREAM ?= klayout -zz -r
 
 slice_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_NETLIST=$(SLICE_NETLIST) \
-  SLICE_SDC=$(SLICE_SDC) SLICE_OUT=$(SLICE_FLOW_DIR)
+  SLICE_SDC=$(SLICE_SDC) SLICE_OUT=$(SLICE_FLOW_DIR) $(if $(PNR_SETTINGS),SLICE_TOOL_SETTINGS=$(PNR_SETTINGS))
 
 # Rewrite a stage's input sums only when the content changed, so that only then the stage reruns
 define slice_sums
@@ -75,7 +75,7 @@ $(SLICE_FLOW_DIR)/placed.png: $(SLICE_FLOW_DIR)/placed.sum flow/slice/picture.tc
 # Tree, routing and the scripted ECO, each from the saved database of the stage before
 SLICE_TIMING = flow/slice/timing.tcl flow/slice/checks.tcl $(SLICE_SDC_FILES) constraints/lmu_slice.shift.sdc
 
-$(SLICE_FLOW_DIR)/6_cts.sum: $(SLICE_SETTINGS) flow/slice/cts.tcl $(SLICE_TIMING) $(SLICE_FLOW_DIR)/placed.sum FORCE
+$(SLICE_FLOW_DIR)/6_cts.sum: $(SLICE_SETTINGS) $(PNR_SETTINGS) flow/slice/cts.tcl $(SLICE_TIMING) $(SLICE_FLOW_DIR)/placed.sum FORCE
 	$(slice_sums)
 $(SLICE_FLOW_DIR)/6_cts.odb: $(SLICE_FLOW_DIR)/6_cts.sum $(SLICE_FLOW_DIR)/placed.odb
 	$(call slice_stage,flow/slice/cts.tcl)

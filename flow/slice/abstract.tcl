@@ -15,7 +15,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/view_$corner.spef
+read_spef $out_dir/view_$corner.spef
 report_clock_latency
 puts "View: $corner worst setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 

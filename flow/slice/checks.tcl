@@ -44,7 +44,7 @@ proc check_macros {} {
 # Count the router's markers on the routed design, keeping them in a report
 proc count_route_markers {report_file} {
   file delete $report_file
-  detailed_route -check_only -output_drc $report_file -verbose 0
+  drt::check_drc -output_file $report_file
   if {![file exists $report_file]} {
     error "the router wrote no marker report $report_file"
   }

@@ -12,8 +12,7 @@ check_macros
 
 # Build the tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Legalize the tree's buffers before timing it

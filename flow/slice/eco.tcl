@@ -20,7 +20,7 @@ proc load_parasitics {} {
     }
     puts "ECO: parasitics from $spef_dir"
   } else {
-    extract_parasitics -ext_model_file $rules_file -for_timing
+    extract_routed_parasitics
     puts "ECO: parasitics extracted with $rules_file"
   }
 }

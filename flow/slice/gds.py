@@ -42,8 +42,22 @@ pin_layer = sram_layout.find_layer(pya.LayerInfo(40, 251))
 if pin_layer is None:
     sys.exit(f"GDS: {sram} has no M4 pin shapes")
 metal_layer = sram_layout.layer(pya.LayerInfo(40, 0))
+
+# Start the supply bars 40 nm clear of the signal pins on the pin edge
+# The LEF leaves 24 nm between a pin and the bar at its height, below the M4 end-to-end
+# spacing of 40 nm. The vias from the grid land well inside the bars.
+dbu = sram_layout.dbu
+pin_column_right = round(0.024 / dbu)
+bar_left = pin_column_right + round(0.040 / dbu)
+trimmed = 0
+for shape in list(sram_cell.shapes(pin_layer).each()):
+    box = shape.bbox()
+    if box.width() > 4 * pin_column_right and box.left < bar_left:
+        shape.box = pya.Box(bar_left, box.bottom, box.right, box.top)
+        trimmed += 1
 sram_cell.shapes(metal_layer).insert(sram_cell.shapes(pin_layer))
 pins = sram_cell.shapes(pin_layer).size()
+print(f"GDS: {trimmed} supply bars start {bar_left * dbu:.3f} um from the pin edge")
 sram_layout.write(sram_gds)
 print(f"GDS: wrote {sram_gds} with {pins} pin shapes")
 

@@ -85,3 +85,11 @@ proc report_clock_tree {stage} {
     puts "Clock: $stage $scene skew between related registers $skew ps"
   }
 }
+
+# Extract the routed wires and hand them to the timer through a SPEF file
+proc extract_routed_parasitics {} {
+  global platform_dir out_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/extracted.spef
+  read_spef $out_dir/extracted.spef
+}
