@@ -5,65 +5,69 @@ include tools/flat.mk
 endif
 
 FLAT_DIR ?= build/flat
-FLAT_DATA ?= routed
+FLAT_DATA ?= signoff
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF TT
 FLAT_SIGNOFF_DIR ?= build/signoff
-FLAT_ESTIMATE_DIR = $(FLAT_DIR)/estimate
-FLAT_SLICE_DEF ?= build/flow_slice/placed.def
 FLAT_SLICE_LEF ?= build/flow_slice/lmu_slice.lef
-FLAT_TOP_DEF ?= build/flow_top/placed.def
+FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_DATA)
 
-# A routed run reads sign-off's netlists and parasitics, where % stands for the corner.
-# A placed run estimates parasitics from the placed layouts and keeps the clocks ideal.
-ifeq ($(FLAT_DATA),placed)
-FLAT_SLICE_NETLIST ?= $(FLAT_ESTIMATE_DIR)/lmu_slice.v
-FLAT_TOP_NETLIST ?= $(FLAT_ESTIMATE_DIR)/lmu_top.v
-FLAT_SLICE_SPEF ?= $(FLAT_ESTIMATE_DIR)/lmu_slice.spef
-FLAT_TOP_SPEF ?= $(FLAT_ESTIMATE_DIR)/lmu_top.spef
-FLAT_CLOCKS ?= ideal
-FLAT_INPUTS = $(FLAT_ESTIMATE_DIR)/lmu_slice.spef $(FLAT_ESTIMATE_DIR)/lmu_top.spef
-FLAT_NOTE = placed netlists, parasitics estimated from placement, ideal clocks
-else
+# The default run reads sign-off's netlists and parasitics, where % stands for the corner.
+# A routed or placed run takes the layout flows' DEFs and derives netlists and parasitics from them.
+ifeq ($(FLAT_DATA),signoff)
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF_DIR)/lmu_slice/layout/final.v
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_DIR)/lmu_top/layout/final.v
 FLAT_SLICE_SPEF ?= $(FLAT_SIGNOFF_DIR)/lmu_slice/parasitics/%.spef
 FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_DIR)/lmu_top/parasitics/%.spef
 FLAT_CLOCKS ?= propagated
 FLAT_INPUTS =
-FLAT_NOTE = routed netlists, extracted parasitics, propagated clocks
+else
+ifeq ($(FLAT_DATA),routed)
+FLAT_SLICE_DEF ?= build/flow_slice/final.def
+FLAT_TOP_DEF ?= build/flow_top/final.def
+FLAT_CLOCKS ?= propagated
+else ifeq ($(FLAT_DATA),placed)
+FLAT_SLICE_DEF ?= build/flow_slice/placed.def
+FLAT_TOP_DEF ?= build/flow_top/placed.def
+FLAT_CLOCKS ?= ideal
+else
+$(error FLAT_DATA is signoff, routed or placed, not $(FLAT_DATA))
+endif
+FLAT_SLICE_NETLIST ?= $(FLAT_RUN_DIR)/lmu_slice.v
+FLAT_TOP_NETLIST ?= $(FLAT_RUN_DIR)/lmu_top.v
+FLAT_SLICE_SPEF ?= $(FLAT_RUN_DIR)/lmu_slice.spef
+FLAT_TOP_SPEF ?= $(FLAT_RUN_DIR)/lmu_top.spef
+FLAT_INPUTS = $(FLAT_RUN_DIR)/lmu_slice.spef $(FLAT_RUN_DIR)/lmu_top.spef
 endif
 
 flat_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
-.PHONY: flat-timing flat-timing-selftest flat-estimate
+.PHONY: flat-timing flat-timing-selftest flat-parasitics
 flat-timing flat-timing-selftest: SHELL := /bin/bash
 
-# Estimate each level's parasitics from its placed layout
-$(FLAT_ESTIMATE_DIR)/lmu_slice.spef: $(FLAT_SLICE_DEF) scripts/flat_timing.tcl
-	@mkdir -p $(FLAT_ESTIMATE_DIR)
-	$(flat_env) FLAT_STEP=estimate FLAT_DEF=$< FLAT_NETLIST_OUT=$(FLAT_ESTIMATE_DIR)/lmu_slice.v FLAT_SPEF_OUT=$@ \
-	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_ESTIMATE_DIR)/lmu_slice.log 2>&1 \
-	  || (tail -20 $(FLAT_ESTIMATE_DIR)/lmu_slice.log; rm -f $@; exit 1)
-	@grep "^flat: " $(FLAT_ESTIMATE_DIR)/lmu_slice.log
+# Derive each level's netlist and parasitics from its DEF
+define flat_parasitics
+	@mkdir -p $(FLAT_RUN_DIR)
+	$(flat_env) FLAT_STEP=parasitics FLAT_DEF=$(1) FLAT_BLOCK_LEFS="$(2)" FLAT_NETLIST_OUT=$(basename $@).v FLAT_SPEF_OUT=$@ \
+	  $(FLAT_STA) scripts/flat_timing.tcl > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; rm -f $@; exit 1)
+	@grep "^flat: " $(basename $@).log
+endef
 
-$(FLAT_ESTIMATE_DIR)/lmu_top.spef: $(FLAT_TOP_DEF) $(FLAT_SLICE_LEF) scripts/flat_timing.tcl
-	@mkdir -p $(FLAT_ESTIMATE_DIR)
-	$(flat_env) FLAT_STEP=estimate FLAT_DEF=$< FLAT_BLOCK_LEFS=$(FLAT_SLICE_LEF) \
-	  FLAT_NETLIST_OUT=$(FLAT_ESTIMATE_DIR)/lmu_top.v FLAT_SPEF_OUT=$@ \
-	  $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_ESTIMATE_DIR)/lmu_top.log 2>&1 \
-	  || (tail -20 $(FLAT_ESTIMATE_DIR)/lmu_top.log; rm -f $@; exit 1)
-	@grep "^flat: " $(FLAT_ESTIMATE_DIR)/lmu_top.log
+$(FLAT_RUN_DIR)/lmu_slice.spef: $(FLAT_SLICE_DEF) scripts/flat_timing.tcl
+	$(call flat_parasitics,$(FLAT_SLICE_DEF),)
 
-flat-estimate: $(FLAT_ESTIMATE_DIR)/lmu_slice.spef $(FLAT_ESTIMATE_DIR)/lmu_top.spef
+$(FLAT_RUN_DIR)/lmu_top.spef: $(FLAT_TOP_DEF) $(FLAT_SLICE_LEF) scripts/flat_timing.tcl
+	$(call flat_parasitics,$(FLAT_TOP_DEF),$(FLAT_SLICE_LEF))
+
+flat-parasitics: $(FLAT_INPUTS)
 
 # Time every mode and corner in a session of its own, since a session with several corners mixes their clock latencies
 flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(FLAT_DIR)
-	@status=0; rows=""; \
+	@mkdir -p $(FLAT_RUN_DIR)
+	@status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    out=$(FLAT_DIR)/$${mode}_$$corner; \
+	    out=$(FLAT_RUN_DIR)/$${mode}_$$corner; \
 	    rm -rf $$out; mkdir -p $$out; \
 	    slice_spef='$(FLAT_SLICE_SPEF)'; top_spef='$(FLAT_TOP_SPEF)'; \
 	    echo "flat-timing: $$mode mode at $$corner"; \
@@ -77,42 +81,47 @@ flat-timing: $(FLAT_INPUTS)
 	    fi; \
 	  done; \
 	done; \
-	{ echo "Flat timing of lmu_top with its slices: $(FLAT_NOTE)"; \
-	  echo "Slack in ps. Endpoints counted once; failing endpoints counted for setup and hold."; echo; \
+	{ echo "Flat timing of lmu_top with its slices from $(FLAT_DATA) data, $(FLAT_CLOCKS) clocks"; \
+	  echo "Netlists: $(FLAT_SLICE_NETLIST), $(FLAT_TOP_NETLIST)"; \
+	  echo "Parasitics: $(FLAT_SLICE_SPEF), $(FLAT_TOP_SPEF)"; \
+	  grep -h "^flat: .* from the" $(FLAT_RUN_DIR)/*.log 2>/dev/null | cut -c7- || true; \
+	  echo "Slack in ps. Each endpoint counts once, and the last two columns count endpoints with negative slack."; echo; \
 	  printf '%-6s %-3s %-7s %9s %10s %9s %10s %9s %9s %9s\n' mode cnr data "WNS" "TNS" "hold WNS" "hold TNS" endpoints "setup neg" "hold neg"; \
-	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do cat $(FLAT_DIR)/$${mode}_$$corner/summary.txt; done; done; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do cat $(FLAT_RUN_DIR)/$${mode}_$$corner/summary.txt; done; done; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	    if [ -s $(FLAT_DIR)/$${mode}_$$corner/crossings.txt ]; then \
-	      echo; echo "Crossings between top and slices, $$mode mode at $$corner"; cat $(FLAT_DIR)/$${mode}_$$corner/crossings.txt; \
+	    if [ -s $(FLAT_RUN_DIR)/$${mode}_$$corner/crossings.txt ]; then \
+	      echo; echo "Crossings between top and slices, $$mode mode at $$corner"; cat $(FLAT_RUN_DIR)/$${mode}_$$corner/crossings.txt; \
 	    fi; \
 	  done; done; \
-	} > $(FLAT_DIR)/flat_timing.rpt; \
-	echo; cat $(FLAT_DIR)/flat_timing.rpt; \
-	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL, see $(FLAT_DIR)/*/flat.log"; else echo "flat-timing: PASS"; fi; \
+	} > $(FLAT_RUN_DIR)/flat_timing.rpt; \
+	echo; cat $(FLAT_RUN_DIR)/flat_timing.rpt; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL, see $(FLAT_RUN_DIR)/*/flat.log"; else echo "flat-timing: PASS"; fi; \
 	exit $$status
 
 # Show that the script stops on a missing file, an unlinked slice, parasitics of the wrong block or of part of
-# the slice, and negative slack
-flat-timing-selftest: $(FLAT_ESTIMATE_DIR)/lmu_slice.spef $(FLAT_ESTIMATE_DIR)/lmu_top.spef
+# the slice, and negative slack. The bad inputs are made from the placed layouts.
+FLAT_GOOD_DIR = $(FLAT_DIR)/placed
+flat-timing-selftest:
+	$(MAKE) -f scripts/flat.mk FLAT_DATA=placed flat-parasitics
 	@bad=$(FLAT_DIR)/selftest; rm -rf $$bad; mkdir -p $$bad; \
-	sed 's/^module lmu_slice\b/module lmu_slice_renamed/' $(FLAT_ESTIMATE_DIR)/lmu_slice.v > $$bad/renamed_slice.v; \
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 20 PF/' $(FLAT_ESTIMATE_DIR)/lmu_top.spef > $$bad/heavy_top.spef; \
-	awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' $(FLAT_ESTIMATE_DIR)/lmu_slice.spef > $$bad/partial_slice.spef; \
+	sed 's/^module lmu_slice\b/module lmu_slice_renamed/' $(FLAT_GOOD_DIR)/lmu_slice.v > $$bad/renamed_slice.v; \
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 20 PF/' $(FLAT_GOOD_DIR)/lmu_top.spef > $$bad/heavy_top.spef; \
+	awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' $(FLAT_GOOD_DIR)/lmu_slice.spef > $$bad/partial_slice.spef; \
 	status=0; \
 	for case in missing unlinked wrong_block partial slack; do \
-	  slice_netlist=$(FLAT_ESTIMATE_DIR)/lmu_slice.v; slice_spef=$(FLAT_ESTIMATE_DIR)/lmu_slice.spef; \
-	  top_spef=$(FLAT_ESTIMATE_DIR)/lmu_top.spef; \
+	  slice_netlist=$(FLAT_GOOD_DIR)/lmu_slice.v; slice_spef=$(FLAT_GOOD_DIR)/lmu_slice.spef; \
+	  top_spef=$(FLAT_GOOD_DIR)/lmu_top.spef; \
 	  case $$case in \
 	    missing) top_spef=$$bad/absent.spef; expected="missing input" ;; \
 	    unlinked) slice_netlist=$$bad/renamed_slice.v; expected="unlinked" ;; \
-	    wrong_block) slice_spef=$(FLAT_ESTIMATE_DIR)/lmu_top.spef; expected="does not fit" ;; \
+	    wrong_block) slice_spef=$(FLAT_GOOD_DIR)/lmu_top.spef; expected="does not fit" ;; \
 	    partial) slice_spef=$$bad/partial_slice.spef; expected="not annotated" ;; \
 	    slack) top_spef=$$bad/heavy_top.spef; expected="negative slack" ;; \
 	  esac; \
 	  echo "flat-timing-selftest: case $$case, expecting a failure on $$expected"; \
 	  mkdir -p $$bad/$$case; \
 	  $(flat_env) FLAT_MODE=func FLAT_CORNER=SS FLAT_DATA=placed FLAT_CLOCKS=ideal FLAT_OUT=$$bad/$$case \
-	    FLAT_SLICE_NETLIST=$$slice_netlist FLAT_TOP_NETLIST=$(FLAT_ESTIMATE_DIR)/lmu_top.v \
+	    FLAT_SLICE_NETLIST=$$slice_netlist FLAT_TOP_NETLIST=$(FLAT_GOOD_DIR)/lmu_top.v \
 	    FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $$bad/$$case.log 2>&1; result=$$?; \
 	  grep -m1 "^flat: FAIL" $$bad/$$case.log; \

@@ -41,19 +41,20 @@ proc read_corner {corner} {
 }
 
 switch $step {
-  estimate {
-    # Write one level's netlist and estimated parasitics from its placed DEF
+  parasitics {
+    # Write one level's netlist and parasitics from its DEF
     set def_file $::env(FLAT_DEF)
     set netlist_file $::env(FLAT_NETLIST_OUT)
     set spef_file $::env(FLAT_SPEF_OUT)
     set block_lefs [expr {[info exists ::env(FLAT_BLOCK_LEFS)] ? $::env(FLAT_BLOCK_LEFS) : {}}]
+    set rules_file $platform_dir/rcx_patterns.rules
     set lefs [list \
       $platform_dir/lef/asap7_tech_1x_201209.lef \
       $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
       $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
       $platform_dir/lef/$sram_master.lef]
-    require $def_file {*}$lefs {*}$block_lefs
-    puts "flat: estimating parasitics of $def_file"
+    require $def_file $rules_file {*}$lefs {*}$block_lefs
+    puts "flat: reading $def_file"
 
     # Read Liberty ahead of the layout, since the estimate takes its units from the libraries
     read_corner SS
@@ -78,11 +79,26 @@ switch $step {
         }
       }
     }
-
     file mkdir [file dirname $spef_file] [file dirname $netlist_file]
-    estimate_parasitics -placement -spef_file $spef_file
     write_verilog -remove_cells $physical $netlist_file
-    puts "flat: wrote $netlist_file and $spef_file"
+
+    # Extract a routed layout with the kit's rules, as sign-off does, or estimate from the placement
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    if {$routed} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $rules_file
+      write_spef $spef_file
+      puts "flat: [file tail $spef_file] extracted from the routes of $def_file"
+    } else {
+      estimate_parasitics -placement -spef_file $spef_file
+      puts "flat: [file tail $spef_file] estimated from the placement of $def_file"
+    }
   }
 
   time {
@@ -142,9 +158,31 @@ switch $step {
     }
     puts "flat: read $block_spef into each copy and $top_spef at the top"
 
+    # Hide the slices' registers from the port budgets' mean clock arrival while the SDC is read. The top's
+    # sign-off sees each slice as a timing view and averages over the top's own registers alone, and the
+    # slices' far more numerous registers would otherwise move the reference of every port budget.
+    set block_prefixes [lmap copy $copies { string cat [get_full_name $copy] / }]
+    proc top_registers {original args} {
+      lmap pin [$original {*}$args] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact [lmap prefix $::block_prefixes { string first $prefix $name }] 0] >= 0} {
+          continue
+        }
+        set pin
+      }
+    }
+    foreach command {::all_registers ::sta::all_registers} {
+      rename $command ${command}_with_blocks
+      interp alias {} $command {} top_registers ${command}_with_blocks
+    }
+
     # Constrain as sign-off does, with the tree's latencies behind a built tree
     set ::clock_tree_built [expr {$clocks eq "propagated"}]
     source $sdc_file
+    foreach command {::all_registers ::sta::all_registers} {
+      interp alias {} $command {}
+      rename ${command}_with_blocks $command
+    }
     if {$clocks eq "propagated"} {
       set_propagated_clock [all_clocks]
     }
@@ -220,7 +258,7 @@ switch $step {
     # Summarize setup and hold over all endpoints, in picoseconds
     proc in_ps {seconds} {
       set value [sta::time_sta_ui $seconds]
-      if {abs($value) > 1e9} {
+      if {abs($value) > 1e20} {
         return none
       }
       return [format %.1f $value]
@@ -287,10 +325,10 @@ switch $step {
       }
     }
     set table [open $out_dir/crossings.txt w]
-    puts $table [format "%-9s %-7s %5s %8s %8s  %s" interface way pins setup hold "worst setup path"]
+    puts $table [format "%-9s %-7s %5s %8s %8s  %s" interface way pins setup hold "worst setup path; worst hold path"]
     foreach cells $crossing_rows {
       lassign $cells interface way count setup setup_path hold hold_path
-      puts $table [format "%-9s %-7s %5d %8s %8s  %s" $interface $way $count $setup $hold $setup_path]
+      puts $table [format "%-9s %-7s %5d %8s %8s  %s; %s" $interface $way $count $setup $hold $setup_path $hold_path]
     }
     close $table
 
