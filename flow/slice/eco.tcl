@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_timing $out_dir/7_route.odb
 set_propagated_clock [all_clocks]
 set report_dir $out_dir/reports
+file mkdir $report_dir
 set rules_file $platform_dir/rcx_patterns.rules
 
 # Time the routed wires, from the sign-off parasitics when a run left them
@@ -87,7 +88,7 @@ if {$misses == 0} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  load_parasitics
+  extract_routed_parasitics
   report_scenes eco_done
   puts "ECO: [count_misses] ends below their slack margins and limit misses left after the repair"
 }
