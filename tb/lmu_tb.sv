@@ -385,9 +385,10 @@ module lmu_tb;
 
   function automatic void check_known();
     if (!checks_armed) return;
-    if ($isunknown({req_ready, rsp_valid, l2_req_valid, nbr_out_valid, scan_out}))
-      fail($sformatf("unknown output: req_ready %b, rsp_valid %b, l2_req_valid %b, nbr_out_valid %b, scan_out %b",
-                     req_ready, rsp_valid, l2_req_valid, nbr_out_valid, scan_out));
+    // Skip scan_out, which is defined in shift mode only: a stitched chain's last flop stays unknown from an unknown start.
+    if ($isunknown({req_ready, rsp_valid, l2_req_valid, nbr_out_valid}))
+      fail($sformatf("unknown output: req_ready %b, rsp_valid %b, l2_req_valid %b, nbr_out_valid %b",
+                     req_ready, rsp_valid, l2_req_valid, nbr_out_valid));
     if (rsp_valid === 1'b1 && $isunknown({rsp_tag, rsp_lanes, rsp_data}))
       fail("rsp_tag, rsp_lanes or rsp_data unknown while rsp_valid");
     if (l2_req_valid === 1'b1 && $isunknown({l2_req_write, l2_req_beat, l2_req_addr, l2_req_data}))
