@@ -36,7 +36,8 @@ endef
 
 .PHONY: slice-floorplan slice-pdn slice-scan slice-global slice-stitch slice-place slice-picture \
   slice-cts slice-route slice-eco slice-gds slice-final slice-routed-picture slice-abstract slice-ci \
-  slice-floorplan-check floorplan-check-selftest slice-flow-selftest FORCE
+  slice-floorplan-check floorplan-check-selftest slice-flow-selftest slice-signoff slice-signoff-timing \
+  slice-route-selftest FORCE
 
 $(SLICE_FLOW_DIR)/1_floorplan.sum: $(SLICE_SETTINGS) flow/slice/floorplan.tcl $(SLICE_NETLIST) FORCE
 	$(slice_sums)
@@ -129,6 +130,27 @@ slice-routed-picture: $(SLICE_FLOW_DIR)/routed.png
 slice-abstract: $(SLICE_FLOW_DIR)/lmu_slice.lef $(SLICE_FLOW_DIR)/lmu_slice_slow.lib $(SLICE_FLOW_DIR)/lmu_slice_fast.lib \
   $(SLICE_FLOW_DIR)/lmu_slice_typical.lib $(SLICE_FLOW_DIR)/lmu_slice_typ.lib
 slice-final: slice-gds slice-abstract
+
+# Show that the marker count sees a routed cell moved off its wires
+slice-route-selftest: $(SLICE_FLOW_DIR)/final.odb
+	$(slice_env) $(PNR) flow/slice/route_selftest.tcl > $(SLICE_FLOW_DIR)/route_selftest.log 2>&1 \
+	  || (tail -20 $(SLICE_FLOW_DIR)/route_selftest.log; exit 1)
+	@grep "^Bad case" $(SLICE_FLOW_DIR)/route_selftest.log
+
+# Sign the slice off, one whole run at a time on the machine, and keep the run's summary
+SIGNOFF_LOCK ?= /tmp/lmu_signoff.lock
+SLICE_SIGNOFF_DIR ?= build/signoff/lmu_slice
+SLICE_SIGNOFF_RECORD ?= runs/lmu_slice_signoff.txt
+
+slice-signoff:
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_slice.toml -j 8 --out $(SLICE_SIGNOFF_DIR) \
+	  | tee $(SLICE_FLOW_DIR)/signoff.out
+	{ echo "Summary of the slice sign-off, written by make slice-signoff from the run's own output"; \
+	  echo; grep -v "^ *$$" $(SLICE_FLOW_DIR)/signoff.out; } > $(SLICE_SIGNOFF_RECORD)
+
+# Time the routed slice alone, between layouts
+slice-signoff-timing:
+	$(SIGNOFF) run signoff/lmu_slice.toml -j 8 --only slack,electrical,clocks --out $(SLICE_SIGNOFF_DIR)_timing
 
 # Hold the placed slice and its settings to the floorplan and scan targets
 slice-floorplan-check: $(SLICE_FLOW_DIR)/placed.odb

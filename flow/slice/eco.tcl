@@ -66,10 +66,15 @@ if {$misses == 0} {
 
   # Legalize the new and resized cells around the others
   set locked {}
+  set added 0
+  set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -78,8 +83,7 @@ if {$misses == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $masters]}]
-  puts "ECO: [expr {[dict size $masters] - [llength $locked]}] cells free to move, $added cells added"
+  puts "ECO: $added cells added and $resized resized, [llength $locked] held in place"
 
   # Route the touched nets again, then fill
   global_route -end_incremental
