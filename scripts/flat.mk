@@ -37,7 +37,7 @@ FLAT_SLICE_NETLIST ?= $(FLAT_RUN_DIR)/lmu_slice.v
 FLAT_TOP_NETLIST ?= $(FLAT_RUN_DIR)/lmu_top.v
 FLAT_SLICE_SPEF ?= $(FLAT_RUN_DIR)/lmu_slice.spef
 FLAT_TOP_SPEF ?= $(FLAT_RUN_DIR)/lmu_top.spef
-FLAT_INPUTS = $(FLAT_RUN_DIR)/lmu_slice.spef $(FLAT_RUN_DIR)/lmu_top.spef
+FLAT_INPUTS = $(filter $(FLAT_RUN_DIR)/%,$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))
 endif
 
 flat_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
@@ -84,13 +84,15 @@ flat-timing: $(FLAT_INPUTS)
 	{ echo "Flat timing of lmu_top with its slices from $(FLAT_DATA) data, $(FLAT_CLOCKS) clocks"; \
 	  echo "Netlists: $(FLAT_SLICE_NETLIST), $(FLAT_TOP_NETLIST)"; \
 	  echo "Parasitics: $(FLAT_SLICE_SPEF), $(FLAT_TOP_SPEF)"; \
-	  grep -h "^flat: .* from the" $(FLAT_RUN_DIR)/*.log 2>/dev/null | cut -c7- || true; \
-	  echo "Slack in ps. Each endpoint counts once, and the last two columns count endpoints with negative slack."; echo; \
+	  for spef in $(FLAT_INPUTS); do grep -h "^flat: .* from the" $${spef%.spef}.log | cut -c7-; done; \
+	  echo "Slack in ps. Each endpoint counts once, and the last two columns count endpoints with negative slack."; \
+	  echo "Crossing rows count the slice pins of an interface, and rows within a level count its register data pins."; echo; \
 	  printf '%-6s %-3s %-7s %9s %10s %9s %10s %9s %9s %9s\n' mode cnr data "WNS" "TNS" "hold WNS" "hold TNS" endpoints "setup neg" "hold neg"; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do cat $(FLAT_RUN_DIR)/$${mode}_$$corner/summary.txt; done; done; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    if [ -s $(FLAT_RUN_DIR)/$${mode}_$$corner/crossings.txt ]; then \
 	      echo; echo "Crossings between top and slices, $$mode mode at $$corner"; cat $(FLAT_RUN_DIR)/$${mode}_$$corner/crossings.txt; \
+	      cat $(FLAT_RUN_DIR)/$${mode}_$$corner/worst.txt; \
 	    fi; \
 	  done; done; \
 	} > $(FLAT_RUN_DIR)/flat_timing.rpt; \

@@ -190,8 +190,8 @@ switch $step {
     set ::sta_recovery_removal_checks_enabled 1
     set ::sta_gated_clock_checks_enabled 1
 
-    # The top's constraints see the block as a timing view, so they lack the 10% derate
-    # on the typical-only SRAM that the block's own constraints apply. Restore it here.
+    # Derate the typical-only SRAM by 10% as the slice's own constraints do, since the top's
+    # constraints see each slice as a timing view and leave the SRAM at the cells' 5%
     set sram_cells [get_lib_cells */$sram_master]
     set_timing_derate -early 0.90 -cell_delay $sram_cells
     set_timing_derate -late 1.10 -cell_delay $sram_cells
@@ -276,6 +276,19 @@ switch $step {
     puts $summary $row
     close $summary
 
+    # Name the worst path of each check
+    set worst_paths {}
+    foreach delay {max min} check {setup hold} {
+      set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+      if {$path ne ""} {
+        lappend worst_paths [format "Worst %s path (%.1f ps): %s -> %s" $check [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    set worst_file [open $out_dir/worst.txt w]
+    puts $worst_file [join $worst_paths "\n"]
+    close $worst_file
+
     # Report the worst paths of each check
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 > $out_dir/setup.rpt
@@ -324,6 +337,37 @@ switch $step {
         lappend crossing_rows $cells
       }
     }
+    # Time the paths that stay within the slices and within the top, for comparison with each level's own run
+    set clock_pins {slices {} top {}}
+    set data_pins {slices {} top {}}
+    foreach pin [all_registers -clock_pins] {
+      set level [expr {[lsearch -exact [lmap prefix $block_prefixes { string first $prefix [get_full_name $pin] }] 0] >= 0 ? "slices" : "top"}]
+      dict lappend clock_pins $level $pin
+    }
+    foreach pin [all_registers -data_pins] {
+      set level [expr {[lsearch -exact [lmap prefix $block_prefixes { string first $prefix [get_full_name $pin] }] 0] >= 0 ? "slices" : "top"}]
+      dict lappend data_pins $level $pin
+    }
+    foreach level {slices top} {
+      set cells [list $level within [llength [dict get $data_pins $level]]]
+      foreach delay {max min} {
+        set worst {}
+        foreach path [find_timing_paths -path_delay $delay -from [dict get $clock_pins $level] -to [dict get $data_pins $level] \
+          -group_path_count 1 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+          }
+        }
+        if {$worst eq ""} {
+          lappend cells none -
+        } else {
+          lappend cells [format %.1f [lindex $worst 0]] "[lindex $worst 1] -> [lindex $worst 2]"
+        }
+      }
+      lappend crossing_rows $cells
+    }
+
     set table [open $out_dir/crossings.txt w]
     puts $table [format "%-9s %-7s %5s %8s %8s  %s" interface way pins setup hold "worst setup path; worst hold path"]
     foreach cells $crossing_rows {
@@ -335,6 +379,9 @@ switch $step {
     # Print the results and fail on negative slack
     puts "flat: mode   cnr data         WNS        TNS  hold WNS   hold TNS endpoints setup neg  hold neg"
     puts "flat: $row"
+    foreach line $worst_paths {
+      puts "flat: $line"
+    }
     set table [open $out_dir/crossings.txt]
     foreach line [split [string trimright [read $table]] "\n"] {
       puts "flat: $line"
