@@ -137,16 +137,13 @@ slice-route-selftest: $(SLICE_FLOW_DIR)/final.odb
 	  || (tail -20 $(SLICE_FLOW_DIR)/route_selftest.log; exit 1)
 	@grep "^Bad case" $(SLICE_FLOW_DIR)/route_selftest.log
 
-# Sign the slice off, one whole run at a time on the machine, and keep the run's summary
+# Sign the slice off, one whole run at a time on the machine
 SIGNOFF_LOCK ?= /tmp/lmu_signoff.lock
 SLICE_SIGNOFF_DIR ?= build/signoff/lmu_slice
-SLICE_SIGNOFF_RECORD ?= runs/lmu_slice_signoff.txt
 
 slice-signoff:
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_slice.toml -j 8 --out $(SLICE_SIGNOFF_DIR) \
 	  | tee $(SLICE_FLOW_DIR)/signoff.out
-	{ echo "Summary of the slice sign-off, written by make slice-signoff from the run's own output"; \
-	  echo; grep -v "^ *$$" $(SLICE_FLOW_DIR)/signoff.out; } > $(SLICE_SIGNOFF_RECORD)
 
 # Time the routed slice alone, between layouts
 slice-signoff-timing:
