@@ -7,6 +7,8 @@ TOP_SDC_FILES  := $(TOP_SDC) constraints/lmu_top.ports.sdc
 SLICE_LEF      ?= build/flow_slice/lmu_slice.lef
 SLICE_LIB      ?= build/flow_slice/lmu_slice_slow.lib
 SLICE_VIEW_DIR  = $(dir $(SLICE_LIB))
+SLICE_GDS      ?= build/flow_slice/final.gds
+TOP_STREAM     ?= klayout -zz -r
 TOP_PICTURE    ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 TOP_CHECK      ?= openroad -no_splash -exit
 TOP_SCRIPTS    := flow/top/settings.tcl
@@ -23,7 +25,7 @@ define top_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-picture top-rules top-rules-bad FORCE
+.PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-gds top-routed-picture top-picture top-rules top-rules-bad FORCE
 
 $(TOP_FLOW_DIR)/floorplan.sum: TOP_VIEWS = $(SLICE_LEF) $(SLICE_LIB)
 $(TOP_FLOW_DIR)/floorplan.sum: $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC_FILES) FORCE
@@ -62,7 +64,7 @@ $(TOP_FLOW_DIR)/stitch.sum: $(TOP_FLOW_DIR)/global.sum $(TOP_SCRIPTS) flow/top/s
 $(TOP_FLOW_DIR)/stitch.odb: $(TOP_FLOW_DIR)/stitch.sum | $(TOP_FLOW_DIR)/global.odb
 	$(call top_stage,flow/top/scan.tcl,SCAN_STEP=stitch)
 
-$(TOP_FLOW_DIR)/place.sum: $(TOP_FLOW_DIR)/stitch.sum $(TOP_SCRIPTS) flow/top/place.tcl FORCE
+$(TOP_FLOW_DIR)/place.sum: $(TOP_FLOW_DIR)/stitch.sum $(TOP_SCRIPTS) flow/top/place.tcl flow/top/isolation.tcl FORCE
 	$(top_stamp)
 $(TOP_FLOW_DIR)/placed.odb: $(TOP_FLOW_DIR)/place.sum | $(TOP_FLOW_DIR)/stitch.odb
 	$(call top_stage,flow/top/place.tcl,PLACE_STEP=detail)
@@ -73,14 +75,49 @@ $(TOP_FLOW_DIR)/cts.sum: $(TOP_FLOW_DIR)/place.sum $(TOP_SCRIPTS) flow/top/timin
 $(TOP_FLOW_DIR)/cts.odb: $(TOP_FLOW_DIR)/cts.sum | $(TOP_FLOW_DIR)/placed.odb
 	$(call top_stage,flow/top/cts.tcl)
 
+$(TOP_FLOW_DIR)/grt.sum: $(TOP_FLOW_DIR)/cts.sum $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/route.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/grt.odb: $(TOP_FLOW_DIR)/grt.sum | $(TOP_FLOW_DIR)/cts.odb
+	$(call top_stage,flow/top/route.tcl,ROUTE_STEP=global)
+
+$(TOP_FLOW_DIR)/route.sum: $(TOP_FLOW_DIR)/grt.sum $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/route.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/routed.odb: $(TOP_FLOW_DIR)/route.sum | $(TOP_FLOW_DIR)/grt.odb
+	$(call top_stage,flow/top/route.tcl,ROUTE_STEP=detail)
+
+$(TOP_FLOW_DIR)/final.sum: $(TOP_FLOW_DIR)/route.sum $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/eco.tcl FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/final.odb: $(TOP_FLOW_DIR)/final.sum | $(TOP_FLOW_DIR)/routed.odb
+	$(call top_stage,flow/top/eco.tcl)
+
+# Merge the kit's cells and the slice's own GDS into the routed top
+$(TOP_FLOW_DIR)/gds.sum: TOP_VIEWS = $(SLICE_GDS) $(SLICE_LEF)
+$(TOP_FLOW_DIR)/gds.sum: $(TOP_FLOW_DIR)/final.sum flow/top/gds.py FORCE
+	$(top_stamp)
+$(TOP_FLOW_DIR)/final.gds: $(TOP_FLOW_DIR)/gds.sum | $(TOP_FLOW_DIR)/final.odb
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_DEF=$(TOP_FLOW_DIR)/final.def SLICE_LEF=$(SLICE_LEF) \
+	  SLICE_GDS=$(SLICE_GDS) GDS_OUT=$@ $(TOP_STREAM) flow/top/gds.py > $(TOP_FLOW_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(TOP_FLOW_DIR)/gds.log; exit 1)
+	@grep "^gds:" $(TOP_FLOW_DIR)/gds.log
+
 $(TOP_FLOW_DIR)/placed.png: $(TOP_FLOW_DIR)/place.sum flow/top/picture.tcl | $(TOP_FLOW_DIR)/placed.odb
 	$(top_env) PICTURE_DEF=$(abspath $(TOP_FLOW_DIR))/placed.def PICTURE_PNG=$(abspath $@) \
 	  $(TOP_PICTURE) flow/top/picture.tcl > $(TOP_FLOW_DIR)/picture.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/picture.log; exit 1)
+
+$(TOP_FLOW_DIR)/routed.png: $(TOP_FLOW_DIR)/gds.sum flow/top/picture.tcl | $(TOP_FLOW_DIR)/final.odb
+	$(top_env) PICTURE_DEF=$(abspath $(TOP_FLOW_DIR))/final.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 \
+	  $(TOP_PICTURE) flow/top/picture.tcl > $(TOP_FLOW_DIR)/picture_routed.log 2>&1 || (tail -20 $(TOP_FLOW_DIR)/picture_routed.log; exit 1)
 
 top-floorplan: $(TOP_FLOW_DIR)/floorplan.odb
 top-pdn: $(TOP_FLOW_DIR)/pdn.odb
 top-place: $(TOP_FLOW_DIR)/placed.odb
 top-cts: $(TOP_FLOW_DIR)/cts.odb
+top-grt: $(TOP_FLOW_DIR)/grt.odb
+top-route: $(TOP_FLOW_DIR)/routed.odb
+top-eco: $(TOP_FLOW_DIR)/final.odb
+top-gds: $(TOP_FLOW_DIR)/final.gds
+top-routed-picture: $(TOP_FLOW_DIR)/routed.png
+	cp $< doc/images/top_routed.png
 top-picture: $(TOP_FLOW_DIR)/placed.png
 
 # Hold the placed top to its floorplan rules

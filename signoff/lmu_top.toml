@@ -1,4 +1,4 @@
-include = "signoff/lmu_top.limits.toml"
+include = ["signoff/lmu_top.limits.toml", "build/flow_top/bumps.toml"]
 design = "designs/lmu_top.json"
 
 [vars]
@@ -90,5 +90,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after placement, and the RTL ties each top chain's scan_out low."
 
+# Storm activity over the measured window; the bump feed points come from the flow's bumps.toml
 [power]
-
+workload = "test=storm"
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"

@@ -83,7 +83,7 @@ report_corners cts_built
 # Repair setup at SS and hold at FF, with scan_en free so that shift paths are held too
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin
 puts "cts: released [release_repair_cells $members] repair cells from their regions"
 detailed_placement
 check_placement -verbose

@@ -43,6 +43,19 @@ foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net
 }
 
+# Place the interface pins again with the straps in, so that no pin lands on a strap at the die edge
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set row_bottoms [lsort -integer [lmap row [$block getRows] {expr {[[$row getBBox] yMin]}}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spine_bottom [expr {[lindex $row_bottoms 0] / double($dbu)}]
+set spine_top [expr {([lindex $row_bottoms end] + $row_height) / double($dbu)}]
+set spine_half [expr {($spine_bottom + $spine_top) / 2.0}]
+set_io_pin_constraint -pin_names [get_ports $west_request] -region left:$spine_half-$spine_top
+set_io_pin_constraint -pin_names [get_ports $west_return] -region left:$spine_bottom-$spine_half
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$spine_bottom-$spine_top
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layer -min_distance 1 -min_distance_in_tracks
+
 write_db $out_dir/pdn.odb
 write_def $out_dir/pdn.def
 puts "pdn: written $out_dir/pdn.odb"

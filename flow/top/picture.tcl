@@ -9,12 +9,19 @@ foreach lef $cell_lefs {
 read_lef $slice_lef
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pins and regions without the power grid
+# Draw cells, macros, pins and regions without the power grid, and the wires once routed
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Layers/M1" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]

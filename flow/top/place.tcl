@@ -1,6 +1,7 @@
 # lmu_top placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] isolation.tcl]
 
 set step $::env(PLACE_STEP)
 set input [dict get {global scan.odb detail stitch.odb} $step]
@@ -12,7 +13,7 @@ read_liberty $slice_lib
 read_db $out_dir/$input
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $hold_cells]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 
 # Keep the sign-off derates, whatever the SDC sets
@@ -85,6 +86,7 @@ switch $step {
       set rows [lsort -integer -index 0 $rows]
       set next_free [lrepeat [llength $rows] 0]
 
+      set placed_in_slice 0
       set clamps {}
       foreach iterm [$slice_inst getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -102,8 +104,12 @@ switch $step {
         lassign $entry pin_x clamp
         set width [[$clamp getMaster] getWidth]
         set wanted [expr {(($pin_x - $width / 2) / $site_dbu) * $site_dbu}]
+        # Take the rows in turn, so that the clamps spread over the strip's depth and leave
+        # tracks for the wires along the slice edge; fall back to the nearest free place
         set best {}
-        for {set r 0} {$r < [llength $rows]} {incr r} {
+        set turn [expr {[incr placed_in_slice] % [llength $rows]}]
+        for {set step 0} {$step < [llength $rows]} {incr step} {
+          set r [expr {($turn + $step) % [llength $rows]}]
           set row_y [lindex $rows $r 1]
           set x [expr {max($wanted, [lindex $next_free $r])}]
           set moved 1
@@ -115,6 +121,10 @@ switch $step {
                 set moved 1
               }
             }
+          }
+          if {$x - $wanted <= $clamp_reach * $dbu} {
+            set best [list $r $x]
+            break
           }
           if {$best eq "" || $x < [lindex $best 1]} {
             set best [list $r $x]
@@ -135,8 +145,8 @@ switch $step {
       $clamp_count [expr {double($clamp_shift) / $dbu}]]
 
 
-    # Place globally, timing driven
-    global_placement -timing_driven -density $place_density
+    # Place globally, timing and routability driven
+    global_placement -timing_driven -routability_driven -density $place_density
     estimate_parasitics -placement
     report_wns
     report_tns
@@ -153,6 +163,9 @@ switch $step {
         dict set region_members [$inst getName] 1
       }
     }
+
+    # Rebuild the isolation enable tree
+    build_isolation_tree
 
     # Buffer the ports, then repair slew, capacitance and setup
     estimate_parasitics -placement

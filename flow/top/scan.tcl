@@ -264,12 +264,29 @@ switch $step {
       foreach position [lsearch -all $scan_chain_clocks $clock] {
         set first [expr {$band * $total / $count}]
         set last [expr {($band + 1) * $total / $count - 1}]
+        # Keep the flops of one clock gate together, so that few shift paths cross
+        # between branches of the tree and need hold cells; gates go west to east
+        set groups {}
+        foreach entry [lrange $by_y $first $last] {
+          set inst [lindex $entry 2]
+          dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set keyed {}
+        dict for {net members} $groups {
+          set sum 0.0
+          foreach inst $members {
+            set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+          }
+          lappend keyed [list [expr {$sum / [llength $members]}] $members]
+        }
         set order {}
-        foreach inst [u_order [lmap entry [lrange $by_y $first $last] {lindex $entry 2}]] {
-          lappend order $inst
-          set name [plain_name [$inst getName]]
-          if {[dict exists $second_stage $name]} {
-            lappend order [dict get $second_stage $name]
+        foreach group [lsort -real -index 0 $keyed] {
+          foreach inst [u_order [lindex $group 1]] {
+            lappend order $inst
+            set name [plain_name [$inst getName]]
+            if {[dict exists $second_stage $name]} {
+              lappend order [dict get $second_stage $name]
+            }
           }
         }
         lappend chains [list [expr {$slice_bits + $position}] $clock $order]

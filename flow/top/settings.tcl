@@ -30,9 +30,11 @@ foreach {corner tag} {slow SS fast FF typ TT} {
 }
 set slow_libs $libs(slow)
 set slice_libs(slow) $slice_lib
-# The hold buffers HB1xp67 to HB4xp67 stay free, since each stands for several plain buffers on
-# the input ports, whose registers need about 30 ps of hold at FF once derated.
-set dont_use_cells {*x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# The hold buffers HB1xp67 to HB4xp67 are freed for hold repair alone, since each stands for several
+# plain buffers on the input ports, whose registers need about 30 ps of hold at FF once derated.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Floorplan
 set site_name       asap7sc7p5t
@@ -46,6 +48,7 @@ set spine_gap       0.54
 
 # Clamps and column zones
 set clamp_strip     4.32
+set clamp_reach     0.432
 set zone_height     10.8
 set zone_density    0.5
 set isolation_root_width  10.8
@@ -98,6 +101,18 @@ set scan_chain_clocks {clk clk clk clk clk clk clk clk clk_csr}
 set slice_scan_chains 4
 set sync_first_stage {^(.*_sync)\.stage\\?\[([0-9]+)\\?\](.*)$}
 
+# Isolation enable tree
+set isolation_gate          u_isolation_gate
+set clamp_pattern           {*u_clamp.g_bit*u_and}
+set isolation_inverter      INVx4_ASAP7_75t_L
+set isolation_scan_buffer   BUFx8_ASAP7_75t_L
+set isolation_root_buffer   BUFx16f_ASAP7_75t_L
+set isolation_column_buffer BUFx16f_ASAP7_75t_L
+set isolation_slice_buffer  BUFx12f_ASAP7_75t_L
+set isolation_leaf_buffer   BUFx6f_ASAP7_75t_L
+set isolation_leaf_fanout   96
+set isolation_repeater_span 100
+
 # Placement
 set place_density   0.55
 set place_threads   4
@@ -115,3 +130,18 @@ set slice_delay_buffer BUFx2_ASAP7_75t_L
 set slice_delay_step   20
 set cts_setup_margin   10
 set cts_hold_margin    3
+
+# Routing
+set routing_adjustment 0.0
+set route_setup_margin 5
+set route_hold_margin  2
+set filler_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin  0

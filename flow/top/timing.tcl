@@ -22,7 +22,7 @@ proc read_flow_constraints {} {
 proc set_layout_rules {} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
-  set_dont_use $::dont_use_cells
+  set_dont_use [concat $::dont_use_cells $::hold_cells]
   set_routing_layers -signal $::signal_min_layer-$::signal_max_layer -clock $::clock_min_layer-$::signal_max_layer
 }
 
@@ -92,4 +92,11 @@ proc report_corners {stage} {
       $stage $corner [expr {min(0.0, [worst_slack -max -corner $corner])}] [total_negative_slack -max -corner $corner] \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
   }
+}
+
+# Repair hold with the hold buffers freed, which stay out of every other repair
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
 }

@@ -1,0 +1,91 @@
+# lmu_top ECO on the routed design
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+load_corners
+read_db $out_dir/routed.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_layout_rules
+puts "eco: [keep_clamp_nets] slice output nets kept as synthesized"
+set block [ord::get_db_block]
+set members [region_members]
+
+# Time on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corners eco_start
+
+# Pins and places of every net, to find the nets that the repair touches
+proc net_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+set setup_misses [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
+set hold_misses [expr {[worst_slack -min -corner fast] < $eco_hold_margin}]
+if {$setup_misses || $hold_misses} {
+  set before [net_shapes $block]
+
+  # Repair on the extracted wires with the fillers out of the rows
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_misses} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  repair_hold $eco_hold_margin
+  puts "eco: released [release_repair_cells $members] repair cells from their regions"
+  detailed_placement
+  check_placement -verbose
+
+  # Route again every net whose pins changed or moved
+  set after [net_shapes $block]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  report_corners eco_repaired
+} else {
+  puts "eco: setup and hold met on extracted wires, nothing to repair"
+}
+
+# Report the final timing
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+puts "eco: written $out_dir/final.odb, final.def and final.v"
