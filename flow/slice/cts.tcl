@@ -10,6 +10,12 @@ file mkdir $report_dir
 check_supplies
 check_macros
 
+# Take the tree options that only this flow's layout tool knows
+set tree_options {}
+if {[info exists ::env(SLICE_TOOL_SETTINGS)]} {
+  source $::env(SLICE_TOOL_SETTINGS)
+}
+
 # Build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options

@@ -109,9 +109,3 @@ set setup_margin 10
 
 # routing
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-
-# options that only this flow's layout tool takes
-set tree_options {}
-if {[info exists ::env(SLICE_TOOL_SETTINGS)]} {
-  source $::env(SLICE_TOOL_SETTINGS)
-}
