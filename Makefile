@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/flow_top.mk
 include scripts/checks.mk
 include scripts/sims.mk
+include scripts/flat.mk
 
 .PHONY: help ci model signoff-function signoff-early signoff views
 
