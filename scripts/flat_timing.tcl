@@ -387,6 +387,9 @@ switch $step {
       puts "flat: $line"
     }
     close $table
+    if {$endpoints == 0 || $setup_wns eq "none" || $hold_wns eq "none"} {
+      fail "nothing timed in $mode mode at $corner"
+    }
     set negative {}
     foreach {check value} [list setup $setup_wns hold $hold_wns] {
       if {$value ne "none" && $value < 0} {
