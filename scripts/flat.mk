@@ -101,7 +101,7 @@ flat-timing: $(FLAT_INPUTS)
 	exit $$status
 
 # Show that the script stops on a missing file, an unlinked slice, parasitics of the wrong block or of part of
-# the slice, and negative slack. The bad inputs are made from the placed layouts.
+# the slice, constraints that time nothing, and negative slack. The bad inputs are made from the placed layouts.
 FLAT_GOOD_DIR = $(FLAT_DIR)/placed
 flat-timing-selftest:
 	$(MAKE) -f scripts/flat.mk FLAT_DATA=placed flat-parasitics
@@ -109,22 +109,24 @@ flat-timing-selftest:
 	sed 's/^module lmu_slice\b/module lmu_slice_renamed/' $(FLAT_GOOD_DIR)/lmu_slice.v > $$bad/renamed_slice.v; \
 	sed 's/^\*C_UNIT 1 PF/*C_UNIT 20 PF/' $(FLAT_GOOD_DIR)/lmu_top.spef > $$bad/heavy_top.spef; \
 	awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' $(FLAT_GOOD_DIR)/lmu_slice.spef > $$bad/partial_slice.spef; \
+	echo "# Constraints without clocks" > $$bad/unclocked.sdc; \
 	status=0; \
-	for case in missing unlinked wrong_block partial slack; do \
+	for case in missing unlinked wrong_block partial unclocked slack; do \
 	  slice_netlist=$(FLAT_GOOD_DIR)/lmu_slice.v; slice_spef=$(FLAT_GOOD_DIR)/lmu_slice.spef; \
-	  top_spef=$(FLAT_GOOD_DIR)/lmu_top.spef; \
+	  top_spef=$(FLAT_GOOD_DIR)/lmu_top.spef; sdc=constraints/lmu_top.func.sdc; \
 	  case $$case in \
 	    missing) top_spef=$$bad/absent.spef; expected="missing input" ;; \
 	    unlinked) slice_netlist=$$bad/renamed_slice.v; expected="unlinked" ;; \
 	    wrong_block) slice_spef=$(FLAT_GOOD_DIR)/lmu_top.spef; expected="does not fit" ;; \
 	    partial) slice_spef=$$bad/partial_slice.spef; expected="not annotated" ;; \
+	    unclocked) sdc=$$bad/unclocked.sdc; expected="nothing timed" ;; \
 	    slack) top_spef=$$bad/heavy_top.spef; expected="negative slack" ;; \
 	  esac; \
 	  echo "flat-timing-selftest: case $$case, expecting a failure on $$expected"; \
 	  mkdir -p $$bad/$$case; \
 	  $(flat_env) FLAT_MODE=func FLAT_CORNER=SS FLAT_DATA=placed FLAT_CLOCKS=ideal FLAT_OUT=$$bad/$$case \
 	    FLAT_SLICE_NETLIST=$$slice_netlist FLAT_TOP_NETLIST=$(FLAT_GOOD_DIR)/lmu_top.v \
-	    FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef \
+	    FLAT_SLICE_SPEF=$$slice_spef FLAT_TOP_SPEF=$$top_spef FLAT_SDC=$$sdc \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $$bad/$$case.log 2>&1; result=$$?; \
 	  grep -m1 "^flat: FAIL" $$bad/$$case.log; \
 	  if [ $$result -eq 0 ]; then \

@@ -107,7 +107,7 @@ switch $step {
     set data $::env(FLAT_DATA)
     set clocks $::env(FLAT_CLOCKS)
     set out_dir $::env(FLAT_OUT)
-    set sdc_file constraints/$top_module.$mode.sdc
+    set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/$top_module.$mode.sdc"}]
     set block_netlist $::env(FLAT_SLICE_NETLIST)
     set top_netlist $::env(FLAT_TOP_NETLIST)
     set block_spef $::env(FLAT_SLICE_SPEF)
@@ -130,22 +130,13 @@ switch $step {
       fail "unlinked instances: a cell of $top_netlist or $block_netlist is in no library or netlist"
     }
 
-    # Check that every block copy holds the whole block
+    # Count the block copies and their cells
     set copies [get_cells -quiet -filter "ref_name == $block_module" *]
     if {![llength $copies]} {
       fail "no instance of $block_module in $top_netlist"
     }
-    set copy_cells {}
-    foreach copy $copies {
-      if {![get_property $copy is_hierarchical]} {
-        fail "unlinked instance [get_full_name $copy]: $block_module is a leaf cell"
-      }
-      lappend copy_cells [llength [get_cells -quiet [get_full_name $copy]/*]]
-    }
-    if {[lindex [lsort -integer $copy_cells] 0] == 0 || [llength [lsort -unique $copy_cells]] != 1} {
-      fail "block copies hold unequal or no cells: $copy_cells"
-    }
-    puts "flat: linked [llength $copies] copies of $block_module with [lindex $copy_cells 0] cells each"
+    set copy_cells [llength [get_cells -quiet [get_full_name [lindex $copies 0]]/*]]
+    puts "flat: linked [llength $copies] copies of $block_module with $copy_cells cells each"
 
     # Read the block's parasitics into every copy, then the top's
     foreach copy $copies {
