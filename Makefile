@@ -28,6 +28,7 @@ help:
 	@echo "make slice-place     slice floorplan, grid, scan swap and placement"
 	@echo "make top-place       top floorplan, grid and placement"
 	@echo "make signoff-early   constraint and tap checks of both levels"
+	@echo "make flat-timing     timing of the top with every slice linked flat"
 	@echo "make signoff         full sign-off of both levels"
 
 # Run the continuous-integration steps
