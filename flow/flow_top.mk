@@ -95,8 +95,8 @@ $(TOP_FLOW_DIR)/gds.sum: TOP_VIEWS = $(SLICE_GDS) $(SLICE_LEF)
 $(TOP_FLOW_DIR)/gds.sum: $(TOP_FLOW_DIR)/final.sum flow/top/gds.py FORCE
 	$(top_stamp)
 $(TOP_FLOW_DIR)/final.gds: $(TOP_FLOW_DIR)/gds.sum | $(TOP_FLOW_DIR)/final.odb
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_DEF=$(TOP_FLOW_DIR)/final.def SLICE_LEF=$(SLICE_LEF) \
-	  SLICE_GDS=$(SLICE_GDS) GDS_OUT=$@ $(TOP_STREAM) flow/top/gds.py > $(TOP_FLOW_DIR)/gds.log 2>&1 \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_DEF=$(abspath $(TOP_FLOW_DIR))/final.def SLICE_LEF=$(abspath $(SLICE_LEF)) \
+	  SLICE_GDS=$(abspath $(SLICE_GDS)) GDS_OUT=$(abspath $@) $(TOP_STREAM) flow/top/gds.py > $(TOP_FLOW_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(TOP_FLOW_DIR)/gds.log; exit 1)
 	@grep "^gds:" $(TOP_FLOW_DIR)/gds.log
 
@@ -120,9 +120,10 @@ top-routed-picture: $(TOP_FLOW_DIR)/routed.png
 	cp $< doc/images/top_routed.png
 top-picture: $(TOP_FLOW_DIR)/placed.png
 
-# Hold the placed top to its floorplan rules
+# Hold the placed top, or the DEF given as TOP_RULES_INPUT, to its floorplan rules
+TOP_RULES_INPUT ?= $(TOP_FLOW_DIR)/placed.def
 top-rules: $(TOP_FLOW_DIR)/placed.odb
-	$(top_env) TOP_RULES_DEF=$(abspath $(TOP_FLOW_DIR))/placed.def $(TOP_CHECK) scripts/floorplan_top_rules.tcl \
+	$(top_env) TOP_RULES_DEF=$(abspath $(TOP_RULES_INPUT)) $(TOP_CHECK) scripts/floorplan_top_rules.tcl \
 	  2>&1 | grep "^floorplan_top:" ; test $${PIPESTATUS[0]} -eq 0
 
 # Show that the rules fail on a pin and a slice out of place

@@ -35,6 +35,9 @@ proc net_shapes {block} {
   return $shapes
 }
 
+# Repair to margins, since sign-off reads hold at FF a few ps below the router's own extraction
+set eco_setup_margin 5
+set eco_hold_margin 8
 set setup_misses [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
 set hold_misses [expr {[worst_slack -min -corner fast] < $eco_hold_margin}]
 if {$setup_misses || $hold_misses} {

@@ -12,7 +12,7 @@ slice_gds = os.environ["SLICE_GDS"]
 out_file = os.environ["GDS_OUT"]
 top_name = "lmu_top"
 
-# Read the routed DEF with the platform's layer map; cells and slices come in as empty ghosts
+# Read the routed DEF with the platform's layer map; cells and slices come in as their LEF views
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -27,34 +27,36 @@ layout = pya.Layout()
 layout.read(def_file, options)
 print(f"gds: read {def_file}", flush=True)
 
-# Fill the ghosts from the kit's cell layouts, then the slice from its own GDS.
-# An existing cell is kept, so the kit cells inside the slice GDS are not read twice.
-merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-sources = [
-    os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
-    os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
-    slice_gds,
-]
-for source in sources:
-    if not os.path.exists(source):
-        sys.exit(f"gds: {source} is missing")
-    layout.read(source, merge)
+# Empty the LEF views, then fill the kit cells from the kit's layouts
+for cell in layout.each_cell():
+    if cell.name != top_name and not cell.name.startswith("VIA"):
+        cell.clear()
+for source in [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
+               os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds")]:
+    layout.read(source)
     print(f"gds: merged {source}", flush=True)
 
-# Drop the kit cells that nothing places
+# The slice GDS brings its own copies of the kit cells, which are the same layouts: take its cells whole
+if not os.path.exists(slice_gds):
+    sys.exit(f"gds: {slice_gds} is missing")
+overwrite = pya.LoadLayoutOptions()
+overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+layout.read(slice_gds, overwrite)
+print(f"gds: merged {slice_gds}", flush=True)
+
+# Copy the design alone, leaving the unused kit cells behind
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"gds: no cell {top_name}")
-for cell in list(layout.top_cells()):
-    if cell.cell_index() != top.cell_index():
-        cell.prune_cell()
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged_top = merged.create_cell(top_name)
+merged_top.copy_tree(top)
 
 # Stop on a cell that no layout filled
-empty = sorted(layout.cell(index).name for index in top.each_child_cell()
-               if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell())
+empty = sorted(cell.name for cell in merged.each_cell() if cell.is_empty())
 if empty:
     sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
 
-layout.write(out_file)
-print(f"gds: written {out_file} with {sum(1 for _ in top.each_child_cell())} cell kinds under {top_name}", flush=True)
+merged.write(out_file)
+print(f"gds: written {out_file}, {sum(1 for _ in merged.each_cell())} cells under {top_name}", flush=True)

@@ -141,7 +141,3 @@ foreach flavor {L SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$flavor
   }
 }
-
-# ECO
-set eco_setup_margin 0
-set eco_hold_margin  0
