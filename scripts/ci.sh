@@ -30,9 +30,9 @@ step() {
   grep -h "^SIGNOFF \|^FIGURE\|^floorplan check\|passed, .* failed" "$log_dir/$name.log" | sed 's/^/    /' | tail -n 5
 }
 
-# Judge the RTL and the testbench of both levels
-step function-slice $SIGNOFF_CMD run signoff/lmu_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff_function_slice
-step function-top $SIGNOFF_CMD run signoff/lmu_top.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/signoff_function_top
+# Judge the RTL, the testbench, its mutants and its coverage at both levels
+step function-slice $SIGNOFF_CMD run signoff/lmu_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/signoff_function_slice
+step function-top $SIGNOFF_CMD run signoff/lmu_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/signoff_function_top
 
 # Synthesize both levels and place the slice through global placement
 step synth make -s synth
