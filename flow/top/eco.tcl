@@ -38,10 +38,38 @@ proc net_shapes {block} {
 # Repair to margins, since sign-off reads hold at FF a few ps below the router's own extraction
 set eco_setup_margin 5
 set eco_hold_margin 8
+set port_buffer BUFx2_ASAP7_75t_L
 set setup_misses [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
 set hold_misses [expr {[worst_slack -min -corner fast] < $eco_hold_margin}]
-if {$setup_misses || $hold_misses} {
+
+# Find the input ports that reach logic with no buffer between, since setup repair may take one out
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    lappend unbuffered $bterm
+  }
+}
+puts "eco: [llength $unbuffered] input ports without a buffer"
+
+if {$setup_misses || $hold_misses || [llength $unbuffered] > 0} {
   set before [net_shapes $block]
+
+  # Buffer those ports beside their pins
+  foreach bterm $unbuffered {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {max(0.5, ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits])}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDefUnits]}]
+    insert_buffer -buffer_cell $port_buffer -net [sta::db_net_to_sta [$bterm getNet]] -location [list $x $y] \
+      -buffer_name eco_port -net_name eco_port
+  }
 
   # Repair on the extracted wires with the fillers out of the rows
   remove_fillers

@@ -13,8 +13,9 @@ proc build_isolation_tree {} {
   }
   set root [[$gate findITerm Y] getNet]
 
-  # Feed the gate's scan_en input from its own buffer beside the port, off the scan_en tree,
-  # so that the enable keeps a short and fixed fan-in to the port
+  # Feed the gate's scan_en input straight from the port, off the scan_en tree, through a
+  # buffer beside the port and a repeater half way, so that the enable keeps a short and fixed
+  # fan-in to the port. The port's own net is kept, so no port buffer goes in between.
   set scan_net [[$block findBTerm scan_en] getNet]
   set scan_pin NULL
   foreach iterm [$gate getITerms] {
@@ -39,15 +40,24 @@ proc build_isolation_tree {} {
     error "no input of $::isolation_gate comes from scan_en"
   }
   $scan_pin disconnect
-  set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::isolation_scan_buffer] isolation_scan_buffer]
-  set scan_branch [odb::dbNet_create $block isolation_scan_en]
-  [$scan_buffer findITerm A] connect $scan_net
-  [$scan_buffer findITerm Y] connect $scan_branch
-  $scan_pin connect $scan_branch
   set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-  $scan_buffer setLocation [expr {[$port_box xMax] + round(2 * $dbu)}] [$port_box yMin]
-  $scan_buffer setPlacementStatus PLACED
-  set_dont_touch [sta::db_net_to_sta $scan_branch]
+  lassign [$gate getLocation] gate_x gate_y
+  set port_x [expr {[$port_box xMax] + round(2 * $dbu)}]
+  set port_y [$port_box yMin]
+  set previous $scan_net
+  foreach name {isolation_scan_buffer isolation_scan_repeater} \
+    x [list $port_x [expr {($port_x + $gate_x) / 2}]] y [list $port_y [expr {($port_y + $gate_y) / 2}]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::isolation_scan_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [sta::db_net_to_sta $previous]
+    set previous $net
+  }
+  $scan_pin connect $previous
+  set_dont_touch [sta::db_net_to_sta $previous]
 
   # Walk the buffers and inverters behind the gate to its loads, noting their polarity
   set repeaters {}
