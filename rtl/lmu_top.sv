@@ -130,6 +130,7 @@ module lmu_top
   logic                                 fill_beat;
   logic [BEAT_BITS-1:0]                 fill_data;
   logic [NUM_SLICES-1:0]                slice_rst_n;
+  logic [NUM_SLICES-1:0]                slice_reset_n;
   logic                                 flush_request;
   logic                                 bist_start;
   logic                                 isolate;
@@ -172,6 +173,10 @@ module lmu_top
     .B(scan_en),
     .Y(isolation_pass)
   );
+
+  // Hold the slices in reset from the moment the core reset asserts, ahead of the
+  // sequencer's first clock edge, so that no slice runs from its power-up state.
+  assign slice_reset_n = slice_rst_n & {NUM_SLICES{core_rst_n}};
 
   // request register and address generator
   lmu_request u_request (
@@ -281,7 +286,7 @@ module lmu_top
 
     lmu_slice u_slice (
       .clk(clk),
-      .rst_n(slice_rst_n[s]),
+      .rst_n(slice_reset_n[s]),
       .acc_valid(acc_valid[s]),
       .acc_store(acc_store[s/2]),
       .acc_half(acc_half[s/2]),
