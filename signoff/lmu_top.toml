@@ -84,6 +84,11 @@ scheme = "synchroniser"
 from = ["u_csr.command_request*", "u_csr.command_code*", "u_csr.reset_seen*"]
 reason = "Levels of the register port that the sequencer reads through two-flop synchronizers; the command code is set before the request rises and held until it falls."
 
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata"]
+reason = "The register map defines write data in COMMAND[1:0] alone; csr_wdata[31:2] are reserved and ignored."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -13,9 +13,14 @@ puts "eco: [keep_clamp_nets] slice output nets kept as synthesized"
 set block [ord::get_db_block]
 set members [region_members]
 
-# Time on extracted wires
+# Time on extracted wires, which the timer sees once read back as SPEF
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  read_spef $::out_dir/$name.spef
+}
+extract_wires eco_start
 report_corners eco_start
 
 # Pins and places of every net, to find the nets that the repair touches
@@ -39,6 +44,7 @@ proc net_shapes {block} {
 set eco_setup_margin 5
 set eco_hold_margin 8
 set port_buffer BUFx2_ASAP7_75t_L
+set slew_buffer BUFx6f_ASAP7_75t_L
 set setup_misses [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
 set hold_misses [expr {[worst_slack -min -corner fast] < $eco_hold_margin}]
 
@@ -59,8 +65,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $unbuffered] input ports without a buffer"
 
-if {$setup_misses || $hold_misses || [llength $unbuffered] > 0} {
+# Find the pins over their slew limit. repair_design is not used here, because on routed wires it
+# also buffers every net that runs over a slice, some 14,000 of them.
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slow_pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slew_report]
+set slow_pins [lmap {line pin} $slow_pins {set pin}]
+puts "eco: [llength $slow_pins] pins over their slew limit"
+
+if {$setup_misses || $hold_misses || [llength $unbuffered] > 0 || [llength $slow_pins] > 0} {
   set before [net_shapes $block]
+
+  # Drive each slow pin from a repeater half way along its wire
+  foreach name $slow_pins {
+    set pin [get_pins $name]
+    set db_pin [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach iterm [[$db_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$db_pin getAvgXY] - load_x load_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell $slew_buffer -load_pins [list $pin] \
+      -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name eco_slew -net_name eco_slew
+  }
 
   # Buffer those ports beside their pins
   foreach bterm $unbuffered {
@@ -101,7 +132,7 @@ if {$setup_misses || $hold_misses || [llength $unbuffered] > 0} {
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_wires final
   report_corners eco_repaired
 } else {
   puts "eco: setup and hold met on extracted wires, nothing to repair"

@@ -57,11 +57,13 @@ switch $step {
     global_connect
     check_placement -verbose
 
-    # Time on extracted wires
+    # Save, then time on extracted wires, which the timer sees once read back as SPEF
     write_db $out_dir/routed.odb
     write_def $out_dir/routed.def
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/routed.spef
+    read_spef $out_dir/routed.spef
     report_corners routed
     report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
