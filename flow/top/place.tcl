@@ -34,19 +34,6 @@ puts "place: $clamp_nets slice output nets kept as synthesized"
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Keep the gate that joins each slice's reset with the core reset. Logic repair would
-# otherwise fold it into the sequencer's register, and the slices would then see rst_n
-# one cycle late.
-if {$step eq "global"} {
-  set reset_gates {}
-  foreach slice [get_cells -filter "ref_name == $slice_master"] {
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $slice -filter "name == rst_n"]] -filter "direction == output"]]
-    set_dont_touch $driver
-    lappend reset_gates [get_full_name $driver]
-  }
-  puts "place: [llength $reset_gates] slice reset gates kept: $reset_gates"
-}
-
 switch $step {
   global {
     # Note what blocks each spine row for the clamps: taps, end caps and gaps between row pieces
