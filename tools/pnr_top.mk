@@ -1,3 +1,6 @@
 # Layout tool for lmu_top
 
 PNR_TOP ?= laypnr -threads 4 -no_splash -exit
+
+# Skew and sink slew limits of the tree builder, in ps; its own options, so they stay here
+TOP_CTS_LIMITS ?= -max_skew 25 -max_sink_slew 60
