@@ -15,7 +15,7 @@ TOP_SCRIPTS    := flow/top/settings.tcl
 
 top_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
-  TOP_OUT_DIR=$(abspath $(TOP_FLOW_DIR))
+  TOP_OUT_DIR=$(abspath $(TOP_FLOW_DIR)) TOP_CTS_LIMITS="$(TOP_CTS_LIMITS)"
 
 # A stage reruns only when the content of its inputs changes. The slice views are
 # read as they stand, so that the top never starts a build of the slice.

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 
 # Build the trees of clk and clk_csr
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+set tree_limits [expr {[info exists ::env(TOP_CTS_LIMITS)] ? $::env(TOP_CTS_LIMITS) : ""}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_limits
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency

@@ -45,8 +45,8 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 set port_buffer BUFx2_ASAP7_75t_L
 set slew_buffer BUFx6f_ASAP7_75t_L
-set setup_misses [expr {[worst_slack -max -corner slow] < $eco_setup_margin}]
-set hold_misses [expr {[worst_slack -min -corner fast] < $eco_hold_margin}]
+set setup_misses [expr {[corner_slack slow max] < $eco_setup_margin}]
+set hold_misses [expr {[corner_slack fast min] < $eco_hold_margin}]
 
 # Find the input ports that reach logic with no buffer between, since setup repair may take one out
 set unbuffered {}

@@ -124,8 +124,6 @@ set clock_wire_layer   M5
 set clock_min_layer    M4
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_max_skew     25
-set clock_max_slew     60
 set slice_delay_buffer BUFx2_ASAP7_75t_L
 set slice_delay_step   20
 set cts_setup_margin   10

@@ -85,12 +85,25 @@ proc region_members {} {
   return $members
 }
 
-# Worst setup and hold slack of each corner, one line each
+# Worst slack of one corner over all path groups, setup (max) or hold (min), in ps
+proc corner_slack {corner side} {
+  with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
+  set slacks [lmap {line value} [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $text] {set value}]
+  if {[llength $slacks] == 0} {
+    error "no $side slack found for $corner"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# Worst setup and hold slack of each corner, and the total negative slack, one line each
 proc report_corners {stage} {
   foreach corner {slow fast} {
-    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps, worst setup %.1f ps, worst hold %.1f ps, hold TNS %.1f ps" \
-      $stage $corner [expr {min(0.0, [worst_slack -max -corner $corner])}] [total_negative_slack -max -corner $corner] \
-      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts [format "%s: %s worst setup %.1f ps, worst hold %.1f ps" $stage $corner \
+      [corner_slack $corner max] [corner_slack $corner min]]
+  }
+  foreach side {max min} {
+    with_output_to_variable text [list report_tns -$side]
+    puts "$stage: [string trim $text]"
   }
 }
 
