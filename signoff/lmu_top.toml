@@ -1,4 +1,4 @@
-include = ["signoff/lmu_top.limits.toml", "build/flow_top/bumps.toml"]
+include = ["signoff/lmu_top.limits.toml", "signoff/lmu_top.bumps.toml"]
 design = "designs/lmu_top.json"
 
 [vars]
@@ -95,7 +95,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after placement, and the RTL ties each top chain's scan_out low."
 
-# Storm activity over the measured window; the bump feed points come from the flow's bumps.toml
+# Storm activity over the measured window; the bump feed points come from signoff/lmu_top.bumps.toml
 [power]
 workload = "test=storm"
 from_ns = "storm_start_ns"
