@@ -745,14 +745,46 @@ in both simulators on the current RTL, with the figures below in both.
      - 7 cycles
      - ``test=load_hit``
 
-The project's own checks beside the testbench are the four-state reset check of the
-top (``make reset-xcheck``), in which no control output is unknown after either
-reset, with the slice outputs forced unknown while the slices are off, and the
-isolation audit of every net from a slice into the top. Both run in CI on the RTL.
-The reset check passes with 1,738 output checks and none unknown. The audit
-(``make check-isolation-rtl``) finds the 6,712 clamps and no net that reaches another
-cell first. The audit on the routed netlists, the power-cycle simulation on the
-routed netlists, the scan shift simulation through every chain and flat timing
-across the hierarchy are planned and have not run.
+The project's own checks beside the testbench are listed below. Each is seen to fail
+on a bad input of its own (``make check-selftest``, ``power-cycle-selftest``,
+``scan-shift-selftest``, ``flat-timing-selftest``, ``floorplan-check-selftest``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Check
+     - What it holds
+     - Where it runs
+   * - ``make reset-xcheck``
+     - No control output of the top is unknown after either reset, also with the
+       slice outputs forced unknown while the slices are off (four-state simulator)
+     - CI on the RTL, and on netlists
+   * - ``make check-isolation``
+     - Every net from a slice output reaches exactly one clamp and nothing else, and
+       every clamp's enable traces back to the one isolation gate
+     - CI on the RTL and the synthesized top, and on the routed top
+   * - ``make power-cycle``
+     - The ``test=power_cycle`` run with every slice output forced unknown while
+       the slices are off, every top output known, and the workload finished
+     - CI on the RTL and the synthesized netlists, and on the routed netlists
+   * - ``make scan-shift``
+     - A pattern shifted through every chain arrives at its ``scan_out`` with the
+       chain's inversion parity
+     - CI on the placed slice, and on the routed netlists
+   * - ``make flat-timing``
+     - Setup and hold of the top with every slice copy linked from its own netlist
+       and parasitics, in each mode and corner
+     - On the routed layouts
+   * - ``make check-vt-unit``
+     - SLVT share of each level and of the whole unit at most 25%
+     - On any netlist
 
 .. include:: models.rst
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1a3f689, from which both levels were last
+rebuilt. After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and coverage of lines and branches is held to 90% in CI at both levels.
