@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run that decided something. Stage is the last stage reached.
-Slack figures are at the slow corner (SS) with 5% derates and 28 ps setup
-uncertainty, in ps. Placement figures use ideal clocks and estimated wires.
+Setup figures are at the slow corner (SS) and hold figures at the fast corner
+(FF) where the stage has a clock tree, with 5% derates and 28 ps setup
+uncertainty, in ps. Area is cell area, or the layout tool's design area for the
+top, which includes the slices. Placement figures use ideal clocks and estimated wires.
 The record of a run is the file named in the last column. "not recorded"
 marks a run made from scripts that were changed again before they were committed.
 
@@ -109,3 +111,80 @@ marks a run made from scripts that were changed again before they were committed
      - not routed
      - 101,416
      - top_placement.rst
+   * - S4
+     - slice
+     - not recorded
+     - detailed route
+     - +8.4 (global route)
+     - 0
+     - +6.8
+     - 0
+     - 6 router markers
+     - 6,567
+     - lmu_slice_signoff.txt
+   * - S5
+     - slice
+     - not recorded
+     - sign-off, timing only
+     - +21.5
+     - 0
+     - +2.2
+     - 0
+     - not run
+     - n/a
+     - lmu_slice_signoff.txt
+   * - S6
+     - slice
+     - 988be1f
+     - whole sign-off
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 28 (M4.S.2)
+     - 6,668
+     - lmu_slice_signoff.txt
+   * - S7
+     - slice
+     - bef4b73
+     - whole sign-off, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - lmu_slice_signoff.txt
+   * - T6
+     - top
+     - not recorded
+     - global route
+     - -72.0
+     - -2,945
+     - +7.5
+     - 0
+     - 982 router markers
+     - 103,427
+     - lmu_top_signoff.txt
+   * - T7
+     - top
+     - c5b5913
+     - whole sign-off
+     - +16.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 102,548
+     - lmu_top_signoff.txt
+   * - F1
+     - both
+     - a8706ba
+     - flat timing, routed
+     - +21.3
+     - 0
+     - +7.9
+     - n/a
+     - n/a
+     - n/a
+     - flat_timing.rst
