@@ -49,7 +49,7 @@ reset-xcheck:
 # Kit cell models of every flavour, renamed from the kit's RVT models at run time
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
-  $(KIT_MODEL_DIR)/asap7sc7p5t_$(group).v)
+  $(KIT_MODEL_DIR)/asap7sc7p5t_$(group).v) $(KIT_MODEL_DIR)/empty.v
 
 $(CHECKS_DIR)/models/asap7_cells.v: $(KIT_MODELS)
 	mkdir -p $(CHECKS_DIR)/models
