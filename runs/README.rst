@@ -188,3 +188,14 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - flat_timing.rst
+   * - F2
+     - both
+     - 1a3f689
+     - flat timing, final layouts
+     - +32.3
+     - 0
+     - +9.3
+     - n/a
+     - n/a
+     - n/a
+     - flat_timing.rst

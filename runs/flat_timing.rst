@@ -59,3 +59,42 @@ clock tree or hold repair.
 Not covered: pulse width, slew and capacitance, which each level's sign-off
 judges. The same timing step was not completed in the plain timer (a session
 was stopped after 25 minutes).
+
+Final layouts
+-------------
+
+The same check on the final layouts of both levels (the top rebuilt from the
+frozen RTL at commit 1a3f689, the slice of its passing sign-off), with
+``make flat-timing FLAT_DATA=routed``, took 2 min 3 s and passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - WNS (ps)
+     - Worst hold (ps)
+     - Failing
+   * - func
+     - SS
+     - +32.3
+     - +19.2
+     - 0
+   * - func
+     - FF
+     - +210.3
+     - +9.3
+     - 0
+   * - func
+     - TT
+     - +160.7
+     - +15.4
+     - 0
+   * - shift
+     - SS, FF, TT
+     - +624.8, +769.4, +719.6
+     - +19.2, +9.3, +15.4
+     - 0
+
+The least setup slack of a crossing at SS is +43.3 ps, from the distribution
+register into a slice.
