@@ -199,3 +199,25 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - flat_timing.rst
+   * - T8
+     - top
+     - 1a3f689
+     - whole sign-off
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - lmu_top_signoff.txt
+   * - T9
+     - top
+     - 1a3f689
+     - sign-off --only, recorded
+     - +47.2
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - 160,744 die
+     - lmu_top_signoff.txt

@@ -15,3 +15,16 @@ lmu_slice,setup_slack_ns,0.02456
 lmu_slice,synth_cells,19358
 lmu_slice,timed_endpoints,22502
 lmu_slice,wire_length_um,209728
+lmu_top,bench_bytes_per_cycle,64
+lmu_top,bench_load_hit_cycles,7
+lmu_top,bench_storm_end_ns,1802.7
+lmu_top,bench_storm_start_ns,1078.6
+lmu_top,cell_area_um2,8264.37
+lmu_top,core_area_um2,44812.7
+lmu_top,die_area_um2,160744
+lmu_top,hold_slack_ns,0.009847
+lmu_top,period_ns,0.943
+lmu_top,power_mw,148.612
+lmu_top,setup_slack_ns,0.047197
+lmu_top,synth_cells,27630
+lmu_top,wire_length_um,2.25462e+06

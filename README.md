@@ -9,7 +9,7 @@ sequencer, and a neighbor's pass-through bus. Eight hardened slices
 behind isolation clamps in the top. The design is built in ASAP7 for a 943 ps
 core clock.
 
-![Placed top: eight slices in two rows around the spine](doc/images/top_placed.png)
+![Routed top: eight slices in two rows around the spine, the neighbor bus crossing at the centre](doc/images/top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 interface [doc/interface.rst](doc/interface.rst), the review table
@@ -18,52 +18,62 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed on their
-designed floorplans and held to their constraints; clock trees, routing, GDS
-and the full sign-off are open. The figures below come from commit c89477f and
-the runs named in the table; [runs/README.rst](runs/README.rst) lists every
-deciding run.
+The unit is **not signed off**. The slice passes its sign-off (SIGNOFF PASS,
+run S7). The top is routed to GDS and its whole sign-off run T8 failed only on three pending rows
+that it found stale (since removed), on the level check, because the slice's passing
+run predates the last top RTL change, and on the record of its figures; the RTL is frozen at commit 1a3f689. Figures come from the
+runs named in the table, made at the commits that [runs/README.rst](runs/README.rst)
+lists, and the project's own checks on the final netlists come from commit
+1a3f689 and later. Open items with their figures stand in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice placed WNS +32.7 ps; top placed WNS -71.0 ps before the scan-pin budget fix, worst register endpoint -1.5 ps | S3 (36571c7), T5 (6a2812c) |
-| Hold at FF | met | not run | |
-| Register clock, scan shift | 5 ns, 10 ns | constrained, early checks pass; not timed with parasitics | `make ci` |
-| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | constrained, early checks pass | `make ci` |
-| SLVT share | at most 25% of cells | synthesis 0% at both levels; placed top 17.9% | first synthesis, T5 |
-| Slice utilization | 53% | core sized for 53%, 55.3% after placement | S3 |
-| Slice layers | M1 to M6 | not routed | |
-| Top channels | at most 12 um | 10.04 um between slices, 10.26 um at the edges | T5 |
-| Top signal layers | up to M7 | not routed | |
-| Static IR per rail | 3% at 1.25 x storm power | not run | |
+| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +47.2 ps; flat across the hierarchy +32.3 ps | S7, T8, F2 |
+| Hold at FF | met | slice +11.4 ps; top +9.8 ps; flat +9.3 ps | S7, T8, F2 |
+| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +637.1 ps at SS; register clock paths timed in every corner | S7, T8 |
+| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 12.5 ps) | T8 |
+| SLVT share | at most 25% of cells | 3.36% of the unit (slice 0%, top 9,038 of about 58,000 cells) | `make check-vt-unit` on the final netlists |
+| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S7 |
+| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S7 |
+| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` |
+| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T8 |
+| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33%; top VDD 1.05%, VDD_SW 1.57%, VSS 1.63%; VDD_SW through both levels 1.90% of the 2.4% (estimates, see below) | S7, T8 |
 | Load-hit latency | at most 8 cycles | 7 | `test=load_hit` |
 | Peak bandwidth | 64 bytes per cycle (goal at least 60) | 64.00 | `test=storm` |
-| Cells | about 219,000 | 182,416 logic cells at first synthesis (slice 19,349 x 8, top 27,624) | first synthesis |
-| Isolation audit | no net from a slice reaches any cell before its clamp | 6,712 pins, 6,712 clamps, 0 violations on the synthesized top; routed netlist not run | `make check-isolation` |
-| Power-cycle simulation | outputs known while off, workload finishes | on the RTL; routed netlists not run | `make power-cycle` |
-| Memory BIST | passes on the final netlist | passes on the RTL (`test=bist`); final netlist not run | |
-| Four-state reset | no control output unknown after reset | passes on the RTL and the synthesized netlists | `make reset-xcheck` |
+| Cells | about 219,000 | 182,392 logic cells at synthesis (slice 19,349 x 8, top 27,600); 268,785 placed cells with buffers, tree and hold cells | synthesis, `make check-vt-unit` |
+| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations | `make check-isolation` |
+| Power-cycle simulation | outputs known while off, workload finishes | routed netlists: 3 off windows, 10,095 checks while off, 0 unknown, BENCH PASS | `make power-cycle-netlist` |
+| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S7, T8 |
+| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` |
+| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` |
 
-Open items with their figures stand in [signoff/pending](signoff/pending).
+The IR figures are estimates. Sign-off takes SRAM power from the kit's
+Liberty, which charges 2.85 mW per SRAM access, against the requirements' 2.0 mW,
+so the drop is overstated. The storm window of `test=storm` gives the activity.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It judges the
 RTL and the testbench of both levels with the sign-off command (lock, design,
-bench, mutants), synthesizes both levels, places the slice, proves the placed
-slice equal to its RTL, runs the early constraint checks of both levels, holds
-the placed slice to its floorplan and scan targets, and runs the project's own
-checks with their bad-input cases. It ends with a line `N passed, N failed`.
+bench, mutants, coverage), synthesizes both levels, places the slice through
+global placement, proves the placed slice equal to its RTL, runs the early
+constraint checks of both levels, holds the placed slice to its floorplan and
+scan targets, and runs the project's own checks with their bad-input cases. It
+ends with a line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make bench` | testbench runs in the four-state simulator |
-| `make bench-verilator` | testbench runs in Verilator |
+| `make bench`, `make bench-verilator` | testbench runs in the four-state simulator, or in Verilator |
 | `make model` | model checking of the L2 link and slice pipeline protocols (outside CI) |
 | `make synth` | synthesis of both levels |
-| `make slice-place`, `make top-place` | floorplan, power grid, scan and placement of each level |
-| `make signoff-early` | constraint and tap checks of both levels |
-| `make signoff` | full sign-off of the slice, then the top |
+| `make slice-final`, `make top-gds` | each level from synthesis to GDS and views, stage by stage |
+| `make signoff` | both levels rebuilt to GDS, signed off (slice first), then `make final-checks` |
+| `make final-checks` | flat timing, isolation audit, SLVT share, reset check, power-cycle and scan shift simulations, floorplan rules, on the final netlists |
+
+The hand-off views are built under `build/`: GDS (`flow_*/final.gds`), the
+slice's LEF and Liberty per corner (`flow_slice/lmu_slice.lef`,
+`lmu_slice_{slow,typical,fast}.lib`), netlists (`flow_*/final.v`), SPEF
+(`signoff/*/parasitics/`), the SDC in `constraints/` and the UPF in `upf/`.
 
 ## Needed tools
 
