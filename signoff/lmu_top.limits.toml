@@ -58,8 +58,12 @@ output_ns = [0.0, 2.5]
 
 [[goal]]
 figure = "bench_bytes_per_cycle"
-min = 60.0
+min = 63.5
 
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 161500
