@@ -11,14 +11,21 @@ module fakeram7_128x64 (
 
   logic [63:0] memory [0:127];
 
-  // Leave the array and output unknown until written or read
+  // Leave the array and output unknown until written or read.
+  // An unknown enable may have written, so it clears the addressed word, or every
+  // word when the address is unknown too.
   always_ff @(posedge clk) begin
-    if ($isunknown(ce_in)) begin
+    if ($isunknown(ce_in) || ce_in && $isunknown(we_in)) begin
       rd_out <= 'x;
+      if ($isunknown(addr_in)) begin
+        for (int word = 0; word < 128; word++) begin
+          memory[word] <= 'x;
+        end
+      end else begin
+        memory[addr_in] <= 'x;
+      end
     end else if (ce_in) begin
-      if ($isunknown(we_in)) begin
-        rd_out <= 'x;
-      end else if (we_in && $isunknown(addr_in)) begin
+      if (we_in && $isunknown(addr_in)) begin
         for (int word = 0; word < 128; word++) begin
           memory[word] <= 'x;
         end
