@@ -60,6 +60,7 @@ step checks-selftest make -s check-selftest
 step power-cycle make -s power-cycle
 step power-cycle-netlist make -s power-cycle-netlist
 step power-cycle-selftest make -s power-cycle-selftest
+step power-cycle-netlist-selftest make -s power-cycle-netlist-selftest
 step scan-shift-slice make -s scan-shift-slice
 step scan-shift-selftest make -s scan-shift-selftest
 

@@ -6,7 +6,7 @@ SIMS_DIR = build/sims
 PYTHON ?= python3
 SIMS_PERIOD_NS ?= 0.943
 
-.PHONY: power-cycle power-cycle-netlist power-cycle-selftest
+.PHONY: power-cycle power-cycle-netlist power-cycle-selftest power-cycle-netlist-selftest
 
 # Kit cell models of every flavour, renamed from the kit's RVT models at run time
 SIMS_KIT_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -48,18 +48,36 @@ power-cycle-netlist: $(SIMS_DIR)/models/asap7_cells.v
 	@echo "power-cycle-netlist: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"
 	$(call power_cycle,$(SIMS_DIR)/power_cycle/netlist.log,$(POWER_CYCLE_NETLIST),$(call sims_netlist,POWER_CYCLE_NETLIST))
 
-# The same run with the clamps held open must show unknown top outputs
-power-cycle-selftest:
-	@mkdir -p $(SIMS_DIR)/power_cycle
+# Run the wrapper with a fault that must fail it and print LINE: $(call power_cycle_fault,LOG,FILES,ARGUMENTS,LINE)
+define power_cycle_fault
+	@mkdir -p $(dir $(1))
+	@echo "power-cycle-selftest: running $(1)"
 	@status=0; \
-	$(call sims_sim,power_cycle_top,$(POWER_CYCLE_RTL),+no_isolation $(POWER_CYCLE_RUN)) \
-	  > $(SIMS_DIR)/power_cycle/no_isolation.log 2>&1 || status=$$?; \
-	grep -E '^power_cycle: .*(bypassed|unknown)|^POWER CYCLE' $(SIMS_DIR)/power_cycle/no_isolation.log | head -n 6; \
-	if grep -qx 'POWER CYCLE PASS' $(SIMS_DIR)/power_cycle/no_isolation.log; then \
-	  echo "power-cycle-selftest: the run without isolation passed"; exit 1; fi; \
-	if ! grep -q '^power_cycle: .* slices off: rsp_valid is unknown' $(SIMS_DIR)/power_cycle/no_isolation.log; then \
-	  echo "power-cycle-selftest: the run without isolation failed, but not on an unknown rsp_valid"; exit 1; fi; \
-	echo "power-cycle-selftest: the run without isolation failed as expected (exit $$status)"
+	$(call sims_sim,power_cycle_top,$(2),$(3) $(POWER_CYCLE_RUN)) > $(1) 2>&1 || status=$$?; \
+	grep -E '^power_cycle: .*(bypassed|held|unknown)|^ERROR|^POWER CYCLE' $(1) | head -n 6; \
+	if grep -qx 'POWER CYCLE PASS' $(1) || [ $$status -eq 0 ]; then \
+	  echo "power-cycle-selftest: $(1) passed with the fault in place"; exit 1; fi; \
+	if ! grep -qE -- '$(4)' $(1); then \
+	  echo "power-cycle-selftest: $(1) failed, but without '$(4)'"; exit 1; fi; \
+	echo "power-cycle-selftest: $(1) failed as expected (exit $$status)"
+endef
+
+# Clamps held open must let unknown slice outputs reach the top's ports, and one
+# clamp gate held open must show at its output, which only the RTL names.
+# Slices held out of reset over power-up must keep state that the rail lost.
+POWER_CYCLE_OPEN_LINE = ^power_cycle: .* slices off: rsp_valid is unknown
+POWER_CYCLE_BIT_LINE = ^power_cycle: .* slice 3: clamp outputs not all zero
+POWER_CYCLE_RESET_LINE = ^power_cycle: .* slices on: .* is unknown|^ERROR
+
+power-cycle-selftest:
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_isolation.log,$(POWER_CYCLE_RTL),+no_isolation,$(POWER_CYCLE_OPEN_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/open_clamp.log,$(POWER_CYCLE_RTL),+open_clamp,$(POWER_CYCLE_BIT_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_power_up_reset.log,$(POWER_CYCLE_RTL),+no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
+
+power-cycle-netlist-selftest: $(SIMS_DIR)/models/asap7_cells.v
+	@echo "power-cycle-netlist-selftest: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_isolation.log,$(POWER_CYCLE_NETLIST),$(call sims_netlist,POWER_CYCLE_NETLIST) +no_isolation,$(POWER_CYCLE_OPEN_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_power_up_reset.log,$(POWER_CYCLE_NETLIST),$(call sims_netlist,POWER_CYCLE_NETLIST) +no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
 

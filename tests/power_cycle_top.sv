@@ -1,4 +1,4 @@
-// Slice power cycle with unknown slice outputs
+// Slice power cycle with the switched rail modelled
 
 module power_cycle_top;
 
@@ -13,12 +13,17 @@ module power_cycle_top;
   localparam logic [1:0] STATE_OFF = 2'd0;
   localparam logic [1:0] STATE_ON = 2'd1;
   localparam int REPORT_LIMIT = 20;
+  localparam int SCRAMBLE_CYCLES = 64;
 
   lmu_tb lmu_tb ();
 
   bit slices_off = 1'b0;
   bit unit_started = 1'b0;
   bit isolation_bypassed = 1'b0;
+  bit reset_bypassed = 1'b0;
+  bit power_up_done = 1'b1;
+  bit rail_unknown = 1'b0;
+  int scrambles = 0;
   int windows = 0;
   int checks_off = 0;
   int checks_on = 0;
@@ -52,6 +57,11 @@ module power_cycle_top;
         $display("power_cycle: %0.3f ns: power-down acknowledged, slice outputs forced unknown (window %0d)",
                  $realtime, windows);
         slices_off = 1'b1;
+        power_up_done = 1'b0;
+      end
+      if (command_code == POWER_UP && lmu_tb.csr_rdata[2:0] === {1'b0, STATE_ON} && !power_up_done) begin
+        $display("power_cycle: %0.3f ns: power-up acknowledged", $realtime);
+        power_up_done = 1'b1;
       end
       if (command_code == POWER_UP && lmu_tb.csr_rdata[2:0] === {1'b0, STATE_ON} && !unit_started) begin
         $display("power_cycle: %0.3f ns: first power-up acknowledged, output checks armed", $realtime);
@@ -69,10 +79,46 @@ module power_cycle_top;
     end
   end
 
-  // Force every slice output unknown while the slices are off.
+  // Scramble the slice state, then let the slice inputs go unknown.
+  // An unknown enable leaves an RTL register as it was, so the slices first take
+  // full stores at random sets, tags and data, with rst_n unknown, which an RTL
+  // register reads as released. Tags, valid and dirty bits, pointers and SRAM words
+  // then leave their reset values in RTL and netlists alike, until a store waits
+  // for a write-back grant. The unknown inputs that follow make the netlist flops
+  // and the SRAM model unknown at the next clock edges.
+  // The pins clk, scan_en and the three grants keep their drivers, because the
+  // simulator merges a port with the net that drives it, and the top's clock, its
+  // isolation gate, return mux and L2 port read those nets too.
+  logic [HALF_LINE_BITS-1:0] noise_line = '0;
+  logic [31:0] noise_word = '0;
+
+  always @(negedge lmu_tb.clk) begin
+    if (slices_off && !rail_unknown) begin
+      for (int word = 0; word < LANES; word++) noise_line[word*32 +: 32] = $urandom;
+      noise_word = $urandom;
+    end
+  end
+
+  always @(slices_off) begin
+    if (slices_off) begin
+      rail_unknown = 1'b0;
+      repeat (SCRAMBLE_CYCLES) @(posedge lmu_tb.clk);
+      if (slices_off) begin
+        @(negedge lmu_tb.clk);
+        rail_unknown = 1'b1;
+        scrambles++;
+        $display("power_cycle: %0.3f ns: slice state scrambled for %0d cycles, every slice input now unknown",
+                 $realtime, SCRAMBLE_CYCLES);
+      end
+    end else begin
+      rail_unknown = 1'b0;
+    end
+  end
+
+  // Force the slice pins while the slices are off
   // A netlist of the top names each slice with its generate scope in one escaped name.
 `define SLICE_POWER(index, slice, clamp) \
-  always @(slices_off) begin \
+  always @(slices_off or rail_unknown or power_up_done) begin \
     if (slices_off) begin \
       force slice .acc_credit = 'x; \
       force slice .rsp_valid = 'x; \
@@ -94,6 +140,27 @@ module power_cycle_top;
       force slice .bist_fail = 'x; \
       force slice .idle = 'x; \
       force slice .scan_out = 'x; \
+      if (!rail_unknown) begin \
+        force slice .rst_n = 1'bx; \
+        force slice .acc_valid = noise_word[0]; \
+        force slice .acc_store = 1'b1; \
+        force slice .acc_half = noise_word[2]; \
+        force slice .acc_set = noise_word[3 +: SET_BITS]; \
+        force slice .acc_tag = noise_word[31 -: TAG_BITS]; \
+        force slice .acc_id = noise_word[7 +: ID_BITS]; \
+        force slice .acc_lanes = '1; \
+        force slice .acc_data = noise_line; \
+      end else begin \
+        force slice .rst_n = 1'bx; \
+        force slice .acc_valid = 'x; \
+        force slice .acc_store = 'x; \
+        force slice .acc_half = 'x; \
+        force slice .acc_set = 'x; \
+        force slice .acc_tag = 'x; \
+        force slice .acc_id = 'x; \
+        force slice .acc_lanes = 'x; \
+        force slice .acc_data = 'x; \
+      end \
       #0.01; \
       if (!$isunknown(slice .rsp_valid) || !$isunknown(slice .wb_data) || clamp .A !== 1'bx) begin \
         report($sformatf("slice %0d: an output or its clamp input did not take the forced unknown", index)); \
@@ -119,6 +186,16 @@ module power_cycle_top;
       release slice .bist_fail; \
       release slice .idle; \
       release slice .scan_out; \
+      if (reset_bypassed && !power_up_done) force slice .rst_n = 1'b1; \
+      else release slice .rst_n; \
+      release slice .acc_valid; \
+      release slice .acc_store; \
+      release slice .acc_half; \
+      release slice .acc_set; \
+      release slice .acc_tag; \
+      release slice .acc_id; \
+      release slice .acc_lanes; \
+      release slice .acc_data; \
     end \
   end \
   always @(negedge lmu_tb.clk) begin \
@@ -146,15 +223,47 @@ module power_cycle_top;
   `SLICE_POWER(6, lmu_tb.dut.g_slice[6].u_slice, lmu_tb.dut.g_slice[6].u_clamp.g_bit[0].u_and)
   `SLICE_POWER(7, lmu_tb.dut.g_slice[7].u_slice, lmu_tb.dut.g_slice[7].u_clamp.g_bit[0].u_and)
 
-  // Hold the clamps open for the self-test, which must then see unknown outputs
+
+  // Check every clamp output while off, which the RTL names as one vector per slice
+  for (genvar s = 0; s < 8; s++) begin : g_clamp_check
+    always @(negedge lmu_tb.clk) begin
+      if (slices_off && !isolation_bypassed && lmu_tb.dut.g_slice[s].u_clamp.data_out !== '0) begin
+        report($sformatf("slice %0d: clamp outputs not all zero while the slices are off", s));
+      end
+    end
+  end
+
+  // Report how much of the tag state in slice 0 the rail left behind
+  always @(negedge slices_off) begin
+    int set_bits = 0;
+    int unknown_bits = 0;
+    foreach (lmu_tb.dut.g_slice[0].u_slice.u_tags.valid_q[set, way, half]) begin
+      if (lmu_tb.dut.g_slice[0].u_slice.u_tags.valid_q[set][way][half] === 1'b1) set_bits++;
+      else if (lmu_tb.dut.g_slice[0].u_slice.u_tags.valid_q[set][way][half] !== 1'b0) unknown_bits++;
+    end
+    $display("power_cycle: %0.3f ns: slice 0 valid bits at power-up, before its reset: %0d set, %0d unknown",
+             $realtime, set_bits, unknown_bits);
+  end
+`endif
+
+  // Faults for the self-tests: clamps held open, or slices held out of reset over power-up
   initial begin
     if ($test$plusargs("no_isolation")) begin
       $display("power_cycle: isolation bypassed by +no_isolation");
       isolation_bypassed = 1'b1;
-      force lmu_tb.dut.isolation_pass = 1'b1;
+      force lmu_tb.dut.u_isolation_gate.Y = 1'b1;
+    end
+`ifndef POWER_CYCLE_NETLIST
+    if ($test$plusargs("open_clamp")) begin
+      $display("power_cycle: clamp of slice 3 output bit 603 held open by +open_clamp");
+      force lmu_tb.dut.g_slice[3].u_clamp.g_bit[603].u_and.B = 1'b1;
+    end
+`endif
+    if ($test$plusargs("no_power_up_reset")) begin
+      $display("power_cycle: slices held out of reset from power-down to power-up by +no_power_up_reset");
+      reset_bypassed = 1'b1;
     end
   end
-`endif
 
   initial begin
     if (NUM_SLICES != 8) begin
@@ -227,9 +336,9 @@ module power_cycle_top;
 
   // Give the verdict after the bench has printed its own
   final begin
-    $display("power_cycle: %0d windows off, %0d output checks while off, %0d while on, %0d unknown, %0d failures",
-             windows, checks_off, checks_on, unknowns, failures);
-    if (windows == 0 || checks_off == 0 || checks_on == 0) begin
+    $display("power_cycle: %0d windows off, %0d scrambled, %0d output checks while off, %0d while on, %0d unknown, %0d failures",
+             windows, scrambles, checks_off, checks_on, unknowns, failures);
+    if (windows == 0 || scrambles == 0 || checks_off == 0 || checks_on == 0) begin
       $display("POWER CYCLE FAIL");
       $error("power_cycle: the slices were never seen off and on again");
     end else if (failures != 0 || lmu_tb.errors != 0) begin
