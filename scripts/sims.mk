@@ -54,7 +54,7 @@ define power_cycle_fault
 	@echo "power-cycle-selftest: running $(1)"
 	@status=0; \
 	$(call sims_sim,power_cycle_top,$(2),$(3) $(POWER_CYCLE_RUN)) > $(1) 2>&1 || status=$$?; \
-	grep -E '^power_cycle: .*(bypassed|held|unknown)|^ERROR|^POWER CYCLE' $(1) | head -n 6; \
+	grep -E '^power_cycle: .*(bypassed|held|marked|unknown|pending|low)|^ERROR|^POWER CYCLE' $(1) | head -n 6; \
 	if grep -qx 'POWER CYCLE PASS' $(1) || [ $$status -eq 0 ]; then \
 	  echo "power-cycle-selftest: $(1) passed with the fault in place"; exit 1; fi; \
 	if ! grep -qE -- '$(4)' $(1); then \
@@ -65,14 +65,20 @@ endef
 # Clamps held open must let unknown slice outputs reach the top's ports, and one
 # clamp gate held open must show at its output, which only the RTL names.
 # Slices held out of reset over power-up must keep state that the rail lost.
+# The invariants of the sequencer's core_active and of the miss register's pending
+# halves must fire when their signals are forced.
 POWER_CYCLE_OPEN_LINE = ^power_cycle: .* slices off: rsp_valid is unknown
 POWER_CYCLE_BIT_LINE = ^power_cycle: .* slice 3: clamp outputs not all zero
 POWER_CYCLE_RESET_LINE = ^power_cycle: .* slices on: .* is unknown|^ERROR
+POWER_CYCLE_ACTIVE_LINE = ^power_cycle: .* sequencer: command done while core_active is low
+POWER_CYCLE_PENDING_LINE = ^power_cycle: .* upper half written back with the lower half still pending
 
 power-cycle-selftest:
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_isolation.log,$(POWER_CYCLE_RTL),+no_isolation,$(POWER_CYCLE_OPEN_LINE))
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/open_clamp.log,$(POWER_CYCLE_RTL),+open_clamp,$(POWER_CYCLE_BIT_LINE))
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_power_up_reset.log,$(POWER_CYCLE_RTL),+no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_core_active.log,$(POWER_CYCLE_RTL),+no_core_active,$(POWER_CYCLE_ACTIVE_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/both_halves_pending.log,$(POWER_CYCLE_RTL),+both_halves_pending,$(POWER_CYCLE_PENDING_LINE))
 
 power-cycle-netlist-selftest: $(SIMS_DIR)/models/asap7_cells.v
 	@echo "power-cycle-netlist-selftest: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"

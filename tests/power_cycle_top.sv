@@ -233,6 +233,35 @@ module power_cycle_top;
     end
   end
 
+  // Hold two invariants that no port shows.
+  // The miss register sends a victim's lower half first, so the lower half is
+  // never pending when the upper half's last beat leaves.
+  int upper_half_checks = 0;
+
+  for (genvar s = 0; s < 8; s++) begin : g_miss_check
+    always @(posedge lmu_tb.clk) begin
+      if (lmu_tb.dut.g_slice[s].u_slice.rst_n === 1'b1 && lmu_tb.dut.g_slice[s].u_slice.u_miss.beat_done === 1'b1 &&
+          lmu_tb.dut.g_slice[s].u_slice.u_miss.flushing_q === 1'b0 &&
+          lmu_tb.dut.g_slice[s].u_slice.u_miss.wb_half_q === 1'b1) begin
+        upper_half_checks++;
+        if (lmu_tb.dut.g_slice[s].u_slice.u_miss.pending_q[0] !== 1'b0) begin
+          report($sformatf("slice %0d: upper half written back with the lower half still pending", s));
+        end
+      end
+    end
+
+    initial begin
+      if ($test$plusargs("both_halves_pending")) force lmu_tb.dut.g_slice[s].u_slice.u_miss.pending_q = 2'b11;
+    end
+  end
+
+  // The sequencer is active for as long as it holds a command done.
+  always @(posedge lmu_tb.clk) begin
+    if (lmu_tb.dut.u_sequencer.command_done === 1'b1 && lmu_tb.dut.u_sequencer.core_active !== 1'b1) begin
+      report("sequencer: command done while core_active is low");
+    end
+  end
+
   // Report how much of the tag state in slice 0 the rail left behind
   always @(negedge slices_off) begin
     int set_bits = 0;
@@ -254,6 +283,13 @@ module power_cycle_top;
       force lmu_tb.dut.u_isolation_gate.Y = 1'b1;
     end
 `ifndef POWER_CYCLE_NETLIST
+    if ($test$plusargs("no_core_active")) begin
+      $display("power_cycle: sequencer core_active held low by +no_core_active");
+      force lmu_tb.dut.u_sequencer.core_active = 1'b0;
+    end
+    if ($test$plusargs("both_halves_pending")) begin
+      $display("power_cycle: write-backs marked as both halves pending by +both_halves_pending");
+    end
     if ($test$plusargs("open_clamp")) begin
       $display("power_cycle: clamp of slice 3 output bit 603 held open by +open_clamp");
       force lmu_tb.dut.g_slice[3].u_clamp.g_bit[603].u_and.B = 1'b1;
@@ -336,6 +372,9 @@ module power_cycle_top;
 
   // Give the verdict after the bench has printed its own
   final begin
+`ifndef POWER_CYCLE_NETLIST
+    $display("power_cycle: %0d write-backs of an upper half checked for a pending lower half", upper_half_checks);
+`endif
     $display("power_cycle: %0d windows off, %0d scrambled, %0d output checks while off, %0d while on, %0d unknown, %0d failures",
              windows, scrambles, checks_off, checks_on, unknowns, failures);
     if (windows == 0 || scrambles == 0 || checks_off == 0 || checks_on == 0) begin
