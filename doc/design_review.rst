@@ -72,7 +72,10 @@ not run yet. Every bench run named here passes on the current RTL in both simula
        slices in reset, no credits and ``req_ready`` low. Power-up runs only on
        command.
      - ``test=commands``, four-state reset check (slice outputs forced unknown),
-       power-cycle simulation on the routed netlists (planned)
+       power-cycle simulation with the slice outputs unknown and the slice state
+       lost while off, on the RTL and the synthesized netlists, which fails with
+       the clamps held open or the power-up reset left out (run record Mutant
+       survivors of the top)
    * - R7
      - ``rst_n`` alone with a fill outstanding. A new miss after the reset received
        the old fill. A half-sent write-back or credits counted twice also broke the

@@ -1,0 +1,184 @@
+Mutant survivors of the top
+===========================
+
+The top's mutant check draws 30 mutants over every module of the unit and 20
+more in control logic, and runs the testbench (``tb/lmu_tb.sv``, twelve runs)
+against each. The testbench reaches the unit through its ports alone, because
+the sign-off bench check rejects any reference inside ``dut``. It therefore
+cannot switch the slice rail off: while the unit is off, the slices are flushed,
+held in reset and clamped, and they keep their state.
+
+Before
+------
+
+Command: ``signoff run signoff/lmu_top.toml --only mutants --out
+build/mut_top_before`` at commit 1ed02d4 (the frozen RTL of 1a3f689 and the
+testbench as it stood). It took 6 min 53 s.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 411 s
+   note: survivor 27 (all): rtl/lmu_iso_clamp.sv:13: g_slice[0].u_clamp.enable_n stuck at 1 at pin B of g_slice[3].u_clamp.g_bit[603].u_and
+   note: survivor 100 (control): rtl/lmu_sequencer.sv:262: the case match for 'STEP_POWER_OFF: begin' stuck at 0, in the logic of u_sequencer.slice_rst_n
+   note: survivor 103 (control): rtl/lmu_sequencer.sv:159: u_distribute.rst_n inverted in 'if (!rst_n) begin', in the logic of u_sequencer.core_active
+
+The run caught 29 of 30 mutants over all modules and 18 of 20 in control logic.
+Four more were proved equivalent by the check and replaced. One of them is
+mutant 7 at ``rtl/lmu_slice_miss.sv:115``, so that line left no survivor in
+this run.
+
+Survivors and their fate
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 44
+
+   * - Mutant
+     - Place
+     - Change
+     - Fate
+   * - 27
+     - ``lmu_iso_clamp.sv:13``
+     - The clamp of bit 603 of slice 3 (``rsp_data[300]``) never closes.
+     - Not visible at the ports, even with the slice outputs unknown, because
+       the return mux ANDs every slice's data with its registered grant, which
+       is 0 while the slices are off. Killed in the power-cycle simulation,
+       which now checks every clamp output of the RTL while the slices are off
+       (``+open_clamp`` holds this one gate open and fails). Sign-off still
+       counts it as a survivor.
+   * - 100
+     - ``lmu_sequencer.sv:262``
+     - ``STEP_POWER_OFF`` no longer puts the slices into reset, so they stay out
+       of reset over the next power-up.
+     - Not visible at the ports while the slices keep their state, because the
+       flush has already cleared every valid bit. Killed in the power-cycle
+       simulation, which now loses the slice state while the rail is off
+       (``+no_power_up_reset``, on the RTL and the synthesized netlists). Sign-off
+       still counts it as a survivor.
+   * - 103
+     - ``lmu_sequencer.sv:159``
+     - ``core_active`` is held low whenever ``rst_n`` is released.
+     - Equivalent at the ports in function. The register side already waits
+       while the state reads busy or a command is done, and ``core_active``
+       differs from those only in the one core cycle between the end of a
+       command and its done flag. The only port difference is that a command
+       written in that cycle, after ``rst_csr_n`` abandoned the previous one,
+       starts one register cycle earlier, which the specification leaves free.
+       The power-cycle simulation checks that a command is never held done
+       while ``core_active`` is low, which fires with ``+no_core_active``.
+   * - 7
+     - ``lmu_slice_miss.sv:115``
+     - Bit 0 of ``pending_left`` is 0 always.
+     - Proved equivalent by the check. The miss register sends a victim's lower
+       half first, so the lower half is never pending when the upper half
+       leaves, and during a flush ``pending_q`` is written but reloaded before
+       it is read. The power-cycle simulation checks that invariant on every
+       upper-half write-back (192 in its run), and ``+both_halves_pending``
+       makes it fire.
+
+Power model
+-----------
+
+``tests/power_cycle_top.sv`` wraps the testbench's ``test=power_cycle`` run.
+The window opens at the power-down acknowledge, after which the regulator may
+drop VDD_SW, and closes at the first register edge that presents the power-up
+command, which is written once the rail is back. While it is open, every slice
+output is forced unknown. The slice inputs first take full stores at random
+sets, tags and data for 64 cycles with ``rst_n`` unknown, then go unknown. At
+power-up in the RTL run, slice 0 held 32 and then 53 valid bits set before its
+reset. An unknown chip or write enable now clears the SRAM model's words. The
+traffic after each power-up must then be correct, and no top output may be
+unknown while the slices are off.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make power-cycle`` (RTL)
+     - 3 windows off, 2 scrambled, 10,095 output checks while off, 0 unknown,
+       POWER CYCLE PASS
+     - 2 s
+   * - ``make power-cycle-netlist`` (synthesized top and slice)
+     - 3 windows off, 2 scrambled, 10,095 output checks while off, 0 unknown,
+       POWER CYCLE PASS
+     - 9 s
+   * - ``make power-cycle-selftest`` (RTL)
+     - ``+no_isolation``, ``+open_clamp``, ``+no_power_up_reset``,
+       ``+no_core_active`` and ``+both_halves_pending`` each fail as expected
+     - 12 s
+   * - ``make power-cycle-netlist-selftest``
+     - ``+no_isolation`` and ``+no_power_up_reset`` each fail as expected
+     - 6 s
+
+With the power-up reset left out, the RTL run fails on write-backs of half-lines
+that no store has written, and the netlist run on unknown ``rsp_valid`` and
+``l2_req_valid`` after power-up.
+
+After
+-----
+
+The testbench and the design JSON files are unchanged, so the sign-off figures
+cannot move. The runs below were made at commit a63ef3d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - top
+     - all
+     - 29 of 30 (2 equivalent)
+     - 29 of 30 (2 equivalent)
+   * - top
+     - control
+     - 18 of 20 (2 equivalent)
+     - 18 of 20 (2 equivalent)
+   * - slice
+     - all
+     - not run
+     - 30 of 30 (1 equivalent)
+   * - slice
+     - control
+     - not run
+     - 20 of 20 (3 equivalent)
+
+Commands: ``signoff run signoff/lmu_top.toml --only mutants --out
+build/mut_top_after`` (9 min 1 s, beside the other three runs) and ``signoff run signoff/lmu_slice.toml
+--only mutants --out build/mut_slice_after`` (3 min 18 s). The bench runs
+(``--only bench --out build/bench_top`` and ``build/bench_slice``) pass all
+twelve runs at both levels in 116 s and 118 s, with the recorded figures
+unchanged: ``bench_bytes_per_cycle`` 64, ``bench_load_hit_cycles`` 7,
+``bench_storm_start_ns`` 1078.6 and ``bench_storm_end_ns`` 1802.7. The twelve
+runs take 8.1 s of simulation at the top and 9.4 s at the slice level. ``make
+bench`` (four-state, 12 s) and ``make bench-verilator`` pass every run with the
+same figures.
+
+Open items
+----------
+
+- Sign-off still counts mutants 27, 100 and 103 as survivors. The first two
+  need a model of the rail, which a testbench that stays at the ports cannot
+  hold, and the third has no port difference that the specification fixes.
+- On the netlists the simulation leaves ``clk``, ``scan_en`` and the three
+  grants driven, because the simulator merges a slice pin with the top's net
+  that drives it, and forcing those nets reaches the top's clock, its isolation
+  gate, the return mux and the L2 port. The fill, flush, BIST and scan inputs
+  are left driven too. Forcing them as well left top outputs unknown after
+  power-up on the synthesized netlist, most likely through a top register that
+  holds its value through the forced net.
+- An RTL register whose enable is unknown keeps its value, so in the RTL the
+  state is lost through the random stores, which stop at the first store that
+  waits for a write-back grant, and not through the unknown inputs.
+- The clamp outputs are checked one by one in the RTL only. In the netlists
+  only bit 0 of each slice's clamp is checked, and the isolation audit, which
+  traces every clamp's enable, was not rerun here.
+- The invariant checks run in the power-cycle run only, on the RTL.
+- The routed netlists were not simulated with the new power model.
