@@ -44,9 +44,25 @@ endef
 power-cycle:
 	$(call power_cycle,$(SIMS_DIR)/power_cycle/rtl.log,$(POWER_CYCLE_RTL),)
 
+# List every clamp gate of the top netlist as a check that the wrapper includes.
+# The list is made afresh on each run, because the netlist can be given on the command line.
+POWER_CYCLE_CLAMPS = $(SIMS_DIR)/power_cycle/clamp_checks.svh
+POWER_CYCLE_CLAMP_GATE = \\g_slice\[[0-9]+\]\.u_clamp\.g_bit\[[0-9]+\]\.u_and
+POWER_CYCLE_NETLIST_ARGUMENTS = $(call sims_netlist,POWER_CYCLE_NETLIST) $(call sims_incdir,$(SIMS_DIR)/power_cycle)
+
+define power_cycle_clamps
+	@mkdir -p $(SIMS_DIR)/power_cycle
+	@grep -oE '$(POWER_CYCLE_CLAMP_GATE) ' $(SIMS_TOP_NETLIST) | sort -u | \
+	  sed -E 's/^.g_slice.([0-9]+).\.u_clamp\.g_bit.([0-9]+).\.u_and $$/      if (lmu_tb.dut.& .Y !== 0) clamp_open(\1, \2);/' \
+	  > $(POWER_CYCLE_CLAMPS)
+	@echo "power-cycle: $$(grep -c clamp_open $(POWER_CYCLE_CLAMPS)) clamp gates listed from $(SIMS_TOP_NETLIST)"
+	@test -s $(POWER_CYCLE_CLAMPS)
+endef
+
 power-cycle-netlist: $(SIMS_DIR)/models/asap7_cells.v
 	@echo "power-cycle-netlist: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"
-	$(call power_cycle,$(SIMS_DIR)/power_cycle/netlist.log,$(POWER_CYCLE_NETLIST),$(call sims_netlist,POWER_CYCLE_NETLIST))
+	$(power_cycle_clamps)
+	$(call power_cycle,$(SIMS_DIR)/power_cycle/netlist.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS))
 
 # Run the wrapper with a fault that must fail it and print LINE: $(call power_cycle_fault,LOG,FILES,ARGUMENTS,LINE)
 define power_cycle_fault
@@ -63,12 +79,12 @@ define power_cycle_fault
 endef
 
 # Clamps held open must let unknown slice outputs reach the top's ports, and one
-# clamp gate held open must show at its output, which only the RTL names.
+# clamp gate held open must show at its output.
 # Slices held out of reset over power-up must keep state that the rail lost.
 # The invariants of the sequencer's core_active and of the miss register's pending
 # halves must fire when their signals are forced.
 POWER_CYCLE_OPEN_LINE = ^power_cycle: .* slices off: rsp_valid is unknown
-POWER_CYCLE_BIT_LINE = ^power_cycle: .* slice 3: clamp outputs not all zero
+POWER_CYCLE_BIT_LINE = ^power_cycle: .* slice 3: clamp output
 POWER_CYCLE_RESET_LINE = ^power_cycle: .* slices on: .* is unknown|^ERROR
 POWER_CYCLE_ACTIVE_LINE = ^power_cycle: .* sequencer: command done while core_active is low
 POWER_CYCLE_PENDING_LINE = ^power_cycle: .* upper half written back with the lower half still pending
@@ -82,8 +98,10 @@ power-cycle-selftest:
 
 power-cycle-netlist-selftest: $(SIMS_DIR)/models/asap7_cells.v
 	@echo "power-cycle-netlist-selftest: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"
-	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_isolation.log,$(POWER_CYCLE_NETLIST),$(call sims_netlist,POWER_CYCLE_NETLIST) +no_isolation,$(POWER_CYCLE_OPEN_LINE))
-	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_power_up_reset.log,$(POWER_CYCLE_NETLIST),$(call sims_netlist,POWER_CYCLE_NETLIST) +no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
+	$(power_cycle_clamps)
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_isolation.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +no_isolation,$(POWER_CYCLE_OPEN_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_open_clamp.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +open_clamp,$(POWER_CYCLE_BIT_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_power_up_reset.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
 
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
 

@@ -204,6 +204,21 @@ module power_cycle_top;
     end \
   end
 
+  // A force on one clamp's enable pin reaches the enable net of every clamp, so
+  // the fault drives the gate's output with what an open clamp would pass.
+  bit open_clamp = 1'b0;
+
+`ifdef POWER_CYCLE_NETLIST
+`define OPEN_CLAMP lmu_tb.dut.\g_slice[3].u_clamp.g_bit[603].u_and .Y
+`else
+`define OPEN_CLAMP lmu_tb.dut.g_slice[3].u_clamp.g_bit[603].u_and.Y
+`endif
+
+  always @(slices_off) begin
+    if (open_clamp && slices_off) force `OPEN_CLAMP = 1'bx;
+    else if (open_clamp) release `OPEN_CLAMP;
+  end
+
 `ifdef POWER_CYCLE_NETLIST
   `SLICE_POWER(0, lmu_tb.dut.\g_slice[0].u_slice , lmu_tb.dut.\g_slice[0].u_clamp.g_bit[0].u_and )
   `SLICE_POWER(1, lmu_tb.dut.\g_slice[1].u_slice , lmu_tb.dut.\g_slice[1].u_clamp.g_bit[0].u_and )
@@ -213,6 +228,17 @@ module power_cycle_top;
   `SLICE_POWER(5, lmu_tb.dut.\g_slice[5].u_slice , lmu_tb.dut.\g_slice[5].u_clamp.g_bit[0].u_and )
   `SLICE_POWER(6, lmu_tb.dut.\g_slice[6].u_slice , lmu_tb.dut.\g_slice[6].u_clamp.g_bit[0].u_and )
   `SLICE_POWER(7, lmu_tb.dut.\g_slice[7].u_slice , lmu_tb.dut.\g_slice[7].u_clamp.g_bit[0].u_and )
+
+  // Check every clamp output while off, from the gates that the make target lists
+  function automatic void clamp_open(int slice, int bit_index);
+    report($sformatf("slice %0d: clamp output %0d is not zero while the slices are off", slice, bit_index));
+  endfunction
+
+  always @(negedge lmu_tb.clk) begin
+    if (slices_off && !isolation_bypassed) begin
+`include "clamp_checks.svh"
+    end
+  end
 `else
   `SLICE_POWER(0, lmu_tb.dut.g_slice[0].u_slice, lmu_tb.dut.g_slice[0].u_clamp.g_bit[0].u_and)
   `SLICE_POWER(1, lmu_tb.dut.g_slice[1].u_slice, lmu_tb.dut.g_slice[1].u_clamp.g_bit[0].u_and)
@@ -275,7 +301,7 @@ module power_cycle_top;
   end
 `endif
 
-  // Faults for the self-tests: clamps held open, or slices held out of reset over power-up
+  // Faults for the self-tests
   initial begin
     if ($test$plusargs("no_isolation")) begin
       $display("power_cycle: isolation bypassed by +no_isolation");
@@ -290,11 +316,11 @@ module power_cycle_top;
     if ($test$plusargs("both_halves_pending")) begin
       $display("power_cycle: write-backs marked as both halves pending by +both_halves_pending");
     end
-    if ($test$plusargs("open_clamp")) begin
-      $display("power_cycle: clamp of slice 3 output bit 603 held open by +open_clamp");
-      force lmu_tb.dut.g_slice[3].u_clamp.g_bit[603].u_and.B = 1'b1;
-    end
 `endif
+    if ($test$plusargs("open_clamp")) begin
+      $display("power_cycle: clamp of slice 3 output bit 603 passes its unknown input by +open_clamp");
+      open_clamp = 1'b1;
+    end
     if ($test$plusargs("no_power_up_reset")) begin
       $display("power_cycle: slices held out of reset from power-down to power-up by +no_power_up_reset");
       reset_bypassed = 1'b1;
