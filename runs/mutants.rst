@@ -43,10 +43,11 @@ Survivors and their fate
      - The clamp of bit 603 of slice 3 (``rsp_data[300]``) never closes.
      - Not visible at the ports, even with the slice outputs unknown, because
        the return mux ANDs every slice's data with its registered grant, which
-       is 0 while the slices are off. Killed in the power-cycle simulation,
-       which now checks every clamp output of the RTL while the slices are off
-       (``+open_clamp`` holds this one gate open and fails). Sign-off still
-       counts it as a survivor.
+       is 0 while the slices are off. With ``+open_clamp`` this one gate passes
+       its unknown input while off, and the testbench still prints BENCH PASS.
+       Killed in the power-cycle simulation, which now checks every clamp
+       output while the slices are off, on the RTL and on the synthesized
+       netlist (6,712 gates). Sign-off still counts it as a survivor.
    * - 100
      - ``lmu_sequencer.sv:262``
      - ``STEP_POWER_OFF`` no longer puts the slices into reset, so they stay out
@@ -106,15 +107,16 @@ Results
      - 2 s
    * - ``make power-cycle-netlist`` (synthesized top and slice)
      - 3 windows off, 2 scrambled, 10,095 output checks while off, 0 unknown,
-       POWER CYCLE PASS
+       6,712 clamp outputs checked each cycle while off, POWER CYCLE PASS
      - 9 s
    * - ``make power-cycle-selftest`` (RTL)
      - ``+no_isolation``, ``+open_clamp``, ``+no_power_up_reset``,
        ``+no_core_active`` and ``+both_halves_pending`` each fail as expected
      - 12 s
    * - ``make power-cycle-netlist-selftest``
-     - ``+no_isolation`` and ``+no_power_up_reset`` each fail as expected
-     - 6 s
+     - ``+no_isolation``, ``+open_clamp`` and ``+no_power_up_reset`` each fail
+       as expected
+     - 17 s
 
 With the power-up reset left out, the RTL run fails on write-backs of half-lines
 that no store has written, and the netlist run on unknown ``rsp_valid`` and
@@ -124,7 +126,8 @@ After
 -----
 
 The testbench and the design JSON files are unchanged, so the sign-off figures
-cannot move. The runs below were made at commit a63ef3d.
+cannot move. The runs below were made at commit a63ef3d, and the clamp checks of the
+netlist came at 327b13f, which changes neither.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +180,8 @@ Open items
 - An RTL register whose enable is unknown keeps its value, so in the RTL the
   state is lost through the random stores, which stop at the first store that
   waits for a write-back grant, and not through the unknown inputs.
-- The clamp outputs are checked one by one in the RTL only. In the netlists
-  only bit 0 of each slice's clamp is checked, and the isolation audit, which
-  traces every clamp's enable, was not rerun here.
+- A force on one clamp's enable pin reaches the enable net of every clamp, so
+  ``+open_clamp`` drives the gate's output instead of holding its enable. The
+  isolation audit, which traces every clamp's enable, was not rerun here.
 - The invariant checks run in the power-cycle run only, on the RTL.
 - The routed netlists were not simulated with the new power model.
