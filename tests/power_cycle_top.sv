@@ -86,9 +86,11 @@ module power_cycle_top;
   // then leave their reset values in RTL and netlists alike, until a store waits
   // for a write-back grant. The unknown inputs that follow make the netlist flops
   // and the SRAM model unknown at the next clock edges.
-  // The pins clk, scan_en and the three grants keep their drivers, because the
-  // simulator merges a port with the net that drives it, and the top's clock, its
-  // isolation gate, return mux and L2 port read those nets too.
+  // The pins clk, scan_en, the three grants, flush_req and bist_start keep their
+  // drivers, because the simulator merges a port with the net that drives it. The
+  // top's clock, isolation gate, return mux and L2 port read those nets too, and in
+  // the netlist the sequencer's flush and BIST registers hold their value through
+  // them, so a force there left req_ready unknown after power-up.
   logic [HALF_LINE_BITS-1:0] noise_line = '0;
   logic [31:0] noise_word = '0;
 
@@ -150,6 +152,10 @@ module power_cycle_top;
         force slice .acc_id = noise_word[7 +: ID_BITS]; \
         force slice .acc_lanes = '1; \
         force slice .acc_data = noise_line; \
+        force slice .fill_valid = 1'b0; \
+        force slice .fill_beat = noise_word[17]; \
+        force slice .fill_data = noise_line[HALF_LINE_BITS-1 -: BEAT_BITS]; \
+        force slice .scan_in = noise_word[20 +: SLICE_SCAN_CHAINS]; \
       end else begin \
         force slice .rst_n = 1'bx; \
         force slice .acc_valid = 'x; \
@@ -160,6 +166,10 @@ module power_cycle_top;
         force slice .acc_id = 'x; \
         force slice .acc_lanes = 'x; \
         force slice .acc_data = 'x; \
+        force slice .fill_valid = 'x; \
+        force slice .fill_beat = 'x; \
+        force slice .fill_data = 'x; \
+        force slice .scan_in = 'x; \
       end \
       #0.01; \
       if (!$isunknown(slice .rsp_valid) || !$isunknown(slice .wb_data) || clamp .A !== 1'bx) begin \
@@ -196,6 +206,10 @@ module power_cycle_top;
       release slice .acc_id; \
       release slice .acc_lanes; \
       release slice .acc_data; \
+      release slice .fill_valid; \
+      release slice .fill_beat; \
+      release slice .fill_data; \
+      release slice .scan_in; \
     end \
   end \
   always @(negedge lmu_tb.clk) begin \
