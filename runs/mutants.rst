@@ -86,7 +86,8 @@ The window opens at the power-down acknowledge, after which the regulator may
 drop VDD_SW, and closes at the first register edge that presents the power-up
 command, which is written once the rail is back. While it is open, every slice
 output is forced unknown. The slice inputs first take full stores at random
-sets, tags and data for 64 cycles with ``rst_n`` unknown, then go unknown. At
+sets, tags and data for 64 cycles with ``rst_n`` unknown, then go unknown,
+apart from the pins listed under open items. At
 power-up in the RTL run, slice 0 held 32 and then 53 valid bits set before its
 reset. An unknown chip or write enable now clears the SRAM model's words. The
 traffic after each power-up must then be correct, and no top output may be
@@ -170,13 +171,13 @@ Open items
 - Sign-off still counts mutants 27, 100 and 103 as survivors. The first two
   need a model of the rail, which a testbench that stays at the ports cannot
   hold, and the third has no port difference that the specification fixes.
-- On the netlists the simulation leaves ``clk``, ``scan_en`` and the three
-  grants driven, because the simulator merges a slice pin with the top's net
-  that drives it, and forcing those nets reaches the top's clock, its isolation
-  gate, the return mux and the L2 port. The fill, flush, BIST and scan inputs
-  are left driven too. Forcing them as well left top outputs unknown after
-  power-up on the synthesized netlist, most likely through a top register that
-  holds its value through the forced net.
+- The simulation leaves ``clk``, ``scan_en``, the three grants, ``flush_req``
+  and ``bist_start`` driven while off, because the simulator merges a slice pin
+  with the top's net that drives it. Forcing those nets reaches the top's clock,
+  its isolation gate, the return mux and the L2 port, and forcing ``flush_req``
+  and ``bist_start`` left ``req_ready`` unknown after power-up on the
+  synthesized netlist, because the sequencer's registers hold their value
+  through those nets. The slices' own clock therefore keeps running while off.
 - An RTL register whose enable is unknown keeps its value, so in the RTL the
   state is lost through the random stores, which stop at the first store that
   waits for a write-back grant, and not through the unknown inputs.
