@@ -60,8 +60,9 @@ Survivors and their fate
    * - 103
      - ``lmu_sequencer.sv:159``
      - ``core_active`` is held low whenever ``rst_n`` is released.
-     - Equivalent at the ports in function. The register side already waits
-       while the state reads busy or a command is done, and ``core_active``
+     - Equivalent at the ports in function. The register side already refuses
+       a command while the state reads busy and waits while a command is done,
+       and ``core_active``
        differs from those only in the one core cycle between the end of a
        command and its done flag. The only port difference is that a command
        written in that cycle, after ``rst_csr_n`` abandoned the previous one,
@@ -87,9 +88,9 @@ drop VDD_SW, and closes at the first register edge that presents the power-up
 command, which is written once the rail is back. While it is open, every slice
 output is forced unknown. The slice inputs first take full stores at random
 sets, tags and data for 64 cycles with ``rst_n`` unknown, then go unknown,
-apart from the pins listed under open items. At
-power-up in the RTL run, slice 0 held 32 and then 53 valid bits set before its
-reset. An unknown chip or write enable now clears the SRAM model's words. The
+apart from the pins listed under open items. At power-up in the RTL run, slice
+0 held 32 and then 53 valid bits set before its reset. An unknown chip or
+write enable now clears the SRAM model's words. The
 traffic after each power-up must then be correct, and no top output may be
 unknown while the slices are off.
 
@@ -105,19 +106,19 @@ Results
    * - ``make power-cycle`` (RTL)
      - 3 windows off, 2 scrambled, 10,095 output checks while off, 0 unknown,
        POWER CYCLE PASS
-     - 2 s
+     - 3 s
    * - ``make power-cycle-netlist`` (synthesized top and slice)
      - 3 windows off, 2 scrambled, 10,095 output checks while off, 0 unknown,
        6,712 clamp outputs checked each cycle while off, POWER CYCLE PASS
-     - 9 s
+     - 7 s
    * - ``make power-cycle-selftest`` (RTL)
      - ``+no_isolation``, ``+open_clamp``, ``+no_power_up_reset``,
        ``+no_core_active`` and ``+both_halves_pending`` each fail as expected
-     - 12 s
+     - 7 s
    * - ``make power-cycle-netlist-selftest``
      - ``+no_isolation``, ``+open_clamp`` and ``+no_power_up_reset`` each fail
        as expected
-     - 17 s
+     - 16 s
 
 With the power-up reset left out, the RTL run fails on write-backs of half-lines
 that no store has written, and the netlist run on unknown ``rsp_valid`` and
@@ -126,9 +127,11 @@ that no store has written, and the netlist run on unknown ``rsp_valid`` and
 After
 -----
 
-The testbench and the design JSON files are unchanged, so the sign-off figures
-cannot move. The runs below were made at commit a63ef3d, and the clamp checks of the
-netlist came at 327b13f, which changes neither.
+The testbench and the design JSON files are unchanged. The SRAM model, which
+sign-off also reads, changed only for unknown enables, which its two-state runs
+never see. The sign-off runs below were made at commit a63ef3d, and the later
+commits change only the power-cycle simulation and this record, which sign-off
+does not read. The simulation results above come from commit 87e3c71.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +158,9 @@ netlist came at 327b13f, which changes neither.
      - 20 of 20 (3 equivalent)
 
 Commands: ``signoff run signoff/lmu_top.toml --only mutants --out
-build/mut_top_after`` (9 min 1 s, beside the other three runs) and ``signoff run signoff/lmu_slice.toml
---only mutants --out build/mut_slice_after`` (3 min 18 s). The bench runs
+build/mut_top_after`` (9 min 1 s, beside the other three runs) and ``signoff
+run signoff/lmu_slice.toml --only mutants --out build/mut_slice_after`` (3 min
+18 s). The bench runs
 (``--only bench --out build/bench_top`` and ``build/bench_slice``) pass all
 twelve runs at both levels in 116 s and 118 s, with the recorded figures
 unchanged: ``bench_bytes_per_cycle`` 64, ``bench_load_hit_cycles`` 7,
@@ -168,9 +172,11 @@ same figures.
 Open items
 ----------
 
-- Sign-off still counts mutants 27, 100 and 103 as survivors. The first two
-  need a model of the rail, which a testbench that stays at the ports cannot
-  hold, and the third has no port difference that the specification fixes.
+- Sign-off still counts mutants 27, 100 and 103 as survivors. Mutant 27 changes
+  no port even with the rail modelled. Mutant 100 needs a model of the rail,
+  which a testbench that stays at the ports cannot hold. Mutant 103 has no port
+  difference that the specification fixes. The power-cycle simulation that
+  kills them is not part of sign-off's count.
 - The simulation leaves ``clk``, ``scan_en``, the three grants, ``flush_req``
   and ``bist_start`` driven while off, because the simulator merges a slice pin
   with the top's net that drives it. Forcing those nets reaches the top's clock,
