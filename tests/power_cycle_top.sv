@@ -109,7 +109,7 @@ module power_cycle_top;
         @(negedge lmu_tb.clk);
         rail_unknown = 1'b1;
         scrambles++;
-        $display("power_cycle: %0.3f ns: slice state scrambled for %0d cycles, every slice input now unknown",
+        $display("power_cycle: %0.3f ns: slice state scrambled for %0d cycles, slice inputs now unknown",
                  $realtime, SCRAMBLE_CYCLES);
       end
     end else begin
@@ -263,7 +263,6 @@ module power_cycle_top;
   `SLICE_POWER(6, lmu_tb.dut.g_slice[6].u_slice, lmu_tb.dut.g_slice[6].u_clamp.g_bit[0].u_and)
   `SLICE_POWER(7, lmu_tb.dut.g_slice[7].u_slice, lmu_tb.dut.g_slice[7].u_clamp.g_bit[0].u_and)
 
-
   // Check every clamp output while off, which the RTL names as one vector per slice
   for (genvar s = 0; s < 8; s++) begin : g_clamp_check
     always @(negedge lmu_tb.clk) begin
@@ -336,7 +335,7 @@ module power_cycle_top;
       open_clamp = 1'b1;
     end
     if ($test$plusargs("no_power_up_reset")) begin
-      $display("power_cycle: slices held out of reset from power-down to power-up by +no_power_up_reset");
+      $display("power_cycle: slices held out of reset over power-up by +no_power_up_reset");
       reset_bypassed = 1'b1;
     end
   end
