@@ -90,9 +90,10 @@ output is forced unknown. The slice inputs first take full stores at random
 sets, tags and data for 64 cycles with ``rst_n`` unknown, then go unknown,
 apart from the pins listed under open items. At power-up in the RTL run, slice
 0 held 32 and then 53 valid bits set before its reset. An unknown chip or
-write enable now clears the SRAM model's words. The
-traffic after each power-up must then be correct, and no top output may be
-unknown while the slices are off.
+write enable now clears the SRAM model's words. The traffic after each power-up
+must then be correct, and no top output may be unknown while the slices are off.
+The four-state reset check (``make reset-xcheck``), which reads the same SRAM
+model, still passes with 1,452 output checks and none unknown.
 
 Results
 -------
@@ -191,4 +192,5 @@ Open items
   ``+open_clamp`` drives the gate's output instead of holding its enable. The
   isolation audit, which traces every clamp's enable, was not rerun here.
 - The invariant checks run in the power-cycle run only, on the RTL.
-- The routed netlists were not simulated with the new power model.
+- The routed netlists were not simulated with the new power model, and the scan
+  shift simulation, which also reads the SRAM model, was not rerun.
