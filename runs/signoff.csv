@@ -22,9 +22,13 @@ lmu_top,bench_storm_start_ns,1078.6
 lmu_top,cell_area_um2,8264.37
 lmu_top,core_area_um2,44812.7
 lmu_top,die_area_um2,160744
+lmu_top,excepted_endpoints,92
+lmu_top,exceptions,8
 lmu_top,hold_slack_ns,0.009847
+lmu_top,max_delays_ns,0.943
 lmu_top,period_ns,0.943
 lmu_top,power_mw,148.612
 lmu_top,setup_slack_ns,0.047197
 lmu_top,synth_cells,27630
+lmu_top,timed_endpoints,45140
 lmu_top,wire_length_um,2.25462e+06
