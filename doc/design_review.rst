@@ -7,8 +7,9 @@ findings of that review, and rows S1 to S4 come from a second review of the fixe
 plan. No requirement was eased.
 
 Bench runs are named by their plusarg (``test=storm`` and so on). The two protocol
-models are the L2 link model and the slice pipeline model. A cover marked planned has
-not run yet. Every bench run named here passes on the current RTL in both simulators.
+models are the L2 link model and the slice pipeline model. Runs named S, T and F are
+listed in the run table of the run records, and C1 is the release run of ``make
+signoff``. Every bench run named here passes on the current RTL in both simulators.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ not run yet. Every bench run named here passes on the current RTL in both simula
      - Each SRAM clock is gated by its chip enable. The macro power setting stays
        unset, and the IR report states 2.85 mW per access against the requirements'
        2.0 mW.
-     - Sign-off power and IR at both levels (planned, needs the routed layout)
+     - Sign-off power and IR at both levels (C1: slice run S9, top run T11)
    * - R5
      - Power-of-two wave strides put every wave's copy of a stack slot in one slice
        and one set, so half the sets go unused and a storm hits one slice.
@@ -75,7 +76,7 @@ not run yet. Every bench run named here passes on the current RTL in both simula
        power-cycle simulation with the slice outputs unknown and the slice state
        lost while off, on the RTL and the synthesized netlists, which fails with
        the clamps held open or the power-up reset left out (run record Mutant
-       survivors of the top)
+       survivors of the top), and on the routed netlists in C1
    * - R7
      - ``rst_n`` alone with a fill outstanding. A new miss after the reset received
        the old fill. A half-sent write-back or credits counted twice also broke the
@@ -142,7 +143,7 @@ not run yet. Every bench run named here passes on the current RTL in both simula
      - minor
      - The tree leads each slice clock pin by the slice's insertion delay, and flat
        timing checks the crossings.
-     - Flat timing at FF and SS (planned)
+     - Flat timing at FF and SS (F2, and F3 in C1)
    * - R16
      - Reading the tags, comparing and driving the SRAM address in one cycle came to
        about 1,040 ps at SS with derate and uncertainty.
@@ -150,7 +151,7 @@ not run yet. Every bench run named here passes on the current RTL in both simula
      - The set's tags and state are read into the lookup register with the access,
        with a same-cycle bypass. The lookup cycle keeps only compare to address.
      - Slice timing after placement at SS (worst slack +32.7 ps), sign-off timing
-       (planned), slice pipeline model (bypass trace)
+       (S9 in C1), slice pipeline model (bypass trace)
    * - R17
      - The top's fixed items (clamps, wide registers, muxes) already come near the
        19,000-cell estimate.
@@ -184,7 +185,7 @@ not run yet. Every bench run named here passes on the current RTL in both simula
      - serious
      - Fixed in the slice RTL. Each slice tests one SRAM at a time with March C-,
        8 accesses per cycle with 8 slices.
-     - ``test=bist``, sign-off IR at storm power (planned)
+     - ``test=bist``, sign-off IR at storm power (T11 in C1)
    * - S4
      - ``rst_n`` alone while a register command is pending. The register side waited
        forever for an acknowledge that the reset core would never send.

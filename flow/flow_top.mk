@@ -27,7 +27,7 @@ endef
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-gds top-routed-picture top-picture top-rules top-rules-bad FORCE
 
-$(TOP_FLOW_DIR)/floorplan.sum: TOP_VIEWS = $(SLICE_LEF) $(SLICE_LIB)
+$(TOP_FLOW_DIR)/floorplan.sum: private TOP_VIEWS = $(SLICE_LEF) $(SLICE_LIB)
 $(TOP_FLOW_DIR)/floorplan.sum: $(TOP_SCRIPTS) flow/top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC_FILES) FORCE
 	$(top_stamp)
 
@@ -69,7 +69,7 @@ $(TOP_FLOW_DIR)/place.sum: $(TOP_FLOW_DIR)/stitch.sum $(TOP_SCRIPTS) flow/top/pl
 $(TOP_FLOW_DIR)/placed.odb: $(TOP_FLOW_DIR)/place.sum | $(TOP_FLOW_DIR)/stitch.odb
 	$(call top_stage,flow/top/place.tcl,PLACE_STEP=detail)
 
-$(TOP_FLOW_DIR)/cts.sum: TOP_VIEWS = $(SLICE_VIEW_DIR)lmu_slice_fast.lib
+$(TOP_FLOW_DIR)/cts.sum: private TOP_VIEWS = $(SLICE_VIEW_DIR)lmu_slice_fast.lib
 $(TOP_FLOW_DIR)/cts.sum: $(TOP_FLOW_DIR)/place.sum $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/cts.tcl FORCE
 	$(top_stamp)
 $(TOP_FLOW_DIR)/cts.odb: $(TOP_FLOW_DIR)/cts.sum | $(TOP_FLOW_DIR)/placed.odb
@@ -91,7 +91,7 @@ $(TOP_FLOW_DIR)/final.odb: $(TOP_FLOW_DIR)/final.sum | $(TOP_FLOW_DIR)/routed.od
 	$(call top_stage,flow/top/eco.tcl)
 
 # Merge the kit's cells and the slice's own GDS into the routed top
-$(TOP_FLOW_DIR)/gds.sum: TOP_VIEWS = $(SLICE_GDS) $(SLICE_LEF)
+$(TOP_FLOW_DIR)/gds.sum: private TOP_VIEWS = $(SLICE_GDS) $(SLICE_LEF)
 $(TOP_FLOW_DIR)/gds.sum: $(TOP_FLOW_DIR)/final.sum flow/top/gds.py FORCE
 	$(top_stamp)
 $(TOP_FLOW_DIR)/final.gds: $(TOP_FLOW_DIR)/gds.sum | $(TOP_FLOW_DIR)/final.odb

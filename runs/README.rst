@@ -221,3 +221,47 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - 160,744 die
      - lmu_top_signoff.txt
+   * - M1
+     - top
+     - 1ed02d4
+     - sign-off --only mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+   * - M2
+     - both
+     - a63ef3d
+     - sign-off --only mutants, bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+   * - S8
+     - slice
+     - 1ed02d4
+     - whole sign-off, recorded, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release.rst
+   * - T10
+     - top
+     - 6cc542d
+     - whole sign-off, recorded
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release.rst

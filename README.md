@@ -18,13 +18,23 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-The unit is **not signed off**. The slice passes its sign-off (SIGNOFF PASS,
-run S7). The top is routed to GDS and its whole sign-off run T8 failed only on three pending rows
-that it found stale (since removed), on the level check, because the slice's passing
-run predates the last top RTL change, and on the record of its figures; the RTL is frozen at commit 1a3f689. Figures come from the
-runs named in the table, made at the commits that [runs/README.rst](runs/README.rst)
-lists, and the project's own checks on the final netlists come from commit
-1a3f689 and later. Open items with their figures stand in [signoff/pending](signoff/pending).
+Both levels are signed off. The release run C1 (`make signoff` from a fresh clone
+of commit 2b77453, see [runs/release.rst](runs/release.rst)) rebuilt both levels
+from the RTL and ended SIGNOFF PASS for `lmu_slice` (run S9) and `lmu_top` (run
+T11), and every final check passed. The pending list is empty. The RTL is frozen
+at commit 1a3f689. Figures come from C1 unless the table names another run, and
+[runs/README.rst](runs/README.rst) lists every run with its commit.
+
+These items remain open, and none of them fails sign-off:
+
+- Sign-off's mutant check counts three survivors at the top (29 of 30 mutants
+  caught, and 18 of 20 in control logic). The testbench stays at the unit's ports
+  and so cannot switch the slice rail off. The power-cycle simulation kills the
+  open clamp and the missing power-up reset on the RTL and the netlists, and
+  asserts the invariant behind the third. See
+  [runs/mutants.rst](runs/mutants.rst).
+- The IR figures are estimates, because the kit's SRAM Liberty charges 2.85 mW
+  per access against the requirements' 2.0 mW.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
