@@ -265,3 +265,36 @@ marks a run made from scripts that were changed again before they were committed
      - 0
      - 160,744 die
      - release.rst
+   * - S9
+     - slice
+     - 2b77453
+     - release run C1, whole sign-off, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release.rst
+   * - T11
+     - top
+     - 2b77453
+     - release run C1, whole sign-off, PASS
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release.rst
+   * - F3
+     - both
+     - 2b77453
+     - release run C1, flat timing on sign-off data
+     - +47.0
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - release.rst

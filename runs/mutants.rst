@@ -192,5 +192,8 @@ Open items
   ``+open_clamp`` drives the gate's output instead of holding its enable. The
   isolation audit, which traces every clamp's enable, was not rerun here.
 - The invariant checks run in the power-cycle run only, on the RTL.
-- The routed netlists were not simulated with the new power model, and the scan
-  shift simulation, which also reads the SRAM model, was not rerun.
+- The routed netlists ran the new power model in the release run C1 (``make
+  power-cycle-netlist`` in its final checks: 0 unknown, 0 failures, POWER CYCLE
+  PASS), and the scan shift simulation passed there on all chains. The
+  netlist fault cases (``make power-cycle-netlist-selftest``) ran on the
+  synthesized netlists only.

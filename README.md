@@ -35,27 +35,33 @@ These items remain open, and none of them fails sign-off:
   [runs/mutants.rst](runs/mutants.rst).
 - The IR figures are estimates, because the kit's SRAM Liberty charges 2.85 mW
   per access against the requirements' 2.0 mW.
+- C1 showed that the floorplan rules in the final checks placed the top again
+  (byte-identical to the released placement) because of an order fault in the
+  stage stamps. The Makefile is fixed at commit 14171bc, and `make signoff` has
+  not run end to end since that fix.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +47.2 ps; flat across the hierarchy +32.3 ps | S7, T8, F2 |
-| Hold at FF | met | slice +11.4 ps; top +9.8 ps; flat +9.3 ps | S7, T8, F2 |
-| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +637.1 ps at SS; register clock paths timed in every corner | S7, T8 |
-| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 12.5 ps) | T8 |
-| SLVT share | at most 25% of cells | 3.36% of the unit (slice 0%, top 9,038 of about 58,000 cells) | `make check-vt-unit` on the final netlists |
-| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S7 |
-| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S7 |
-| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` |
-| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T8 |
-| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33%; top VDD 1.05%, VDD_SW 1.57%, VSS 1.63%; VDD_SW through both levels 1.90% of the 2.4% (estimates, see below) | S7, T8 |
-| Load-hit latency | at most 8 cycles | 7 | `test=load_hit` |
-| Peak bandwidth | 64 bytes per cycle (goal at least 60) | 64.00 | `test=storm` |
-| Cells | about 219,000 | 182,392 logic cells at synthesis (slice 19,349 x 8, top 27,600); 268,785 placed cells with buffers, tree and hold cells | synthesis, `make check-vt-unit` |
-| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations | `make check-isolation` |
-| Power-cycle simulation | outputs known while off, workload finishes | routed netlists: 3 off windows, 10,095 checks while off, 0 unknown, BENCH PASS | `make power-cycle-netlist` |
-| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S7, T8 |
-| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` |
-| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` |
+| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +47.2 ps; flat across the hierarchy +47.0 ps | S9, T11, F3 |
+| Hold at FF | met | slice +11.4 ps; top +9.8 ps; flat +9.8 ps | S9, T11, F3 |
+| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +637.1 ps at SS; register clock paths timed in every corner | S9, T11 |
+| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 12.5 ps) | T11 |
+| SLVT share | at most 25% of cells | 3.36% of the unit (slice 0%, top 9,038 of 58,097 cells) | `make check-vt-unit` in C1 |
+| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S9 |
+| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S9 |
+| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` in C1 |
+| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T11 |
+| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33%; top VDD 1.05%, VDD_SW 1.57%, VSS 1.63%; VDD_SW through both levels 1.90% and VSS 1.94% of the 2.4% (estimates, see below) | S9, T11 |
+| Load-hit latency | at most 8 cycles | 7 | `test=load_hit` in S9 and T11 |
+| Peak bandwidth | 64 bytes per cycle (goal at least 63.5) | 64.00 | `test=storm` in S9 and T11 |
+| Cells | about 219,000 | 182,411 logic cells at synthesis (slice 19,349 x 8, top 27,619); 268,785 placed cells with buffers, tree and hold cells | T11, `make check-vt-unit` in C1 |
+| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations | `make check-isolation` in C1 |
+| Power-cycle simulation | outputs known while off, workload finishes | routed netlists with the slice state lost while off: 3 off windows, 10,095 checks while off, 0 unknown, 6,712 clamps watched, BENCH PASS | `make power-cycle-netlist` in C1 |
+| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S9, T11 |
+| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` in C1 |
+| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` in C1 |
+| Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S9, T11 |
+| Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S9, T11 |
 
 The IR figures are estimates. Sign-off takes SRAM power from the kit's
 Liberty, which charges 2.85 mW per SRAM access, against the requirements' 2.0 mW,
