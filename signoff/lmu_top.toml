@@ -100,3 +100,18 @@ reason = "The chains are stitched after placement, and the RTL ties each top cha
 workload = "test=storm"
 from_ns = "storm_start_ns"
 to_ns = "storm_end_ns"
+
+# Isolation hazards, planted only for a release run
+[[fault]]
+name = "buffer_before_clamp"
+build = "python3 tests/faults/buffer_before_clamp.py build/flow_top/final.v"
+needs = ["build/flow_top/final.v"]
+command = "make -s check-isolation NETLIST=build/flow_top/final.v"
+says = "reaches fault_buffer/A (BUFx2_ASAP7_75t_L), not a clamp"
+release = true
+
+[[fault]]
+patch = "tests/faults/open_clamp.patch"
+command = "make -s power-cycle || { grep -m 1 'clamp outputs not all zero' build/sims/power_cycle/rtl.log; exit 1; }"
+says = "clamp outputs not all zero while the slices are off"
+release = true
