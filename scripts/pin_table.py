@@ -208,10 +208,10 @@ def main():
         if not rows[edge]:
             continue
         title = f"{edge.capitalize()} edge"
-        lines += [title, "^" * len(title), "", f"Positions run {EDGE_SIDES[edge]}.", ""]
+        lines += [title, "~" * len(title), "", f"Positions run {EDGE_SIDES[edge]}.", ""]
         ordered = sorted(rows[edge], key=lambda row: row["start"])
         lines += list_table(header, [row["cells"] for row in ordered], widths=[20, 8, 6, 18, 20, 18, 14])
-    lines += ["Supply pins", "^^^^^^^^^^^", "",
+    lines += ["Supply pins", "~~~~~~~~~~~", "",
               "The routed DEF gives each rail pin shapes where its grid meets the die edge. The count of",
               "shapes on each edge is given in parentheses.", ""]
     lines += list_table(["Net", "Layer", "Edges (shapes)"], supplies)
