@@ -1,107 +1,132 @@
 Tolosa-LMU integration notes
 ============================
 
-Tolosa-LMU is placed once in each shader core, as a hard block of 568.0 um by
-283.2 um. It has an always-on top on VDD and ``NUM_SLICES`` slices on the switched
-rail VDD_SW, with a shared VSS. The chip's regulator switches VDD_SW, and the unit's
-sequencer, driven through the register port, prepares the slices for each change.
-These notes give what you need to place the block in the chip. The behaviour at the
-ports is specified in the Tolosa-LMU interface.
+Tolosa-LMU is placed once in each shader core as a hard block. Its always-on top
+(``lmu_top``) runs on VDD and holds the request path, the return mux, the L2 port,
+the register port with the power sequencer, the isolation clamps and the neighbor's
+pass-through bus. Eight slices (``lmu_slice``) run on the switched rail VDD_SW, and
+both share VSS. The chip's regulator switches VDD_SW, and the unit's sequencer,
+driven through the register port, prepares the slices for each change.
 
-Hand-off views
---------------
+These notes describe the final layout, which is the layout of the release run C1.
+Its netlists and DEFs are byte-identical to those of the main build, and every
+figure below is taken from one of the two unless another run is named. The
+behaviour at the ports and registers is specified in the Tolosa-LMU interface.
 
-The views below are handed over. The constraints and the UPF are kept in the
-repository. The slice's placement flow writes its LEF and timing views, which the top
-uses while it is built. The routed views (GDS, netlists, SPEF, and the top's LEF and
-Liberty) and the audit of the routed netlists are not built yet.
+Outline
+-------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Contents
-   * - GDS
-     - The top with its slices and SRAMs merged, for the kit's layers.
-   * - LEF
-     - Abstract of the top: size, pins with their layers, and obstructions on M1 to
-       M7. M8 and M9 carry the block's grid and its supply pins.
-   * - Liberty
-     - Timing views of the top and of the slice, one for each corner: SS (0.63 V,
-       100 C) for setup and FF (0.77 V, 0 C) for hold, functional mode.
-   * - Netlist
-     - Routed Verilog netlists of the top and of the slice, with scan stitched.
-   * - SPEF
-     - Extracted parasitics of the top and of the slice, one for each corner.
-   * - SDC
-     - Constraints of each level, one set for functional mode and one for scan
-       shift.
-   * - UPF
-     - The power domains PD_TOP and PD_SLICE with their supplies.
-   * - Isolation audit
-     - The check that every net from a slice into the top reaches its clamp before
-       any other cell, run on the routed netlists.
-
-The SRAM has a typical-only view in the kit, so every timing and power figure that
-involves it is an estimate. The slice's constraints derate its arcs by 10% to cover
-this.
-
-Supplies and the switched rail
-------------------------------
+The block is a rectangle of 566.46 um by 283.77 um (160,744 um2). The slices, each
+129.06 um by 91.53 um, stand in two rows of four around an east-west spine. Slice
+``2c`` sits in the north row in column ``c`` (R0) and slice ``2c+1`` in the south
+row (MX), so that every slice turns its pin edge to the spine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
+   * - Part
+     - Lower-left corner (um)
+     - Size (um)
+   * - North row, slices 0, 2, 4, 6
+     - x = 10.080, 149.184, 288.288, 427.392 at y = 181.980
+     - 129.06 x 91.53 each
+   * - South row, slices 1, 3, 5, 7
+     - x = 10.080, 149.184, 288.288, 427.392 at y = 10.260
+     - 129.06 x 91.53 each
+   * - Spine
+     - 0 at y = 101.790
+     - 566.46 x 80.19, with cell rows between y = 102.33 and 181.44
+   * - Neighbor stages (two fences)
+     - x = 247.212 at y = 129.870 and 142.830
+     - 72.04 x 10.80 each
+
+The channels between slices are 10.04 um wide, those at the west and east edges
+10.08 um and 10.01 um, and those at the north and south edges 10.26 um. They hold no
+cells. The west end of the spine holds the request and return registers, and the east
+end the L2 port, the register port and the sequencer.
+
+The slices use M1 to M6. The top routes its signals on M2 to M7 and carries its grid
+on M1, M2 and M5 to M9, with straps of all three rails on M8 and M9 over the whole
+block. The top's abstract blocks M1 to M7 over the whole block, and M8 and M9 carry
+its straps, so route the chip's signals round the block.
+
+Pins
+----
+
+Every signal pin lies on the block edge. The west edge carries the clock and reset
+``clk`` and ``rst_n``, the request, return and scan ports on M4 and M6, and the east
+edge the L2 port and the register port with ``clk_csr`` and ``rst_csr_n`` on M4 and
+M6. The neighbor bus enters on the north edge and leaves on the south edge on M7, at
+the same x positions, so that its wires can run straight through the chip's floorplan.
+Route the neighbor's wires to these pins without detours, because only 425 ps of each
+cycle lie outside the block on each side.
+
+.. include:: pin_table.rst
+
+Supplies and bumps
+------------------
+
+Each rail has its own bumps on a 50 um array, 12 columns by 6 rows with 16 um pads,
+centred on the block with the first bump at (8.230, 16.885) um. The rows at y =
+16.885, 66.885, 216.885 and 266.885 um lie over the slice rows and alternate VDD_SW and
+VSS. The rows at y = 116.885 and 166.885 um lie over the spine and alternate VDD and
+VSS. Counting rows and columns from 0 at the south-west corner, VSS takes every bump
+whose row and column add to an odd number.
+
+Under the bumps, each rail has a strap of 1.6 um on M8 (horizontal) and on M9
+(vertical) every 10.8 um. The three rails interleave at 3.6 um, with the first VDD
+strap at 2.0 um, VSS at 5.6 um and VDD_SW at 9.2 um from the lower-left corner on both
+layers. M7 stubs of 0.544 um at a 10.8 um pitch drop VDD_SW and VSS onto the slices'
+M6 supply pins, and VDD and VSS onto the spine's own M5 and M6 grid and M1 and M2
+rails. VDD_SW reaches nothing but the slices, and the block contains no power switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
      - Domain
      - Feeds
+     - Bumps
+     - M8 and M9 straps
+     - Drop at the storm
    * - VDD
      - PD_TOP
      - Top logic, clamps, register port, sequencer, neighbor stages
+     - 12
+     - 27 and 53
+     - 1.05% (7.34 mV)
    * - VDD_SW
      - PD_SLICE
      - Every slice, SRAMs included
+     - 24
+     - 26 and 52
+     - 1.57% in the top and 0.33% in the slice, 1.90% through both
    * - VSS
      - both
-     - Shared ground, joined in metal
+     - Shared ground
+     - 36
+     - 26 and 52
+     - 1.63% in the top and 0.31% in the slice, 1.94% through both
 
-The block contains no power switch. VDD_SW is switched outside it, and the block
-only sees the rail at its bumps. Both rails share the M8 and M9 grid of the top, with
-M7 stubs down to the slices' M6 supply pins.
+The drops are estimates from the release run C1 (sign-off runs T11 and S9), for the
+reasons under Estimates and limits. They are static, at the spill storm's power at TT
+(148.6 mW for the block, of which each slice draws 14.04 mW), with the bumps as ideal
+sources at 54 (VDD), 102 (VDD_SW) and 153 (VSS) feed points on the M9 straps under the
+pads. These feed points are kept in the top's sign-off configuration and are written
+from its grid by ``make top-bumps``. The limit is 2.4% per rail at this power, which
+is the specification's 3% at 1.25 times storm power, shared as 1.8% in the top and
+0.6% in a slice. If the chip's bumps differ from this array, the IR analysis must be
+repeated with the chip's bumps as sources.
 
-Bumps
------
-
-Bumps lie on a 50 um array. VDD_SW bumps stand over the two slice rows, VDD bumps
-over the spine, and VSS bumps among both. The static IR limit is 3% per rail at 1.25
-times spill-storm power, shared as 0.6% inside a slice and 1.8% in the top. The IR
-figures are estimates that take these bumps as ideal sources. If the chip's bump
-array differs, the IR analysis must be repeated.
-
-Isolation
----------
-
-Every slice output passes through one AND gate in the top before it reaches any
-other cell. The gates are ordinary cells of the kit, enabled from PD_TOP, so do not
-let a tool insert further isolation from the UPF. A clamped valid is low and clamped
-data is zero. Isolation is on from the moment ``rst_n`` is asserted, while the unit
-is off, and from the last step of a power-down until a power-up has cleared the
-slices and releases their reset. It is released while ``scan_en`` is 1.
-
-Do not place a buffer between a slice pin and its clamp in any later change of the
-layout. A repair buffer there sits on VDD_SW and would pass an unknown value into
-the top when the rail is off. The isolation audit finds such a net.
-
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Functional
-     - Shift
+     - Scan shift
      - Uncertainty (setup, hold)
    * - ``clk``
      - 943 ps
@@ -112,84 +137,329 @@ Clocks and resets
      - 10 ns
      - 28 ps, 8 ps
 
-``clk`` and ``clk_csr`` enter on the west and east edges. The block has its own
-clock trees behind each pin, so you need only deliver each clock to its pin. Both
-clocks must run while their reset is asserted and after it is released, because
-every flop but the reset synchronizers has a synchronous reset.
+The block has its own clock tree behind each clock pin, so you deliver each clock
+to its pin only. Inside, ``clk`` reaches the top's registers and the clock pin of
+every slice, and each slice has a tree of its own. The top's tree makes each slice
+clock pin lead the top's registers by the slice's own insertion delay, so that the
+slices' registers see the clock with the top's.
 
-``rst_n`` and ``rst_csr_n`` are asynchronous at their pins and may be pulses of any
-width. ``rst_n`` is also the reset of the L2 link, so L2 must see the same ``rst_n``
-and follow the link rules in the Tolosa-LMU interface, section L2 link. The
-neighbor bus needs no reset.
+The insertion delay below runs from the edge at the clock pin to the rising edge at
+the register clock pins. It was measured on the routed top of the release run C1 with
+its extracted parasitics, one corner per session, by ``scripts/clock_latency.tcl``
+(``make clock-latency``) at commit 6b5aac7. The figures leave out the 5% derates that
+timing applies. For the slice registers, the delay inside each slice comes from its
+timing view at the slew of its clock pin. Min is the earliest arrival, max the latest
+and mean the average over the sinks of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS min, mean, max (ps)
+     - TT min, mean, max (ps)
+     - FF min, mean, max (ps)
+   * - ``clk``
+     - Top registers
+     - 7,226
+     - 433.6, 453.4, 475.4
+     - 330.4, 344.2, 359.0
+     - 271.5, 282.3, 293.6
+   * - ``clk``
+     - Slice clock pins
+     - 8
+     - 274.3, 282.5, 293.6
+     - 212.1, 217.6, 226.4
+     - 176.8, 180.9, 188.4
+   * - ``clk``
+     - Slice registers
+     - 8 slices
+     - 431.3, 449.5, 470.8
+     - 329.1, 343.6, 361.4
+     - 271.3, 283.5, 299.1
+   * - ``clk_csr``
+     - Top registers
+     - 76
+     - 137.5, 141.1, 145.3
+     - 101.5, 104.6, 108.4
+     - 81.2, 84.0, 87.3
+
+The SS corner is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C. The
+port budgets below count from the mean clock arrival at the top's registers, so
+balance the core's registers that talk to the unit against the mean of the top
+registers on ``clk``. The sign-off of the release run C1 (run T11) takes as this
+reference the mean over the 3,840 port registers on ``clk``, 459.5 ps at SS, 350.9 ps
+at TT and 289.1 ps at FF with its derates, and those registers lie within 12.5 ps of
+it at SS. Balance the logic that drives the register port against the mean of the
+``clk_csr`` registers in the same way. The two clocks are asynchronous, so they need no
+balancing against each other.
 
 Port budgets
 ------------
 
-The budgets of every port, in ps from the clock edge at the pin, are given in the
-Tolosa-LMU interface, section Ports. The chip's timing must keep the logic outside
-the block within them, with a minimum delay of 0 ps, in functional mode.
+A budget is the part of the clock period that belongs to the logic outside the
+block. An input arrives at most its budget after the clock edge, and an output is
+valid its budget before the next edge, both counted from the mean clock arrival at the
+top's registers. The minimum delay is 0 ps on every budgeted port. The constraints
+drive every input, the clock pins included, from a BUFx4 and load every output with
+5 fF. A weaker driver or a heavier load must be timed by the chip.
 
-Neighbor bus
-------------
+.. list-table::
+   :header-rows: 1
 
-The neighbor's 512-bit bus and its valid enter on the north edge at the die's
-center and leave on the south edge, on M7. Inside the block the bus crosses the
-north slice row on M7, passes two pipeline stages in the middle of the spine and
-crosses the south row. Its flops and repeaters are in the top on VDD, so the bus
-keeps running while VDD_SW is off and while the unit is in reset. Route the
-neighbor's wires to the pins without detours, because 425 ps of each 943 ps cycle
-lie outside the block on each side.
+   * - Interface
+     - Ports
+     - Clock
+     - Budget in functional mode
+   * - Request
+     - ``req_*``
+     - ``clk``
+     - 330 ps
+   * - Return
+     - ``rsp_*``
+     - ``clk``
+     - 380 ps
+   * - L2
+     - ``l2_*``
+     - ``clk``
+     - 510 ps
+   * - Neighbor bus
+     - ``nbr_*``, each way
+     - ``clk``
+     - 425 ps
+   * - Register port
+     - ``csr_*``
+     - ``clk_csr``
+     - 2.5 ns
+   * - Scan
+     - ``scan_in``, ``scan_out`` (the last chain on ``clk_csr``, the others on ``clk``)
+     - ``clk``, ``clk_csr``
+     - 100 ps in both modes
 
-Scan
-----
+Every budget is met in the release run C1. The top's sign-off (T11) has a worst setup
+slack of +47.2 ps at SS and a worst hold slack of +9.8 ps at FF, port paths included.
+``scan_en`` carries no budget, because it is static in each mode.
 
-The block has ``SCAN_CHAINS`` mux-D chains, each with its own
-``scan_in`` and ``scan_out`` pin on the west edge. The map of chains to pins is in
-the Tolosa-LMU interface, section Scan. Shift runs on both clocks with ``scan_en`` at
-1. No chain crosses a power domain or a clock domain. Isolation is
-released in shift, so the slice rail must be up whenever you shift.
+Resets
+------
 
-Regulator
----------
+``rst_n`` resets the core domain and ``rst_csr_n`` the register domain. Each is
+asynchronous at its pin, may be a pulse of any width and enters a two-flop synchronizer
+in its own domain. Both clocks must run while their reset is asserted and after it is
+released, because every other flop has a synchronous reset. ``req_ready`` drops the
+moment ``rst_n`` is asserted, and ``csr_ack`` the moment ``rst_csr_n`` is.
 
-The regulator may drop VDD_SW only while the unit is off. That is the case after the
-power-down command has been acknowledged, and at any time after ``rst_n`` has been
-asserted, until the next power-up command is written. While the unit is busy or on,
-and during scan, VDD_SW must stay up. Before you write the power-up command, the
-rail must be up and stable, because the unit cannot sense it.
+After ``rst_n`` the unit is off, with the slices isolated and held in reset, whether or
+not VDD_SW is up. It takes no request until you run the power-up sequence below.
+``rst_n`` is also the link reset, so L2 must see the same ``rst_n`` and keep the link
+rules of the Tolosa-LMU interface, section L2 link. In particular L2 announces its
+initial credits no earlier than the fourth ``clk`` edge after ``rst_n`` is first
+sampled high. After ``rst_csr_n``, the register port takes a request from the sixth
+``clk_csr`` edge after the reset is first sampled high, and a request raised earlier is
+held until then. The neighbor bus has no reset and runs through both.
 
-While the unit is off, every output of the block but ``nbr_out_data`` stays at a
-known level, the register port answers, and the neighbor bus runs. ``nbr_out_data``
-has no reset and is unknown until the first neighbor beat has passed.
+Power sequencing
+----------------
 
-Power-down and power-up sequence
---------------------------------
+The register port is a request and acknowledge port on ``clk_csr``. You raise
+``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` and hold them until
+``csr_ack`` is high for one cycle. ``COMMAND`` is at 0x00, ``STATUS`` at 0x04 and
+``BIST_RESULT`` at 0x08. The read data of a ``COMMAND`` write is ``STATUS`` after the
+command. The Tolosa-LMU interface, section Register port, gives the cycle in which
+each acknowledge comes.
 
-The register port is a request and acknowledge port on ``clk_csr``, and its
-registers are listed in the Tolosa-LMU interface, section Register port.
+To power the slices up, after reset or after a power-down:
+
+#. Let the regulator raise VDD_SW and wait until it is stable. The unit cannot sense
+   the rail.
+#. Write 1 to ``COMMAND``. The unit holds the slices in synchronous reset until every
+   valid bit is clear, releases the reset, loads the credits, releases the isolation
+   and waits until every slice is idle.
+#. Wait for the acknowledge. Its read data shows the state on (``STATUS[1:0]`` = 1)
+   and the error bit clear. ``req_ready`` is then open and the cache is empty.
 
 To power the slices down:
 
 #. Write 2 to ``COMMAND``. The unit drops ``req_ready``, completes and returns every
-   request that it has taken, writes every dirty half-line back to L2 and isolates
-   the slices.
-#. Wait for the acknowledge. Its read data is ``STATUS``, with the state off and the
-   error bit clear.
+   request that it has taken, writes every dirty half-line back to L2, waits until
+   the last write-back beat has left the L2 port, isolates the slices and holds them in
+   reset.
+#. Wait for the acknowledge, which comes later the more data is dirty. Its read data
+   shows the state off and the error bit clear. L2 then holds the whole contents of
+   private memory.
 #. Let the regulator drop VDD_SW.
 
-To power them up:
+The regulator may drop VDD_SW only while the unit is off, which is after a power-down
+acknowledge and at any time after ``rst_n`` is asserted, until the next power-up
+command. While the unit is on or busy, and during scan, VDD_SW must stay up. While the
+unit is off, ``req_ready``, ``rsp_valid`` and ``l2_req_valid`` are low, every output
+but ``nbr_out_data`` stays at a known level, and the register port and the neighbor
+bus keep working. The power-cycle simulation of the release run C1 shows this on the
+routed netlists, with the slice outputs forced unknown and the slice state lost while
+off: 3 off windows, 10,095 output checks while off, none unknown, and the workload
+finished correctly.
 
-#. Let the regulator raise VDD_SW and wait until it is stable.
-#. Write 1 to ``COMMAND``.
-#. Wait for the acknowledge. Its read data shows the state on and the error bit
-   clear. ``req_ready`` is then open, and the cache is empty.
+If an acknowledge shows ``STATUS[2]`` (error) set, the command was illegal in the
+current state and nothing changed. If it also shows ``STATUS[3]`` (aborted), a core
+reset ended the command and the unit is off. If ``rst_csr_n`` was asserted while a
+command ran, no acknowledge comes, so read ``STATUS`` until the state leaves busy (2)
+before you write the next command.
 
-If the acknowledge shows the error bit set, the command was illegal in the current
-state and nothing changed. If it also shows the aborted bit, a core reset ended the
-command and the unit is off. If ``rst_csr_n`` was asserted while a command ran, no
-acknowledge comes, and you read ``STATUS`` until the state leaves busy before you
-write the next command.
+Isolation
+~~~~~~~~~
 
-A memory BIST runs the same way with 3 written to ``COMMAND`` while the unit is on.
-It leaves the unit on with an empty cache, and ``BIST_RESULT`` then holds a fail bit
-for each slice.
+Every slice output passes through one AND gate (``AND2x2_ASAP7_75t_L``) in the top
+before it reaches any other cell. The gates are ordinary cells of the kit on VDD,
+enabled from PD_TOP. A clamped valid is low and clamped data is zero. Isolation is on
+from the moment ``rst_n`` is asserted, while the unit is off, and from the last step
+of a power-down until a power-up has cleared the slices. It is released while
+``scan_en`` is 1. The UPF describes these clamps, so no tool may insert further
+isolation from it.
+
+Never place a buffer between a slice pin and its clamp in a later change of the
+layout. Such a buffer would sit on a net that floats while VDD_SW is off and would
+pass an unknown value into the top. The isolation audit of the release run C1 found
+6,712 slice output pins, each with its own clamp and nothing else before it.
+
+Memory BIST
+-----------
+
+The memory BIST runs from the register port while the unit is on:
+
+#. Write 3 to ``COMMAND``. The unit drops ``req_ready``, drains and flushes the
+   slices as a power-down does, and runs a March C- test on the eight SRAMs of every
+   slice, one SRAM at a time in each slice and all slices together.
+#. Wait for the acknowledge, which comes after every slice has finished its test. The
+   unit is then on again, with an empty cache and ``req_ready`` open.
+#. Read ``BIST_RESULT``. Bit 8 shows that a BIST has completed since the last core
+   reset, and bits 7 to 0 hold the fail bit of each slice.
+
+The flush puts the contents in L2 first, so traffic goes on with the same data. Keep
+VDD_SW up during BIST. The BIST testbench run (``test=bist``) passes on the synthesized
+and the final netlists in the gate-level simulations of both sign-off runs of the
+release run C1 (S9 and T11).
+
+Scan
+----
+
+Scan is mux-D and shifts with ``scan_en`` at 1 and both clocks at 10 ns. Each chain has
+its own ``scan_in`` and ``scan_out`` pin on the west edge. No chain crosses a power
+domain or a clock domain, and the reset synchronizer flops are on no chain. Isolation
+is released in shift, so VDD_SW must be up whenever you shift. ``scan_en`` must be 0 in
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chains
+     - Clock
+     - Flops per chain
+     - Output
+   * - ``[4s+3:4s]`` for slice ``s``
+     - four chains in each slice
+     - ``clk``
+     - 1,227, 1,228, 1,227, 1,228
+     - inverted, true, inverted, true
+   * - ``[39:32]``
+     - eight chains of the top
+     - ``clk``
+     - 902, 903, 902, 907, 902, 903, 902, 903
+     - true and inverted in turn, starting true at bit 32
+   * - ``[40]``
+     - one chain of the top
+     - ``clk_csr``
+     - 74
+     - true
+
+There are 41 chains, and the longest holds 1,228 flops, so a full load takes 1,228
+shift cycles. An inverted chain delivers at ``scan_out`` the complement of what you
+shifted in. The chains and their lengths are those of the routed netlists of the
+release run C1, whose scan shift simulation (``make scan-shift``) moved 256 bits
+through every chain with none wrong. The shift mode is timed at sign-off (T11 has a
+worst setup slack of +637.1 ps at SS in shift). No test patterns are generated for the
+unit.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from the
+final databases, and builds a database first if it is missing. ``MANIFEST.rst`` lists
+every file with what it is, the command and commit that made it, its size and its
+SHA-256. The corners are named ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files in ``build/handoff``
+     - Contents
+   * - ``gds/lmu_top.gds``, ``gds/lmu_slice.gds``
+     - The top with its slices and SRAMs merged, and the slice alone. The kit has no
+       SRAM layout, so each SRAM is drawn from its LEF.
+   * - ``lef/lmu_top.lef``, ``lef/lmu_slice.lef``
+     - Abstracts with the outline, the signal pins and obstructions on M1 to M7 (M1 to
+       M6 for the slice). The top's VDD, VDD_SW and VSS pins are its M8 and M9 straps,
+       where the chip's grid connects, and the slice's are on M6.
+   * - ``lib/lmu_top_CORNER.lib``, ``lib/lmu_slice_CORNER.lib``
+     - Timing views of each level at the three corners in functional mode, each written
+       in a session of its own from the constraints without the input driving cells.
+   * - ``spef/lmu_top_CORNER.spef``, ``spef/lmu_slice_CORNER.spef``
+     - Extracted parasitics of each level at the three corners, all from the kit's one
+       set of extraction rules.
+   * - ``netlist/lmu_top.v``, ``netlist/lmu_slice.v``
+     - Routed netlists with the scan chains stitched.
+   * - ``netlist/lmu_top.pg.v``, ``netlist/lmu_slice.pg.v``
+     - The same netlists with supply pins and physical cells, for LVS and power-aware
+       simulation.
+   * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``,
+       ``constraints/LEVEL.ports.sdc``
+     - Constraints of each level by mode. The mode files source the ports file as
+       ``constraints/LEVEL.ports.sdc``, so read them from ``build/handoff``.
+   * - ``upf/lmu_top.upf``, ``upf/lmu_slice.upf``
+     - Power intent with PD_TOP and PD_SLICE, their supplies and the isolation that the
+       clamps provide.
+   * - ``reports/isolation_audit.txt``, ``reports/isolation_nets.txt``
+     - The isolation audit of the routed top, and a table of every slice output net
+       with its clamp.
+   * - ``reports/power_cycle.txt``, ``reports/bist.txt``
+     - Summaries of the power-cycle simulation on the routed netlists and of memory BIST
+       in sign-off's gate-level runs on the final netlists.
+   * - ``reports/gds_LEVEL.txt``, ``reports/abstract_LEVEL.txt``
+     - Checks of each GDS for its slices and SRAMs, and of each abstract against its
+       netlist and layout.
+   * - ``MANIFEST.rst``, ``source.txt``, ``commands/``, ``logs/``
+     - The list of files, the commit and state of the tree that made them, the command
+       of each file and the logs of the view steps.
+
+The ports files set each port budget against the mean clock arrival at the port
+registers through a helper of the sign-off command, which they source from its
+installation. A timer without that helper must set the reference itself, from the mean
+latencies given under Clocks.
+
+Estimates and limits
+--------------------
+
+The figures below rest on estimates or models, or leave something unchecked.
+
+- IR drop and power. Sign-off takes SRAM power from the kit's Liberty, which charges
+  2.85 mW per SRAM access against the specification's 2.0 mW, so the drops and the
+  148.6 mW overstate the SRAM share. The activity comes from a simulation without cell
+  delays, so glitch power is left out. The bumps are ideal sources.
+- SRAM timing. The kit's ``fakeram7_128x64`` has one typical view (0.70 V, 25 C). It is
+  used at every corner with a 10% derate in place of the cells' 5%, in the slice's
+  constraints and in flat timing. Every path into or out of an SRAM, and so every
+  timing figure of the slice and its views, is an estimate at SS and FF.
+- Slice views. The top is timed with each slice as its timing view, written from the
+  slice's routed layout at each corner. Flat timing across the hierarchy (F3 in the
+  release run C1) rechecks the crossings with every slice linked from its own netlist
+  and parasitics, and its worst slack is +47.0 ps setup at SS and +9.8 ps hold at FF.
+- Clock insertion delay. ASAP7 has one set of extraction rules, so the same
+  parasitics serve all three corners, and the delay inside each slice comes from its
+  timing view, not from its own netlist.
+- Sign-off coverage. DRC runs the rule deck on a sample of windows (331 of the top's
+  1,653 in the release run C1). The SRAMs are black boxes to DRC and LVS, and ASAP7 has
+  no LVS deck, so LVS traces metal and vias to the cells' pins. Sign-off does not judge
+  the UPF or the behaviour with VDD_SW off, for which the isolation audit and the
+  power-cycle simulation stand in.
