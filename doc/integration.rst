@@ -53,10 +53,9 @@ its straps, so route the chip's signals round the block.
 Pins
 ----
 
-Every signal pin lies on the block edge. The west edge carries the clock and reset
-``clk`` and ``rst_n``, the request, return and scan ports on M4 and M6, and the east
-edge the L2 port and the register port with ``clk_csr`` and ``rst_csr_n`` on M4 and
-M6. The neighbor bus enters on the north edge and leaves on the south edge on M7, at
+Every signal pin lies on the block edge. The west edge carries ``clk``, ``rst_n`` and
+the request, return and scan ports, and the east edge carries ``clk_csr``,
+``rst_csr_n``, the L2 port and the register port, all on M4 and M6. The neighbor bus enters on the north edge and leaves on the south edge on M7, at
 the same x positions, so that its wires can run straight through the chip's floorplan.
 Route the neighbor's wires to these pins without detours, because only 425 ps of each
 cycle lie outside the block on each side.
