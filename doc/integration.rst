@@ -9,8 +9,8 @@ both share VSS. The chip's regulator switches VDD_SW, and the unit's sequencer,
 driven through the register port, prepares the slices for each change.
 
 These notes describe the final layout, which is the layout of the release run C1.
-Its netlists and DEFs are byte-identical to those of the main build, and every
-figure below is taken from one of the two unless another run is named. The
+Its netlists and DEFs are byte-identical to those of the main build, and the
+figures below are taken from one of the two unless another run is named. The
 behaviour at the ports and registers is specified in the Tolosa-LMU interface.
 
 Outline
@@ -19,7 +19,7 @@ Outline
 The block is a rectangle of 566.46 um by 283.77 um (160,744 um2). The slices, each
 129.06 um by 91.53 um, stand in two rows of four around an east-west spine. Slice
 ``2c`` sits in the north row in column ``c`` (R0) and slice ``2c+1`` in the south
-row (MX), so that every slice turns its pin edge to the spine.
+row (MX), so that the slices turn their pin edges to the spine.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ its straps, so route the chip's signals round the block.
 Pins
 ----
 
-Every signal pin lies on the block edge. The west edge carries ``clk``, ``rst_n`` and
+The signal pins lie on the block edge. The west edge carries ``clk``, ``rst_n`` and
 the request, return and scan ports, and the east edge carries ``clk_csr``,
 ``rst_csr_n``, the L2 port and the register port, all on M4 and M6. The neighbor bus enters on the north edge and leaves on the south edge on M7, at
 the same x positions, so that its wires can run straight through the chip's floorplan.
@@ -65,18 +65,18 @@ cycle lie outside the block on each side.
 Supplies and bumps
 ------------------
 
-Each rail has its own bumps on a 50 um array, 12 columns by 6 rows with 16 um pads,
+Each rail has separate bumps on a 50 um array, 12 columns by 6 rows with 16 um pads,
 centred on the block with the first bump at (8.230, 16.885) um. The rows at y =
 16.885, 66.885, 216.885 and 266.885 um lie over the slice rows and alternate VDD_SW and
 VSS. The rows at y = 116.885 and 166.885 um lie over the spine and alternate VDD and
-VSS. Counting rows and columns from 0 at the south-west corner, VSS takes every bump
+VSS. Counting rows and columns from 0 at the south-west corner, VSS takes the bumps
 whose row and column add to an odd number.
 
 Under the bumps, each rail has a strap of 1.6 um on M8 (horizontal) and on M9
 (vertical) every 10.8 um. The three rails interleave at 3.6 um, with the first VDD
 strap at 2.0 um, VSS at 5.6 um and VDD_SW at 9.2 um from the lower-left corner on both
 layers. M7 stubs of 0.544 um at a 10.8 um pitch drop VDD_SW and VSS onto the slices'
-M6 supply pins, and VDD and VSS onto the spine's own M5 and M6 grid and M1 and M2
+M6 supply pins, and VDD and VSS onto the spine's M5 and M6 grid and M1 and M2
 rails. VDD_SW reaches nothing but the slices, and the block contains no power switch.
 
 .. list-table::
@@ -96,7 +96,7 @@ rails. VDD_SW reaches nothing but the slices, and the block contains no power sw
      - 1.05% (7.34 mV)
    * - VDD_SW
      - PD_SLICE
-     - Every slice, SRAMs included
+     - The slices, SRAMs included
      - 24
      - 26 and 52
      - 1.57% in the top and 0.33% in the slice, 1.90% through both
@@ -136,10 +136,10 @@ Clocks
      - 10 ns
      - 28 ps, 8 ps
 
-The block has its own clock tree behind each clock pin, so you deliver each clock
+The block has a clock tree behind each clock pin, so you deliver each clock
 to its pin only. Inside, ``clk`` reaches the top's registers and the clock pin of
-every slice, and each slice has a tree of its own. The top's tree makes each slice
-clock pin lead the top's registers by the slice's own insertion delay, so that the
+each slice, and each slice has a tree of its own. The top's tree makes each slice
+clock pin lead the top's registers by the slice's insertion delay, so that the
 slices' registers see the clock with the top's.
 
 The insertion delay below runs from the edge at the clock pin to the rising edge at
@@ -200,8 +200,8 @@ Port budgets
 A budget is the part of the clock period that belongs to the logic outside the
 block. An input arrives at most its budget after the clock edge, and an output is
 valid its budget before the next edge, both counted from the mean clock arrival at the
-top's registers. The minimum delay is 0 ps on every budgeted port. The constraints
-drive every input, the clock pins included, from a BUFx4 and load every output with
+top's registers. The minimum delay is 0 ps on the budgeted ports. The constraints
+drive the inputs, the clock pins included, from a BUFx4 and load the outputs with
 5 fF. A weaker driver or a heavier load must be timed by the chip.
 
 .. list-table::
@@ -236,7 +236,7 @@ drive every input, the clock pins included, from a BUFx4 and load every output w
      - ``clk``, ``clk_csr``
      - 100 ps in both modes
 
-Every budget is met in the release run C1. The top's sign-off (T11) has a worst setup
+The budgets are met in the release run C1. The top's sign-off (T11) has a worst setup
 slack of +47.2 ps at SS and a worst hold slack of +9.8 ps at FF, port paths included.
 ``scan_en`` carries no budget, because it is static in each mode.
 
@@ -245,8 +245,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``rst_csr_n`` the register domain. Each is
 asynchronous at its pin, may be a pulse of any width and enters a two-flop synchronizer
-in its own domain. Both clocks must run while their reset is asserted and after it is
-released, because every other flop has a synchronous reset. ``req_ready`` drops the
+in its domain. Both clocks must run while their reset is asserted and after it is
+released, because the other flops have a synchronous reset. ``req_ready`` drops the
 moment ``rst_n`` is asserted, and ``csr_ack`` the moment ``rst_csr_n`` is.
 
 After ``rst_n`` the unit is off, with the slices isolated and held in reset, whether or
@@ -272,16 +272,16 @@ To power the slices up, after reset or after a power-down:
 
 #. Let the regulator raise VDD_SW and wait until it is stable. The unit cannot sense
    the rail.
-#. Write 1 to ``COMMAND``. The unit holds the slices in synchronous reset until every
-   valid bit is clear, releases the reset, loads the credits, releases the isolation
-   and waits until every slice is idle.
+#. Write 1 to ``COMMAND``. The unit holds the slices in synchronous reset until their
+   valid bits are clear, releases the reset, loads the credits, releases the isolation
+   and waits until the slices are idle.
 #. Wait for the acknowledge. Its read data shows the state on (``STATUS[1:0]`` = 1)
    and the error bit clear. ``req_ready`` is then open and the cache is empty.
 
 To power the slices down:
 
-#. Write 2 to ``COMMAND``. The unit drops ``req_ready``, completes and returns every
-   request that it has taken, writes every dirty half-line back to L2, waits until
+#. Write 2 to ``COMMAND``. The unit drops ``req_ready``, completes and returns the
+   requests that it has taken, writes the dirty half-lines back to L2, waits until
    the last write-back beat has left the L2 port, isolates the slices and holds them in
    reset.
 #. Wait for the acknowledge, which comes later the more data is dirty. Its read data
@@ -292,8 +292,8 @@ To power the slices down:
 The regulator may drop VDD_SW only while the unit is off, which is after a power-down
 acknowledge and at any time after ``rst_n`` is asserted, until the next power-up
 command. While the unit is on or busy, and during scan, VDD_SW must stay up. While the
-unit is off, ``req_ready``, ``rsp_valid`` and ``l2_req_valid`` are low, every output
-but ``nbr_out_data`` stays at a known level, and the register port and the neighbor
+unit is off, ``req_ready``, ``rsp_valid`` and ``l2_req_valid`` are low, the other outputs
+except ``nbr_out_data`` stay at known levels, and the register port and the neighbor
 bus keep working. The power-cycle simulation of the release run C1 shows this on the
 routed netlists, with the slice outputs forced unknown and the slice state lost while
 off: 3 off windows, 10,095 output checks while off, none unknown, and the workload
@@ -308,7 +308,7 @@ before you write the next command.
 Isolation
 ~~~~~~~~~
 
-Every slice output passes through one AND gate (``AND2x2_ASAP7_75t_L``) in the top
+Each slice output passes through one AND gate (``AND2x2_ASAP7_75t_L``) in the top
 before it reaches any other cell. The gates are ordinary cells of the kit on VDD,
 enabled from PD_TOP. A clamped valid is low and clamped data is zero. Isolation is on
 from the moment ``rst_n`` is asserted, while the unit is off, and from the last step
@@ -319,7 +319,7 @@ isolation from it.
 Never place a buffer between a slice pin and its clamp in a later change of the
 layout. Such a buffer would sit on a net that floats while VDD_SW is off and would
 pass an unknown value into the top. The isolation audit of the release run C1 found
-6,712 slice output pins, each with its own clamp and nothing else before it.
+6,712 slice output pins, each with one clamp and nothing else before it.
 
 Memory BIST
 -----------
@@ -327,9 +327,9 @@ Memory BIST
 The memory BIST runs from the register port while the unit is on:
 
 #. Write 3 to ``COMMAND``. The unit drops ``req_ready``, drains and flushes the
-   slices as a power-down does, and runs a March C- test on the eight SRAMs of every
+   slices as a power-down does, and runs a March C- test on the eight SRAMs of each
    slice, one SRAM at a time in each slice and all slices together.
-#. Wait for the acknowledge, which comes after every slice has finished its test. The
+#. Wait for the acknowledge, which comes after the slices have finished their tests. The
    unit is then on again, with an empty cache and ``req_ready`` open.
 #. Read ``BIST_RESULT``. Bit 8 shows that a BIST has completed since the last core
    reset, and bits 7 to 0 hold the fail bit of each slice.
@@ -343,7 +343,7 @@ Scan
 ----
 
 Scan is mux-D and shifts with ``scan_en`` at 1 and both clocks at 10 ns. Each chain has
-its own ``scan_in`` and ``scan_out`` pin on the west edge. No chain crosses a power
+a ``scan_in`` and a ``scan_out`` pin on the west edge. No chain crosses a power
 domain or a clock domain, and the reset synchronizer flops are on no chain. Isolation
 is released in shift, so VDD_SW must be up whenever you shift. ``scan_en`` must be 0 in
 functional mode.
@@ -376,7 +376,7 @@ There are 41 chains, and the longest holds 1,228 flops, so a full load takes 1,2
 shift cycles. An inverted chain delivers at ``scan_out`` the complement of what you
 shifted in. The chains and their lengths are those of the routed netlists of the
 release run C1, whose scan shift simulation (``make scan-shift``) moved 256 bits
-through every chain with none wrong. The shift mode is timed at sign-off (T11 has a
+through each chain with none wrong. The shift mode is timed at sign-off (T11 has a
 worst setup slack of +637.1 ps at SS in shift). No test patterns are generated for the
 unit.
 
@@ -385,7 +385,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` from the
 final databases, and builds a database first if it is missing. ``MANIFEST.rst`` lists
-every file with what it is, the command and commit that made it, its size and its
+each file with what it is, the command and commit that made it, its size and its
 SHA-256. The corners are named ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF).
 
 .. list-table::
@@ -403,7 +403,7 @@ SHA-256. The corners are named ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF)
        where the chip's grid connects, and the slice's are on M6.
    * - ``lib/lmu_top_CORNER.lib``, ``lib/lmu_slice_CORNER.lib``
      - Timing views of each level at the three corners in functional mode, each written
-       in a session of its own from the constraints without the input driving cells.
+       in a separate session from the constraints without the input driving cells.
    * - ``spef/lmu_top_CORNER.spef``, ``spef/lmu_slice_CORNER.spef``
      - Extracted parasitics of each level at the three corners, all from the kit's one
        set of extraction rules.
@@ -420,7 +420,7 @@ SHA-256. The corners are named ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF)
      - Power intent with PD_TOP and PD_SLICE, their supplies and the isolation that the
        clamps provide.
    * - ``reports/isolation_audit.txt``, ``reports/isolation_nets.txt``
-     - The isolation audit of the routed top, and a table of every slice output net
+     - The isolation audit of the routed top, and a table of the slice output nets, each
        with its clamp.
    * - ``reports/power_cycle.txt``, ``reports/bist.txt``
      - Summaries of the power-cycle simulation on the routed netlists and of memory BIST
@@ -447,16 +447,16 @@ The figures below rest on estimates or models, or leave something unchecked.
   148.6 mW overstate the SRAM share. The activity comes from a simulation without cell
   delays, so glitch power is left out. The bumps are ideal sources.
 - SRAM timing. The kit's ``fakeram7_128x64`` has one typical view (0.70 V, 25 C). It is
-  used at every corner with a 10% derate in place of the cells' 5%, in the slice's
-  constraints and in flat timing. Every path into or out of an SRAM, and so every
+  used at all corners with a 10% derate in place of the cells' 5%, in the slice's
+  constraints and in flat timing. Each path into or out of an SRAM, and so each
   timing figure of the slice and its views, is an estimate at SS and FF.
 - Slice views. The top is timed with each slice as its timing view, written from the
   slice's routed layout at each corner. Flat timing across the hierarchy (F3 in the
-  release run C1) rechecks the crossings with every slice linked from its own netlist
+  release run C1) rechecks the crossings with each slice linked from its netlist
   and parasitics, and its worst slack is +47.0 ps setup at SS and +9.8 ps hold at FF.
 - Clock insertion delay. ASAP7 has one set of extraction rules, so the same
   parasitics serve all three corners, and the delay inside each slice comes from its
-  timing view, not from its own netlist.
+  timing view, not from its netlist.
 - Sign-off coverage. DRC runs the rule deck on a sample of windows (331 of the top's
   1,653 in the release run C1). The SRAMs are black boxes to DRC and LVS, and ASAP7 has
   no LVS deck, so LVS traces metal and vias to the cells' pins. Sign-off does not judge
