@@ -55,10 +55,11 @@ Pins
 
 The signal pins lie on the block edge. The west edge carries ``clk``, ``rst_n`` and
 the request, return and scan ports, and the east edge carries ``clk_csr``,
-``rst_csr_n``, the L2 port and the register port, all on M4 and M6. The neighbor bus enters on the north edge and leaves on the south edge on M7, at
-the same x positions, so that its wires can run straight through the chip's floorplan.
-Route the neighbor's wires to these pins without detours, because only 425 ps of each
-cycle lie outside the block on each side.
+``rst_csr_n``, the L2 port and the register port, all on M4 and M6. The neighbor bus
+enters on the north edge and leaves on the south edge on M7, at the same x positions,
+so that its wires can run straight through the chip's floorplan. Route the neighbor's
+wires to these pins without detours, because only 425 ps of each cycle lie outside the
+block on each side.
 
 .. include:: pin_table.rst
 
