@@ -646,6 +646,7 @@ def main():
     parser.add_argument("--slice-interface", action="append", default=[],
                         help="Verilog file that defines the slice module's ports (a netlist or stub)")
     parser.add_argument("--max-listed", type=int, default=40)
+    parser.add_argument("--table", help="file for a table of every slice output net, its clamp and the cells before it")
     arguments = parser.parse_args()
 
     lef_files = list(arguments.lef)
@@ -731,46 +732,60 @@ def main():
 
     clamps = set()
     checked = 0
+    rows = []
+
+    def audit_pin(slice_name, pin):
+        label = f"{slice_name}/{pin}"
+        net = net_of_pin.get((slice_name, pin))
+        row = {"slice": slice_name, "pin": pin, "net": "-", "clamp": "-", "enable": "-", "cells": []}
+        if net is None:
+            violations.append(f"{label}: unconnected, no clamp")
+            return row
+        row["net"] = net.name
+        reached, row["cells"] = cells_before_clamp(design, driver_of, net, clamp_pattern, buffer_pattern)
+        row["clamp"] = " ".join(reached) or "-"
+        if len(net.drivers) != 1:
+            others = ", ".join(f"{i}/{p}" for i, p in net.drivers if (i, p) != (slice_name, pin))
+            violations.append(f"{label}: net {net.name} has other drivers ({others})")
+        if not net.loads:
+            violations.append(f"{label}: net {net.name} has no load, no clamp")
+            return row
+        if len(net.loads) > 1:
+            loads = ", ".join(f"{i}/{p} ({design.instances.get(i)})" for i, p in net.loads)
+            violations.append(f"{label}: net {net.name} has {len(net.loads)} loads: {loads}")
+            return row
+        instance, load_pin = net.loads[0]
+        cell = design.instances.get(instance, "")
+        if instance == "<port>":
+            violations.append(f"{label}: net {net.name} reaches port {load_pin} without a clamp")
+            return row
+        if not clamp_pattern.match(cell) or load_pin not in ("A", "B"):
+            violations.append(f"{label}: net {net.name} reaches {instance}/{load_pin} ({cell}), not a clamp")
+            return row
+        other_net = net_of_pin.get((instance, "B" if load_pin == "A" else "A"))
+        if other_net is None:
+            violations.append(f"{label}: clamp {instance} has no enable")
+            return row
+        row["enable"] = other_net.name
+        root, inversions = trace_enable(driver_of, design, other_net, enable_net, buffer_pattern)
+        if enable_net is None:
+            enable_roots[root.name] = enable_roots.get(root.name, 0) + 1
+        elif root is not enable_net or inversions % 2:
+            violations.append(f"{label}: clamp {instance} is enabled by {other_net.name} "
+                              f"(traced to {root.name}), not by {arguments.enable}")
+            return row
+        if instance in clamps:
+            violations.append(f"{label}: clamp {instance} also serves another slice pin")
+        clamps.add(instance)
+        return row
+
     for slice_name in slices:
         for pin in output_pins:
             checked += 1
-            label = f"{slice_name}/{pin}"
-            net = net_of_pin.get((slice_name, pin))
-            if net is None:
-                violations.append(f"{label}: unconnected, no clamp")
-                continue
-            if len(net.drivers) != 1:
-                others = ", ".join(f"{i}/{p}" for i, p in net.drivers if (i, p) != (slice_name, pin))
-                violations.append(f"{label}: net {net.name} has other drivers ({others})")
-            if not net.loads:
-                violations.append(f"{label}: net {net.name} has no load, no clamp")
-                continue
-            if len(net.loads) > 1:
-                loads = ", ".join(f"{i}/{p} ({design.instances.get(i)})" for i, p in net.loads)
-                violations.append(f"{label}: net {net.name} has {len(net.loads)} loads: {loads}")
-                continue
-            instance, load_pin = net.loads[0]
-            cell = design.instances.get(instance, "")
-            if instance == "<port>":
-                violations.append(f"{label}: net {net.name} reaches port {load_pin} without a clamp")
-                continue
-            if not clamp_pattern.match(cell) or load_pin not in ("A", "B"):
-                violations.append(f"{label}: net {net.name} reaches {instance}/{load_pin} ({cell}), not a clamp")
-                continue
-            other_net = net_of_pin.get((instance, "B" if load_pin == "A" else "A"))
-            if other_net is None:
-                violations.append(f"{label}: clamp {instance} has no enable")
-                continue
-            root, inversions = trace_enable(driver_of, design, other_net, enable_net, buffer_pattern)
-            if enable_net is None:
-                enable_roots[root.name] = enable_roots.get(root.name, 0) + 1
-            elif root is not enable_net or inversions % 2:
-                violations.append(f"{label}: clamp {instance} is enabled by {other_net.name} "
-                                  f"(traced to {root.name}), not by {arguments.enable}")
-                continue
-            if instance in clamps:
-                violations.append(f"{label}: clamp {instance} also serves another slice pin")
-            clamps.add(instance)
+            first = len(violations)
+            row = audit_pin(slice_name, pin)
+            row["status"] = "; ".join(violations[first:]) or "ok"
+            rows.append(row)
 
     if enable_net is None and arguments.enable_source:
         if len(enable_roots) != 1:
@@ -796,6 +811,11 @@ def main():
     print(f"check_isolation: slice output pins {checked}")
     print(f"check_isolation: clamps found {len(clamps)}")
     print(f"check_isolation: violations {len(violations)}")
+    print(f"check_isolation: cells before a clamp {sum(len(row['cells']) for row in rows)}"
+          f" (on {sum(1 for row in rows if row['cells'])} nets)")
+    if arguments.table:
+        write_table(arguments.table, rows)
+        print(f"check_isolation: per-net table in {arguments.table}")
     for line in violations[:arguments.max_listed]:
         print(f"  VIOLATION {line}")
     if len(violations) > arguments.max_listed:
@@ -805,6 +825,45 @@ def main():
         return 1
     print("ISOLATION AUDIT PASS")
     return 0
+
+
+def cells_before_clamp(design, driver_of, net, clamp_pattern, buffer_pattern):
+    """Clamps that a slice output reaches, and the cells that it reaches first, through buffers and inverters."""
+    clamps = []
+    cells = []
+    seen = set()
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for instance, pin in current.loads:
+            if instance == "<port>":
+                continue
+            cell = design.instances.get(instance, "")
+            if clamp_pattern.match(cell) and pin in ("A", "B"):
+                clamps.append(instance)
+                continue
+            if instance in seen:
+                continue
+            seen.add(instance)
+            cells.append(instance)
+            if buffer_pattern.match(cell):
+                frontier += [entry[0] for entry in driver_of.get(instance, []) if entry[1] == "output"]
+    return clamps, cells
+
+
+def write_table(path, rows):
+    columns = [("slice", lambda row: row["slice"]), ("pin", lambda row: row["pin"]), ("net", lambda row: row["net"]),
+               ("clamp", lambda row: row["clamp"]), ("enable", lambda row: row["enable"]),
+               ("cells before clamp", lambda row: str(len(row["cells"]))),
+               ("status", lambda row: row["status"] + (f" (cells: {' '.join(row['cells'][:4])})" if row["cells"] else ""))]
+    cells = [[value(row) for _, value in columns] for row in rows]
+    widths = [max([len(name)] + [len(line[index]) for line in cells]) for index, (name, _) in enumerate(columns[:-1])]
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("  ".join(name.ljust(width) for (name, _), width in zip(columns, widths)) + "  status\n")
+        for line in cells:
+            handle.write("  ".join(value.ljust(width) for value, width in zip(line, widths)) + "  " + line[-1] + "\n")
+        handle.write(f"{len(rows)} slice output nets, {sum(1 for row in rows if row['status'] == 'ok')} ok, "
+                     f"{sum(len(row['cells']) for row in rows)} cells before a clamp\n")
 
 
 def header_only(path, module_name):

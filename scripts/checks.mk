@@ -99,6 +99,8 @@ check-selftest: $(CHECKS_DIR)/netlist/lmu_top.v $(CHECKS_DIR)/netlist/lmu_slice_
 	mkdir -p $(CHECKS_DIR)/selftest
 	$(PYTHON) scripts/check_isolation.py tests/cases/isolation_good.v --slices 2 --kit-lef
 	$(call expect_failure,isolation_bad,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef,violations 2)
+	$(call expect_failure,isolation_bad_table,$(PYTHON) scripts/check_isolation.py tests/cases/isolation_bad.v --slices 2 --kit-lef \
+	  --table $(CHECKS_DIR)/selftest/isolation_bad_nets.txt,cells before a clamp 1 (on 1 nets))
 	$(call expect_failure,isolation_unreadable,$(PYTHON) scripts/check_isolation.py tests/cases/netlist_unreadable.v --kit-lef,netlist not read)
 	$(call expect_failure,vt_share_bad,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/vt_share_bad.v,lmu_top is above the limit)
 	$(call expect_failure,vt_share_unreadable,$(PYTHON) scripts/check_vt_share.py lmu_top=tests/cases/netlist_unreadable.v,netlist not read)
