@@ -19,10 +19,13 @@ top_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_
 
 # A stage reruns only when the content of its inputs changes. The slice views are
 # read as they stand, so that the top never starts a build of the slice.
+# A stamp that lists every current input with its sum is kept even if it lists more,
+# because a stage that stops reading a file needs no new run.
 define top_stamp
 	@mkdir -p $(dir $@)
 	@md5sum $(filter-out FORCE,$^) $(TOP_VIEWS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of $(notdir $(basename $@)) changed"; fi
+	@if [ -f $@ ] && ! grep -vxF -f $@ $@.new > /dev/null; then rm $@.new; \
+	else mv $@.new $@; echo "flow_top: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-gds top-routed-picture top-picture top-rules top-rules-bad FORCE
