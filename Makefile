@@ -16,6 +16,7 @@ include flow/flow_top.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include scripts/flat.mk
+include flow/handoff.mk
 
 .PHONY: help ci model signoff-function signoff-early signoff final-checks top-bumps
 
@@ -31,6 +32,7 @@ help:
 	@echo "make flat-timing     timing of the top with every slice linked flat"
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
+	@echo "make handoff         views of both levels for chip integration, with their manifest"
 
 # Run the continuous-integration steps
 ci:
