@@ -11,10 +11,12 @@ ports is specified in the Tolosa-LMU interface.
 Hand-off views
 --------------
 
-The views below are handed over. The constraints and the UPF are kept in the
-repository. The slice's placement flow writes its LEF and timing views, which the top
-uses while it is built. The routed views (GDS, netlists, SPEF, and the top's LEF and
-Liberty) and the audit of the routed netlists are not built yet.
+You build the views with ``make handoff``. It reads the final databases of both levels
+(``build/flow_top/final.*`` and ``build/flow_slice/final.*``), builds any of them that is
+missing, and writes the views into ``build/handoff``. Its ``MANIFEST.rst`` lists every
+file with what it is, the command and commit that made it, its size and its SHA-256.
+Each timing view is written in a session of its own, with that corner's libraries
+alone, because a second corner would leak its delays into the view.
 
 .. list-table::
    :header-rows: 1
@@ -23,25 +25,39 @@ Liberty) and the audit of the routed netlists are not built yet.
    * - View
      - Contents
    * - GDS
-     - The top with its slices and SRAMs merged, for the kit's layers.
+     - The top with its slices and SRAMs merged, and the slice alone. The kit has no
+       SRAM layout, so each SRAM is drawn from its LEF.
    * - LEF
-     - Abstract of the top: size, pins with their layers, and obstructions on M1 to
-       M7. M8 and M9 carry the block's grid and its supply pins.
+     - Abstracts of the top and the slice: size, signal pins with their layers on their
+       edges, and obstructions on M1 to M7 (M1 to M6 for the slice). The top's VDD,
+       VDD_SW and VSS pins cover its M8 and M9 straps, where the chip's grid connects.
    * - Liberty
-     - Timing views of the top and of the slice, one for each corner: SS (0.63 V,
-       100 C) for setup and FF (0.77 V, 0 C) for hold, functional mode.
+     - Timing views of the top and of the slice at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), functional mode, written from constraints without the driving
+       cell on the clock port.
    * - Netlist
-     - Routed Verilog netlists of the top and of the slice, with scan stitched.
+     - Routed Verilog netlists of the top and of the slice, with scan stitched, and the
+       same netlists with supply pins and physical cells for LVS and power-aware
+       simulation.
    * - SPEF
-     - Extracted parasitics of the top and of the slice, one for each corner.
+     - Extracted parasitics of the top and of the slice, one file for each corner. The
+       kit has one extraction rule set, so the three files of a level come from the
+       same rules.
    * - SDC
-     - Constraints of each level, one set for functional mode and one for scan
-       shift.
+     - Constraints of each level, one file for functional mode and one for scan shift.
+       Each sources the level's ports file by the path
+       ``constraints/lmu_LEVEL.ports.sdc``, so you read them from the hand-off folder.
+       The ports file sources the sign-off command's helper, which sets each port
+       budget against the mean clock arrival at the port registers.
    * - UPF
      - The power domains PD_TOP and PD_SLICE with their supplies.
    * - Isolation audit
      - The check that every net from a slice into the top reaches its clamp before
-       any other cell, run on the routed netlists.
+       any other cell, run on the routed top netlist, with a table of every net, its
+       clamp and the cells before it.
+   * - Results
+     - Summaries of the power-cycle simulation on the routed netlists and of memory
+       BIST in sign-off's gate-level runs on the final netlists.
 
 The SRAM has a typical-only view in the kit, so every timing and power figure that
 involves it is an estimate. The slice's constraints derate its arcs by 10% to cover

@@ -85,11 +85,13 @@ ends with a line `N passed, N failed`.
 | `make slice-final`, `make top-gds` | each level from synthesis to GDS and views, stage by stage |
 | `make signoff` | both levels rebuilt to GDS, signed off (slice first), then `make final-checks` |
 | `make final-checks` | flat timing, isolation audit, SLVT share, reset check, power-cycle and scan shift simulations, floorplan rules, on the final netlists |
+| `make handoff` | views of both levels for chip integration, with their manifest |
 
-The hand-off views are built under `build/`: GDS (`flow_*/final.gds`), the
-slice's LEF and Liberty per corner (`flow_slice/lmu_slice.lef`,
-`lmu_slice_{slow,typical,fast}.lib`), netlists (`flow_*/final.v`), SPEF
-(`signoff/*/parasitics/`), the SDC in `constraints/` and the UPF in `upf/`.
+`make handoff` writes the views for chip integration into `build/handoff`: GDS,
+LEF, Liberty and SPEF per corner, netlists with and without supply pins, SDC and
+UPF of both levels, the isolation audit and the result summaries, listed with
+their commands and checksums in `build/handoff/MANIFEST.rst`. The
+[integration notes](doc/integration.rst) describe each view.
 
 ## Needed tools
 
