@@ -23,7 +23,8 @@ WHAT = [
     ("lib/lmu_top_*.lib", "Timing view of the top at {tag}, functional mode. It was written in a session of its own "
      "with only the {tag} cell libraries, the slice's {corner} view and the SRAM view loaded, from the functional "
      "constraints without the driving cell, on parasitics extracted from the routed top (spef/lmu_top_{corner}.spef). "
-     "Path exceptions with -to or -through are left out of the view, which makes it tighter than the layout."),
+     "The layout tool leaves path exceptions with -to or -through out of the view, so the view may be tighter "
+     "than the constraints."),
     ("lib/lmu_slice_*.lib", "Timing view of the slice at {tag}, functional mode, as the slice's build wrote it in a "
      "session of its own from constraints without the driving cell."),
     ("spef/lmu_top_*.spef", "Parasitics of the routed top, extracted in the {corner} view's session. The kit has one "
@@ -31,16 +32,18 @@ WHAT = [
      "same rules."),
     ("spef/lmu_slice_*.spef", "Parasitics of the routed slice, extracted in its {corner} view's session by the "
      "slice's build. The kit has one extraction rule set (rcx_patterns.rules) and no corner of its own, so the three "
-     "corners' files come from the same rules and differ only in the order of their nodes."),
+     "corners' files come from the same rules."),
     ("netlist/lmu_top.v", "Routed netlist of the top with scan stitched, as the layout wrote it."),
     ("netlist/lmu_slice.v", "Routed netlist of the slice with scan stitched, as the layout wrote it."),
     ("netlist/lmu_top.pg.v", "Routed netlist of the top with supply pins and physical cells, for the chip's LVS and "
      "power-aware simulation."),
     ("netlist/lmu_slice.pg.v", "Routed netlist of the slice with supply pins and physical cells, for the chip's LVS "
      "and power-aware simulation."),
-    ("constraints/*.func.sdc", "Functional-mode constraints. Each mode's file sources the level's ports file by the "
-     "path constraints/NAME.ports.sdc, so read it from this folder."),
-    ("constraints/*.shift.sdc", "Scan-shift constraints, which source the ports file like the functional ones."),
+    ("constraints/*.func.sdc", "Functional-mode constraints. Sign-off reads them as the functional mode, and the "
+     "layout flows time with them (the top's with scan_en left free). Each mode's file sources the level's ports "
+     "file by the path constraints/NAME.ports.sdc, so read it from this folder."),
+    ("constraints/*.shift.sdc", "Scan-shift constraints. Sign-off reads them as the shift mode, and the slice's "
+     "layout flow also repairs against them. They source the ports file like the functional ones."),
     ("constraints/*.ports.sdc", "Port budgets, derates, loads and drivers that both modes share. It sources "
      "/opt/signoff/sdc.tcl, the sign-off command's helper that sets each budget against the mean clock arrival of "
      "the port registers. It leaves out set_driving_cell when SDC_FOR_VIEWS is set in the environment."),
