@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/sims.mk
 include scripts/flat.mk
+include flow/handoff.mk
 
 .PHONY: help ci model signoff-function signoff-early signoff final-checks top-bumps
 
@@ -34,6 +35,7 @@ help:
 	@echo "make pin-table       pin table of the integration notes from the routed top"
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
+	@echo "make handoff         views of both levels for chip integration, with their manifest"
 
 # Run the continuous-integration steps
 ci:
