@@ -170,13 +170,45 @@ runs take 8.1 s of simulation at the top and 9.4 s at the slice level. ``make
 bench`` (four-state, 12 s) and ``make bench-verilator`` pass every run with the
 same figures.
 
+Extra bench trial
+-----------------
+
+Sign-off also takes an extra bench of the same top (``[[extra_bench]]``), which
+counts for the coverage and mutant checks, though not at a release. Run M3 tried
+the power-cycle wrapper as such a bench, with ``+test=power_cycle +seed=1``.
+Because sign-off simulates in two states, the trial wrapper drove random values
+where the four-state one drives unknowns, held ``rst_n`` released during the
+random stores, chose their sets and tags from the testbench's own address pool,
+and turned the assertions off while the slices were off (the two-state simulator
+turns every assertion off, not one scope's). Built by hand in that simulator, it
+passed, and failed as expected with ``+open_clamp`` (342 failures) and with
+``+no_power_up_reset`` (write-backs of half-lines that no store has written).
+
+Command: ``signoff run signoff/lmu_top.toml --only bench,coverage,mutants --out
+build/signoff_xbench`` on commit eedad13 with the trial wrapper and entry (6 min
+23 s).
+
+::
+
+   PASS  bench        16 of 16 items passed, 375 s
+   ERROR mutants      0 of 1 items passed, 383 s
+           error run: the bench does not build: %Error: tests/power_cycle_top.sv:278:52: Can't find definition of 'g_slice' in dotted scope/variable: 'lmu_tb.dut.g_slice'
+   PASS  coverage     3 of 3 items passed, 386 s
+
+The mutant check builds every bench against the mutated design as a flat
+netlist, in which only cell instances (clamp gates, clock gates, SRAMs) keep
+their names. The slice pins and registers that the wrapper forces and reads do
+not exist there, so no wrapper that models the rail can build. The entry and the
+two-state changes were withdrawn, and the wrapper stays as it was.
+
 Open items
 ----------
 
 - Sign-off still counts mutants 27, 100 and 103 as survivors. Mutant 27 changes
   no port even with the rail modelled. Mutant 100 needs a model of the rail,
-  which a testbench that stays at the ports cannot hold. Mutant 103 has no port
-  difference that the specification fixes. The power-cycle simulation that
+  which a testbench that stays at the ports cannot hold, and an extra bench
+  cannot reach the slices in the flat mutated design (run M3). Mutant 103 has no
+  port difference that the specification fixes. The power-cycle simulation that
   kills them is not part of sign-off's count.
 - The simulation leaves ``clk``, ``scan_en``, the three grants, ``flush_req``
   and ``bist_start`` driven while off, because the simulator merges a slice pin
