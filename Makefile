@@ -16,6 +16,7 @@ include flow/flow_top.mk
 include scripts/checks.mk
 include scripts/sims.mk
 include scripts/flat.mk
+include scripts/views.mk
 
 .PHONY: help ci model signoff-function signoff-early signoff final-checks top-bumps
 

@@ -1,0 +1,119 @@
+# Checks of each level's abstract and timing views against its routed layout
+
+VIEW_LEVEL ?= lmu_top
+VIEW_LEVELS ?= lmu_slice lmu_top
+VIEW_CORNERS = slow typical fast
+VIEWCHECK_DIR = build/viewcheck
+HANDOFF_DIR ?= build/handoff
+PYTHON ?= python3
+
+# Files of each level, with CORNER standing for the corner's name
+view_kit_corner = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
+
+view_lef_lmu_slice = build/flow_slice/lmu_slice.lef
+view_def_lmu_slice = build/flow_slice/final.def
+view_db_lmu_slice = build/flow_slice/final.odb
+view_sdc_lmu_slice = constraints/lmu_slice.func.sdc
+view_lib_lmu_slice = build/flow_slice/lmu_slice_CORNER.lib
+view_spef_lmu_slice = build/flow_slice/view_CORNER.spef
+view_extra_lmu_slice = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+view_interfaces_lmu_slice = acc_,rsp_,miss_,wb_,fill_,flush_,bist_,idle,rst_n,scan_
+view_move_lmu_slice = acc_data[0]
+view_relayer_lmu_slice = acc_credit
+view_drop_lmu_slice = rsp_valid
+
+view_lef_lmu_top = $(HANDOFF_DIR)/lmu_top.lef
+view_def_lmu_top = build/flow_top/final.def
+view_db_lmu_top = build/flow_top/final.odb
+view_sdc_lmu_top = constraints/lmu_top.func.sdc
+view_lib_lmu_top = $(HANDOFF_DIR)/lmu_top_CORNER.lib
+view_spef_lmu_top = $(HANDOFF_DIR)/lmu_top_CORNER.spef
+view_extra_lmu_top = build/flow_slice/lmu_slice_CORNER.lib
+view_interfaces_lmu_top = req_,rsp_,l2_req,l2_fill,l2_credit,nbr_in,nbr_out,csr_,scan_in,scan_out
+view_supply_lmu_top = --supply-layers M8,M9
+view_move_lmu_top = req_valid
+view_relayer_lmu_top = rsp_valid
+view_drop_lmu_top = csr_ack
+
+view_file = $(subst CORNER,$(2),$(view_$(1)_$(VIEW_LEVEL)))
+view_dir = $(VIEWCHECK_DIR)/$(VIEW_LEVEL)
+
+.PHONY: check-view-lef check-view-timing check-views check-views-selftest view-checks
+
+# Abstract against the routed DEF
+check-view-lef:
+	$(PYTHON) scripts/check_view_lef.py $(call view_file,lef) $(call view_file,def) --cell $(VIEW_LEVEL) $(view_supply_$(VIEW_LEVEL))
+
+# Port timing of the routed level at one corner, one session, then the view against it
+VIEW_CORNER ?= slow
+check-view-timing:
+	@mkdir -p $(view_dir)
+	VIEW_KIT_CORNER=$(call view_kit_corner,$(VIEW_CORNER)) VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
+	  VIEW_SPEF=$(call view_file,spef,$(VIEW_CORNER)) VIEW_EXTRA_LIBS="$(call view_file,extra,$(VIEW_CORNER))" \
+	  VIEW_OUT=$(view_dir)/timing_$(VIEW_CORNER).csv PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 \
+	  $(PNR) scripts/view_timing.tcl > $(view_dir)/timing_$(VIEW_CORNER).log 2>&1; status=$$?; \
+	  grep "^view-timing:" $(view_dir)/timing_$(VIEW_CORNER).log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(view_dir)/timing_$(VIEW_CORNER).log; exit 1; fi
+	$(PYTHON) scripts/check_view_timing.py $(call view_file,lib,$(VIEW_CORNER)) $(view_dir)/timing_$(VIEW_CORNER).csv \
+	  --cell $(VIEW_LEVEL) --interfaces $(view_interfaces_$(VIEW_LEVEL)) --report $(view_dir)/compare_$(VIEW_CORNER).csv
+
+# Both checks of one level at every corner; every check runs, and the target fails at the end if one failed
+check-views:
+	@failed=""; \
+	check() { name=$$1; shift; echo "check-views: $(VIEW_LEVEL) $$name"; "$$@" || failed="$$failed $$name"; }; \
+	check abstract $(MAKE) -s check-view-lef VIEW_LEVEL=$(VIEW_LEVEL); \
+	for corner in $(VIEW_CORNERS); do \
+	  check $$corner $(MAKE) -s check-view-timing VIEW_LEVEL=$(VIEW_LEVEL) VIEW_CORNER=$$corner; \
+	done; \
+	echo "check-views: $(VIEW_LEVEL) failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+# Run a check that must fail with a given message
+define view_expect_failure
+	@echo "check-views-selftest: $(VIEW_LEVEL) $(1)"
+	@status=0; $(2) > $(view_dir)/bad/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-views-selftest: $(1) passed a bad input"; exit 1; fi; \
+	if ! grep -qF -- '$(3)' $(view_dir)/bad/$(1).log; then \
+	  echo "check-views-selftest: $(1) failed without '$(3)'"; tail -5 $(view_dir)/bad/$(1).log; exit 1; fi; \
+	grep -h 'VIOLATION\|FAIL' $(view_dir)/bad/$(1).log | head -3; \
+	echo "check-views-selftest: $(1) failed as expected (exit $$status)"
+endef
+
+# Show that each check fails on views broken from the real ones, on a view of the wrong
+# corner, and on inputs that it cannot read
+view_bad_lef = $(PYTHON) tests/cases/view_bad.py $(1) $(call view_file,lef) '$(2)' $(view_dir)/bad/$(1).lef
+view_lef_check = $(PYTHON) scripts/check_view_lef.py $(1) $(call view_file,def) --cell $(VIEW_LEVEL) $(view_supply_$(VIEW_LEVEL))
+view_timing_check = $(PYTHON) scripts/check_view_timing.py $(1) $(2) --cell $(VIEW_LEVEL) --interfaces $(view_interfaces_$(VIEW_LEVEL))
+
+check-views-selftest:
+	@mkdir -p $(view_dir)/bad
+	@$(call view_bad_lef,moved,$(view_move_$(VIEW_LEVEL)))
+	@$(call view_bad_lef,relayered,$(view_relayer_$(VIEW_LEVEL)))
+	@$(call view_bad_lef,dropped,$(view_drop_$(VIEW_LEVEL)))
+	@$(call view_bad_lef,truncated,$(view_drop_$(VIEW_LEVEL)))
+	$(call view_expect_failure,lef_moved,$(call view_lef_check,$(view_dir)/bad/moved.lef),$(view_move_$(VIEW_LEVEL)) on M)
+	$(call view_expect_failure,lef_relayered,$(call view_lef_check,$(view_dir)/bad/relayered.lef),$(view_relayer_$(VIEW_LEVEL)) is on)
+	$(call view_expect_failure,lef_dropped,$(call view_lef_check,$(view_dir)/bad/dropped.lef),$(view_drop_$(VIEW_LEVEL)) is in the DEF but not in the abstract)
+	$(call view_expect_failure,lef_truncated,$(call view_lef_check,$(view_dir)/bad/truncated.lef),not read)
+	$(call view_expect_failure,lef_missing,$(call view_lef_check,$(view_dir)/bad/missing.lef),not read)
+	$(call view_expect_failure,timing_missing_spef,VIEW_KIT_CORNER=FF VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
+	  VIEW_SPEF=$(view_dir)/bad/missing.spef VIEW_EXTRA_LIBS="$(call view_file,extra,fast)" VIEW_OUT=$(view_dir)/bad/missing.csv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl,FAIL missing input)
+	@test -s $(view_dir)/timing_fast.csv || $(MAKE) -s check-view-timing VIEW_LEVEL=$(VIEW_LEVEL) VIEW_CORNER=fast > /dev/null || true
+	@test -s $(view_dir)/timing_fast.csv || { echo "check-views-selftest: no fast-corner timing to test against"; exit 1; }
+	$(call view_expect_failure,timing_slow_as_fast,$(call view_timing_check,$(call view_file,lib,slow),$(view_dir)/timing_fast.csv),arcs off)
+	@$(PYTHON) tests/cases/view_bad.py truncated $(call view_file,lib,fast) '$(view_move_$(VIEW_LEVEL))' $(view_dir)/bad/truncated.lib
+	$(call view_expect_failure,timing_truncated,$(call view_timing_check,$(view_dir)/bad/truncated.lib,$(view_dir)/timing_fast.csv),view not read)
+	@head -1 $(view_dir)/timing_fast.csv > $(view_dir)/bad/empty.csv
+	$(call view_expect_failure,timing_empty,$(call view_timing_check,$(call view_file,lib,fast),$(view_dir)/bad/empty.csv),no port timing)
+	@echo "check-views-selftest: $(VIEW_LEVEL): every bad input failed as expected"
+
+# Checks and bad-input cases of every level's views
+view-checks:
+	@failed=""; \
+	for level in $(VIEW_LEVELS); do \
+	  $(MAKE) -s check-views VIEW_LEVEL=$$level || failed="$$failed $$level"; \
+	  $(MAKE) -s check-views-selftest VIEW_LEVEL=$$level || failed="$$failed $$level-selftest"; \
+	done; \
+	echo "view-checks: failed:$${failed:- none}"; \
+	test -z "$$failed"
