@@ -151,6 +151,7 @@ def read_def(path):
     units = None
     die = None
     pins = {}
+    specials = {}
     declared = None
     with open(path, encoding="utf-8") as handle:
         statements = def_statements(handle, path)
@@ -177,11 +178,79 @@ def read_def(path):
                 pins[words[1]] = read_def_pin(words)
             except (IndexError, ValueError, KeyError, ReadError) as error:
                 raise ReadError(f"{path} line {line}: pin {words[1]}: {error}") from None
+        for line, words in statements:
+            if words[:1] == ["SPECIALNETS"]:
+                break
+        for line, words in statements:
+            if words[:1] != ["-"]:
+                break
+            try:
+                specials[words[1]] = read_special_net(words)
+            except (IndexError, ValueError, ReadError) as error:
+                raise ReadError(f"{path} line {line}: special net {words[1]}: {error}") from None
     if units is None or die is None:
         raise ReadError(f"{path}: no UNITS or DIEAREA before the pins")
     if declared != len(pins):
         raise ReadError(f"{path}: PINS declares {declared} pins but holds {len(pins)}")
-    return units, die, pins
+    return units, die, pins, specials
+
+
+def read_special_net(words):
+    """Wire shapes of one special net, without its vias."""
+    shapes = set()
+    index = 2
+    while index < len(words) and words[index] != "+":
+        index += 1
+    while index < len(words):
+        word = words[index]
+        if word == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD") or word == "NEW":
+            index += 2 if word == "+" else 1
+            if words[index - 1] == "SHIELD":
+                index += 1
+            layer = words[index]
+            width = int(words[index + 1])
+            index += 2
+            while index < len(words) and words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            previous = None
+            while index < len(words) and words[index] not in ("+", "NEW"):
+                if words[index] != "(":
+                    index += 1
+                    continue
+                end = words.index(")", index)
+                values = words[index + 1:end]
+                x = previous[0] if values[0] == "*" else int(values[0])
+                y = previous[1] if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else 0
+                point = (x, y, extension)
+                if previous is not None:
+                    shapes.add(segment(layer, width, previous, point))
+                previous = point
+                index = end + 1
+        elif word == "+" and words[index + 1] == "RECT":
+            layer = words[index + 2]
+            values, index = numbers_in(words, index + 3, 4)
+            shapes.add((layer, min(values[0], values[2]), min(values[1], values[3]),
+                        max(values[0], values[2]), max(values[1], values[3])))
+        elif word == "+" and words[index + 1] in ("USE", "SOURCE", "WEIGHT", "ORIGINAL", "PATTERN", "ESTCAP", "FIXEDBUMP"):
+            index += 3
+        elif word == "+" and words[index + 1] in ("POLYGON", "VIA"):
+            raise ReadError(f"+ {words[index + 1]} is not read")
+        else:
+            raise ReadError(f"unexpected {word} {words[index + 1] if index + 1 < len(words) else ''}")
+    return shapes
+
+
+def segment(layer, width, start, end):
+    """Rectangle of a special wire segment, extended only where the DEF says."""
+    half = width // 2
+    if start[1] == end[1]:
+        low, high = sorted((start, end))
+        return (layer, low[0] - low[2], start[1] - half, high[0] + high[2], start[1] + half)
+    if start[0] == end[0]:
+        low, high = sorted((start, end), key=lambda point: point[1])
+        return (layer, start[0] - half, low[1] - low[2], start[0] + half, high[1] + high[2])
+    raise ReadError("a diagonal wire")
 
 
 def read_def_pin(words):
@@ -244,12 +313,15 @@ def main():
     parser.add_argument("lef", help="abstract of the level")
     parser.add_argument("def_file", metavar="def", help="routed DEF of the level")
     parser.add_argument("--cell", required=True, help="macro that the abstract must hold")
+    parser.add_argument("--supply-layers", default="",
+                        help="layers on which a supply pin must equal its net's special wires instead of its DEF pin")
     args = parser.parse_args()
+    supply_layers = set(filter(None, args.supply_layers.split(",")))
 
     print(f"view-lef: reading {args.lef} and {args.def_file}")
     try:
         lef_units, macro, lef_pins = read_lef(args.lef, args.cell)
-        def_units, die, def_pins = read_def(args.def_file)
+        def_units, die, def_pins, specials = read_def(args.def_file)
     except (OSError, UnicodeDecodeError, ReadError) as error:
         fail(f"not read: {error}")
     if not def_pins:
@@ -296,6 +368,17 @@ def main():
     for name in sorted(set(abstract) & set(def_pins)):
         ours, theirs = abstract[name], def_pins[name]
         counts[ours["use"]] += 1
+        if supply_layers and ours["use"] in ("POWER", "GROUND"):
+            # The abstract draws a supply pin over its net's straps, where the parent's grid lands,
+            # so its shapes are compared with those straps and the DEF pin's own edge stubs are left out
+            straps = {shape for shape in specials.get(name, set()) if shape[0] in supply_layers}
+            if not straps:
+                problems.append(f"{name} has no special wires on {','.join(sorted(supply_layers))} in the DEF")
+                continue
+            stubs = sorted({shape[0] for shape in theirs["shapes"]})
+            print(f"view-lef: {name} compared with its {len(straps)} straps on {','.join(sorted(supply_layers))}; "
+                  f"its DEF pin's {len(theirs['shapes'])} stubs on {','.join(stubs)} are not in the abstract")
+            theirs = dict(theirs, shapes=straps)
         if ours["direction"] != theirs["direction"]:
             problems.append(f"{name} is {ours['direction']} in the abstract and {theirs['direction']} in the DEF")
         if ours["use"] != theirs["use"]:

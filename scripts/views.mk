@@ -22,12 +22,12 @@ view_move_lmu_slice = acc_data[0]
 view_relayer_lmu_slice = acc_credit
 view_drop_lmu_slice = rsp_valid
 
-view_lef_lmu_top = $(HANDOFF_DIR)/lmu_top.lef
+view_lef_lmu_top = $(HANDOFF_DIR)/lef/lmu_top.lef
 view_def_lmu_top = build/flow_top/final.def
 view_db_lmu_top = build/flow_top/final.odb
 view_sdc_lmu_top = constraints/lmu_top.func.sdc
-view_lib_lmu_top = $(HANDOFF_DIR)/lmu_top_CORNER.lib
-view_spef_lmu_top = $(HANDOFF_DIR)/lmu_top_CORNER.spef
+view_lib_lmu_top = $(HANDOFF_DIR)/lib/lmu_top_CORNER.lib
+view_spef_lmu_top = $(HANDOFF_DIR)/spef/lmu_top_CORNER.spef
 view_extra_lmu_top = build/flow_slice/lmu_slice_CORNER.lib
 view_interfaces_lmu_top = req_,rsp_,l2_req,l2_fill,l2_credit,nbr_in,nbr_out,csr_,scan_in,scan_out
 view_supply_lmu_top = --supply-layers M8,M9
