@@ -15,7 +15,9 @@ from liberty import LibertyError, View
 TOLERANCE_PS = 5.0
 
 CHECK_TYPES = {"setup": "setup_rising", "hold": "hold_rising"}
-TABLES = {"setup": "constraint", "hold": "constraint", "late": "cell", "early": "cell"}
+TABLES = {"setup": "constraint", "hold": "constraint", "late": "cell", "early": "cell",
+          "insertion_min": "cell", "insertion_max": "cell"}
+CLOCK_TREE = {"min_clock_tree_path": "insertion_min", "max_clock_tree_path": "insertion_max"}
 KNOWN_TYPES = {"setup_rising", "hold_rising", "rising_edge", "min_pulse_width", "minimum_period",
                "min_clock_tree_path", "max_clock_tree_path"}
 
@@ -32,9 +34,13 @@ def arcs(view, pin_name, clock_port):
         kind = timing.attr("timing_type", "combinational")
         if kind not in KNOWN_TYPES:
             raise LibertyError(f"line {timing.line}: pin {pin_name} has an arc of type {kind}, which is not checked")
-        if timing.attr("related_pin") != clock_port:
+        if kind in CLOCK_TREE:
+            if pin_name != clock_port:
+                continue
+            quantity = CLOCK_TREE[kind]
+        elif timing.attr("related_pin") != clock_port:
             continue
-        if kind == "rising_edge":
+        elif kind == "rising_edge":
             quantity = "early" if timing.attr("sdf_cond") is not None else "late"
         else:
             quantity = {value: key for key, value in CHECK_TYPES.items()}.get(kind)
@@ -52,6 +58,9 @@ def view_value(view, timing, row, quantity):
     if TABLES[quantity] == "constraint":
         table = view.table(timing, f"{row['transition']}_constraint")
         value = table.evaluate(related_pin_transition=clock_slew, constrained_pin_transition=data_slew)
+    elif quantity.startswith("insertion"):
+        table = view.table(timing, f"cell_{row['transition']}")
+        value = table.evaluate(input_net_transition=clock_slew)
     else:
         table = view.table(timing, f"cell_{row['transition']}")
         # The load axis counts the port's own pin capacitance as part of the net it drives
@@ -133,14 +142,14 @@ def main():
 
     # Report the worst difference of each quantity
     print(f"view-timing: tolerance {TOLERANCE_PS} ps either way")
-    print(f"{'quantity':8} {'condition':9} {'arcs':>5} {'worst':>9}  {'port':24} {'layout':>9} {'view':>9}")
-    for quantity in ("setup", "hold", "late", "early"):
+    print(f"{'quantity':13} {'condition':9} {'arcs':>5} {'worst':>9}  {'port':24} {'layout':>9} {'view':>9}")
+    for quantity in ("setup", "hold", "late", "early", "insertion_min", "insertion_max"):
         for condition in sorted({row["condition"] for row in results}):
             group = [row for row in results if row["quantity"] == quantity and row["condition"] == condition]
             if not group:
                 continue
             worst = max(group, key=lambda row: abs(float(row["difference"])))
-            print(f"{quantity:8} {condition:9} {len(group):5} {float(worst['difference']):+9.2f}  "
+            print(f"{quantity:13} {condition:9} {len(group):5} {float(worst['difference']):+9.2f}  "
                   f"{worst['port'] + ' ' + worst['transition']:24} {float(worst['value']):9.2f} {float(worst['view']):9.2f}")
 
     if args.report:

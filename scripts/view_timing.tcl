@@ -164,6 +164,23 @@ proc measure_outputs {condition} {
   return $count
 }
 
+# Earliest and latest clock arrival at any register, blocks' own insertion included
+proc measure_insertion {condition} {
+  set count 0
+  dict for {clock clock_port} $::clock_ports {
+    with_output_to_variable text {report_clock_latency -clock $clock -include_internal_latency}
+    foreach rf {rise fall} {
+      if {![regexp "$rf -> $rf\\n.*?\\n *(\[-0-9.\]+) +(\[-0-9.\]+) latency\\n" $text -> early late]} {
+        fail "no $rf latency of $clock in the clock latency report"
+      }
+      record [list {*}$condition $clock_port $clock $clock_port insertion_min $rf $early $clock_port ""]
+      record [list {*}$condition $clock_port $clock $clock_port insertion_max $rf $late $clock_port ""]
+      incr count 2
+    }
+  }
+  return $count
+}
+
 # Measure at the views' lowest corner of the tables, and again inside them. Check arcs
 # carry the constraints' derates, while delay arcs leave derating to the parent, so
 # outputs are measured with derates unset.
@@ -179,7 +196,8 @@ dict for {name values} $conditions {
   lassign $values clock_slew data_slew load
   apply_condition $clock_slew $data_slew $load
   set count [measure_outputs [list $name $clock_slew $data_slew $load off]]
-  puts "view-timing: $name ports, clock $clock_slew ps, load $load fF: $count output arrivals"
+  set insertion [measure_insertion [list $name $clock_slew $data_slew $load off]]
+  puts "view-timing: $name ports, clock $clock_slew ps, load $load fF: $count output arrivals, $insertion clock insertions"
 }
 close $out
 puts "view-timing: wrote $out_file"
