@@ -43,7 +43,32 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $spef_file
-report_parasitic_annotation
+
+# Stop if a driven net lacks parasitics, which a SPEF of another layout would show
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set unloaded 0
+foreach line [split $text "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {[incr unannotated] <= 10} {
+      puts "view-timing: no parasitics on [get_full_name $net], driven by $name"
+    }
+  } else {
+    incr unloaded
+  }
+}
+if {$unannotated} {
+  fail "$unannotated driven nets have no parasitics in $spef_file"
+}
+puts "view-timing: parasitics on every driven net, $unloaded drivers without a load left unannotated"
 
 # Take clock reconvergence out, because a view has no clock path to share with its parent
 set sta_crpr_enabled 0

@@ -99,6 +99,10 @@ check-views-selftest:
 	$(call view_expect_failure,timing_missing_spef,VIEW_KIT_CORNER=FF VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
 	  VIEW_SPEF=$(view_dir)/bad/missing.spef VIEW_EXTRA_LIBS="$(call view_file,extra,fast)" VIEW_OUT=$(view_dir)/bad/missing.csv \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl,FAIL missing input)
+	@awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' $(call view_file,spef,fast) > $(view_dir)/bad/partial.spef
+	$(call view_expect_failure,timing_partial_spef,VIEW_KIT_CORNER=FF VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
+	  VIEW_SPEF=$(view_dir)/bad/partial.spef VIEW_EXTRA_LIBS="$(call view_file,extra,fast)" VIEW_OUT=$(view_dir)/bad/partial.csv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl,driven nets have no parasitics)
 	@test -s $(view_dir)/timing_fast.csv || $(MAKE) -s check-view-timing VIEW_LEVEL=$(VIEW_LEVEL) VIEW_CORNER=fast > /dev/null || true
 	@test -s $(view_dir)/timing_fast.csv || { echo "check-views-selftest: no fast-corner timing to test against"; exit 1; }
 	$(call view_expect_failure,timing_slow_as_fast,$(call view_timing_check,$(call view_file,lib,slow),$(view_dir)/timing_fast.csv),arcs off)
