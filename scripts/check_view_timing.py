@@ -10,8 +10,7 @@ from liberty import LibertyError, View
 # A view arc may differ from the timer's figure by 5 ps either way. The view's own
 # table model parts from the timer by up to 4 ps, on setup with a 40 ps transition at
 # some inputs of the top and on one hold arc of the slice. A view of the wrong corner
-# is off by more than that on nearly every arc, and a driving cell left on the clock
-# shifts every arc by about 25 ps.
+# is off by more than that on nearly every arc.
 TOLERANCE_PS = 5.0
 
 CHECK_TYPES = {"setup": "setup_rising", "hold": "hold_rising"}
