@@ -55,6 +55,7 @@ step reset-xcheck make -s reset-xcheck
 step isolation-rtl make -s check-isolation-rtl
 step isolation-synth make -s check-isolation
 step checks-selftest make -s check-selftest
+step views-selftest make -s check-views-small
 
 # Power the slices off with their outputs unknown, and shift through the slice chains
 step power-cycle make -s power-cycle

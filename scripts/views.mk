@@ -38,7 +38,7 @@ view_drop_lmu_top = csr_ack
 view_file = $(subst CORNER,$(2),$(view_$(1)_$(VIEW_LEVEL)))
 view_dir = $(VIEWCHECK_DIR)/$(VIEW_LEVEL)
 
-.PHONY: check-view-lef check-view-timing check-views check-views-selftest view-checks
+.PHONY: check-view-lef check-view-timing check-views check-views-selftest view-checks check-views-small
 
 # Abstract against the routed DEF
 check-view-lef:
@@ -91,10 +91,12 @@ check-views-selftest:
 	@$(call view_bad_lef,relayered,$(view_relayer_$(VIEW_LEVEL)))
 	@$(call view_bad_lef,dropped,$(view_drop_$(VIEW_LEVEL)))
 	@$(call view_bad_lef,truncated,$(view_drop_$(VIEW_LEVEL)))
+	@$(PYTHON) tests/cases/view_bad.py moved $(call view_file,lef) VSS $(view_dir)/bad/supply.lef
 	$(call view_expect_failure,lef_moved,$(call view_lef_check,$(view_dir)/bad/moved.lef),$(view_move_$(VIEW_LEVEL)) on M)
 	$(call view_expect_failure,lef_relayered,$(call view_lef_check,$(view_dir)/bad/relayered.lef),$(view_relayer_$(VIEW_LEVEL)) is on)
 	$(call view_expect_failure,lef_dropped,$(call view_lef_check,$(view_dir)/bad/dropped.lef),$(view_drop_$(VIEW_LEVEL)) is in the DEF but not in the abstract)
 	$(call view_expect_failure,lef_truncated,$(call view_lef_check,$(view_dir)/bad/truncated.lef),not read)
+	$(call view_expect_failure,lef_supply_moved,$(call view_lef_check,$(view_dir)/bad/supply.lef),VSS on M)
 	$(call view_expect_failure,lef_missing,$(call view_lef_check,$(view_dir)/bad/missing.lef),not read)
 	$(call view_expect_failure,timing_missing_spef,VIEW_KIT_CORNER=FF VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
 	  VIEW_SPEF=$(view_dir)/bad/missing.spef VIEW_EXTRA_LIBS="$(call view_file,extra,fast)" VIEW_OUT=$(view_dir)/bad/missing.csv \
@@ -121,3 +123,29 @@ view-checks:
 	done; \
 	echo "view-checks: failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# The same bad-input cases on a small block kept with the tests, which needs no layout
+SMALL = tests/cases/view_small
+comma := ,
+check-views-small: VIEW_LEVEL = view_small
+check-views-small:
+	@mkdir -p $(view_dir)/bad
+	$(PYTHON) scripts/check_view_lef.py $(SMALL).lef $(SMALL).def --cell view_small --supply-layers M8,M9
+	$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(SMALL)_slow.csv --cell view_small --interfaces d,q
+	@$(PYTHON) tests/cases/view_bad.py moved $(SMALL).lef 'd[0]' $(view_dir)/bad/moved.lef
+	@$(PYTHON) tests/cases/view_bad.py relayered $(SMALL).lef q $(view_dir)/bad/relayered.lef
+	@$(PYTHON) tests/cases/view_bad.py dropped $(SMALL).lef 'd[1]' $(view_dir)/bad/dropped.lef
+	@$(PYTHON) tests/cases/view_bad.py truncated $(SMALL).lef q $(view_dir)/bad/truncated.lef
+	@$(PYTHON) tests/cases/view_bad.py moved $(SMALL).lef VDD $(view_dir)/bad/supply.lef
+	@$(PYTHON) tests/cases/view_bad.py truncated $(SMALL).lib q $(view_dir)/bad/truncated.lib
+	@head -1 $(SMALL)_slow.csv > $(view_dir)/bad/empty.csv
+	$(call view_expect_failure,lef_moved,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/moved.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,d[0] on M)
+	$(call view_expect_failure,lef_relayered,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/relayered.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,q is on)
+	$(call view_expect_failure,lef_dropped,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/dropped.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,d[1] is in the DEF but not in the abstract)
+	$(call view_expect_failure,lef_truncated,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/truncated.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,not read)
+	$(call view_expect_failure,lef_supply_moved,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/supply.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,VDD on M)
+	$(call view_expect_failure,timing_slow_as_fast,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(SMALL)_fast.csv --cell view_small,arcs off)
+	$(call view_expect_failure,timing_truncated,$(PYTHON) scripts/check_view_timing.py $(view_dir)/bad/truncated.lib $(SMALL)_slow.csv --cell view_small,view not read)
+	$(call view_expect_failure,timing_empty,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(view_dir)/bad/empty.csv --cell view_small,no port timing)
+	$(call view_expect_failure,timing_interface,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(SMALL)_slow.csv --cell view_small --interfaces d$(comma)q$(comma)z,no arc of interface z)
+	@echo "check-views-small: every bad input failed as expected"
