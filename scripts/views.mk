@@ -139,12 +139,13 @@ check-views-small:
 	@$(PYTHON) tests/cases/view_bad.py moved $(SMALL).lef VDD $(view_dir)/bad/supply.lef
 	@$(PYTHON) tests/cases/view_bad.py truncated $(SMALL).lib q $(view_dir)/bad/truncated.lib
 	@head -1 $(SMALL)_slow.csv > $(view_dir)/bad/empty.csv
+	@awk -F, -v OFS=, 'NR > 1 && $$11 != "" { $$11 = sprintf("%.4f", $$11 * 0.6) } { print }' $(SMALL)_slow.csv > $(view_dir)/bad/fast.csv
 	$(call view_expect_failure,lef_moved,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/moved.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,d[0] on M)
 	$(call view_expect_failure,lef_relayered,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/relayered.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,q is on)
 	$(call view_expect_failure,lef_dropped,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/dropped.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,d[1] is in the DEF but not in the abstract)
 	$(call view_expect_failure,lef_truncated,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/truncated.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,not read)
 	$(call view_expect_failure,lef_supply_moved,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/supply.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,VDD on M)
-	$(call view_expect_failure,timing_slow_as_fast,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(SMALL)_fast.csv --cell view_small,arcs off)
+	$(call view_expect_failure,timing_slow_as_fast,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(view_dir)/bad/fast.csv --cell view_small,arcs off)
 	$(call view_expect_failure,timing_truncated,$(PYTHON) scripts/check_view_timing.py $(view_dir)/bad/truncated.lib $(SMALL)_slow.csv --cell view_small,view not read)
 	$(call view_expect_failure,timing_empty,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(view_dir)/bad/empty.csv --cell view_small,no port timing)
 	$(call view_expect_failure,timing_interface,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(SMALL)_slow.csv --cell view_small --interfaces d$(comma)q$(comma)z,no arc of interface z)
