@@ -103,7 +103,7 @@ def main():
     for row in measured:
         port, clock_port, quantity = row["port"], row["clock_port"], row["quantity"]
         if port not in view.pins:
-            problems.append(f"{port} is timed in the layout but missing from the view")
+            problems.append(f"{port} is sampled in the layout but missing from the view")
             continue
         try:
             timing = arcs(view, port, clock_port).get(quantity)
@@ -121,11 +121,14 @@ def main():
         seen.add((port, clock_port, quantity))
 
     # Every arc of a sampled port must have been timed, or be named as unchecked
-    excused = {(row["port"], row["clock_port"], row["quantity"].split("_", 1)[1]) for row in unchecked}
+    excused = {(row["port"], row["clock_port"], row["quantity"].split("_", 1)[1])
+               for row in unchecked if row["quantity"] != "none"}
+    clock_ports = sorted({row["clock_port"] for row in rows if row["clock_port"]})
     for port in sorted({row["port"] for row in rows}):
         if port not in view.pins:
+            problems.append(f"{port} is sampled in the layout but missing from the view")
             continue
-        for clock_port in sorted({row["clock_port"] for row in rows}):
+        for clock_port in clock_ports:
             try:
                 found = arcs(view, port, clock_port)
             except LibertyError as error:
@@ -137,7 +140,7 @@ def main():
                 if key in excused:
                     print(f"view-timing: unchecked {port} {quantity} to {clock_port}: the layout times it only as a path-delay exception")
                     continue
-                problems.append(f"the view has a {quantity} arc from {clock_port} on {port} that the layout does not time")
+                problems.append(f"{port} has a view arc ({quantity} from {clock_port}) that the layout does not time")
 
     # Report the worst difference of each quantity
     print(f"view-timing: tolerance {TOLERANCE_PS} ps either way")
@@ -163,6 +166,7 @@ def main():
         if not quantities:
             problems.append(f"no arc of interface {prefix}* was compared")
 
+    problems = list(dict.fromkeys(problems))
     off = [row for row in results if row["verdict"] == "off"]
     for row in off[:20]:
         print(f"view-timing: VIOLATION {row['port']} {row['quantity']} {row['transition']} at {row['condition']} ports: "

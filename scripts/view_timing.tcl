@@ -134,6 +134,7 @@ proc apply_condition {clock_slew data_slew load} {
 proc measure_inputs {condition} {
   set count 0
   foreach port $::inputs {
+    set found $count
     dict for {clock clock_port} $::clock_ports {
       foreach rf {rise fall} {
         foreach check {setup hold} min_max {max min} {
@@ -160,6 +161,9 @@ proc measure_inputs {condition} {
         }
       }
     }
+    if {$count == $found} {
+      record [list {*}$condition $port "" "" none "" "" $port ""]
+    }
   }
   return $count
 }
@@ -168,6 +172,7 @@ proc measure_inputs {condition} {
 proc measure_outputs {condition} {
   set count 0
   foreach port $::outputs {
+    set found $count
     dict for {clock clock_port} $::clock_ports {
       set edge [lindex [[get_clocks $clock] waveform] 0]
       foreach rf {rise fall} {
@@ -184,6 +189,9 @@ proc measure_outputs {condition} {
           }
         }
       }
+    }
+    if {$count == $found} {
+      record [list {*}$condition $port "" "" none "" "" "" $port]
     }
   }
   return $count
