@@ -32,6 +32,7 @@ help:
 	@echo "make flat-timing     timing of the top with every slice linked flat"
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
+	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
 
 # Run the continuous-integration steps
 ci:

@@ -193,3 +193,96 @@ write the next command.
 A memory BIST runs the same way with 3 written to ``COMMAND`` while the unit is on.
 It leaves the unit on with an empty cache, and ``BIST_RESULT`` then holds a fail bit
 for each slice.
+
+Checks of the hand-off views
+----------------------------
+
+You check the abstract and the timing views of both levels against their routed
+layouts with ``make view-checks``, after ``make handoff``. It reads the top's views
+from ``build/handoff`` (set ``HANDOFF_DIR`` for another folder) and the slice's from
+its own build, and it builds nothing. It fails if a view differs from its layout, and
+also if a check cannot run: a missing or unreadable file, a timing run that stops, or
+an interface with no compared arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Check
+     - Target
+     - Passes when
+   * - Abstract
+     - ``make check-view-lef VIEW_LEVEL=lmu_top``
+     - The outline equals the routed DEF's die, and every pin has the same name,
+       direction, use, layers and shapes as in the DEF, to the DEF's 1 nm grid. No pin
+       is on one side only.
+   * - Timing view
+     - ``make check-view-timing VIEW_LEVEL=lmu_top VIEW_CORNER=slow``
+     - Every compared arc is within 5 ps of a timing run of the routed level at the
+       same corner.
+   * - Both, every corner
+     - ``make check-views VIEW_LEVEL=lmu_top``
+     - Both checks pass at SS, TT and FF.
+
+The top's abstract draws VDD, VDD_SW and VSS over the rails' M8 and M9 straps, so these
+pins are compared with the straps in the DEF's special nets. The DEF's own supply pins
+are short stubs at the die edge, which the abstract leaves out. The check counts them
+and does not compare them.
+
+The timing run loads the cell views of one corner only, with the slice's view of the
+same corner for the top, the routed database, the functional constraints without the
+driving cell, and the SPEF that was written with the view. It fails if a driven net has
+no parasitics. It samples every scalar port and about seven bits of each bus, the two
+ends and even steps between, and it measures these figures:
+
+- setup and hold at each sampled input, as the margin that the view gives at the
+  clock port (data delay less clock insertion plus the register's own check, the other
+  way round for hold), with the constraints' derates as the view keeps them.
+- the latest and earliest arrival at each sampled output after the clock edge, with
+  derates unset, because a parent derates a block's delay arcs as its own.
+- the earliest and latest clock insertion at any register, a block's own insertion
+  included.
+
+Each figure is taken at ideal transitions with 2 fF on every output, and again with
+20 ps on the clocks, 40 ps on the data inputs and 10 fF. The view's table is read at the
+same transitions and load. Its load axis counts the port's own pin capacitance as part
+of the net. Clock reconvergence pessimism is left out, because a view shares no clock
+path with its parent.
+
+The tolerance is 5 ps either way. The views' own table model parts from the timer by up
+to 4 ps, on setup with a 40 ps transition at some data inputs of the top and on one hold
+arc of the slice, while a view of the wrong corner is off by more than 5 ps on nearly
+every arc. The setup arcs of ``rst_n`` and ``rst_csr_n`` are not compared, because the
+constraints time those inputs as path-delay exceptions. The check lists them as
+unchecked.
+
+Each check is seen to fail on bad inputs. ``make check-views-selftest VIEW_LEVEL=...``
+breaks copies of the real views, and ``make check-views-small``, which CI runs, does
+the same on a small block kept in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Bad input
+     - Failure
+   * - A signal pin moved one track (0.216 um)
+     - the pin's shapes differ
+   * - A signal pin two metal layers away
+     - the pin's layers differ
+   * - A pin left out of the abstract
+     - the pin is in the DEF only
+   * - A supply pin moved one track
+     - the pin's shapes differ from the straps
+   * - An abstract cut inside a pin, or missing
+     - not read
+   * - The SS view given as the FF view
+     - arcs off
+   * - A timing view cut inside a pin
+     - not read
+   * - A SPEF cut to its first 1,000 nets, or missing
+     - driven nets without parasitics, or a missing input
+   * - No timing figures, or an interface with no compared arc (small block only)
+     - no figures, or the interface named
+   * - A view arc on a port that the layout does not time (small block only)
+     - the arc named
