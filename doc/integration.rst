@@ -257,8 +257,9 @@ constraints time those inputs as path-delay exceptions. The check lists them as
 unchecked.
 
 Each check is seen to fail on bad inputs. ``make check-views-selftest VIEW_LEVEL=...``
-breaks copies of the real views, and ``make check-views-small``, which CI runs, does
-the same on a small block kept in ``tests/cases``.
+passes the real abstract and FF view first and then breaks copies of them, and
+``make check-views-small``, which CI runs, does the same on a small block kept in
+``tests/cases``.
 
 .. list-table::
    :header-rows: 1

@@ -44,14 +44,18 @@ view_dir = $(VIEWCHECK_DIR)/$(VIEW_LEVEL)
 check-view-lef:
 	$(PYTHON) scripts/check_view_lef.py $(call view_file,lef) $(call view_file,def) --cell $(VIEW_LEVEL) $(view_supply_$(VIEW_LEVEL))
 
-# Port timing of the routed level at one corner, one session, then the view against it
+# Port timing of the routed level in one session at one corner: $(call view_timing_run,CORNER,SPEF,CSV)
+view_timing_run = VIEW_KIT_CORNER=$(call view_kit_corner,$(1)) VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
+  VIEW_SPEF=$(2) VIEW_EXTRA_LIBS="$(call view_file,extra,$(1))" VIEW_OUT=$(3) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl
+
+# Time the routed level at one corner, then hold its view to that timing
 VIEW_CORNER ?= slow
 check-view-timing:
 	@mkdir -p $(view_dir)
-	VIEW_KIT_CORNER=$(call view_kit_corner,$(VIEW_CORNER)) VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
-	  VIEW_SPEF=$(call view_file,spef,$(VIEW_CORNER)) VIEW_EXTRA_LIBS="$(call view_file,extra,$(VIEW_CORNER))" \
-	  VIEW_OUT=$(view_dir)/timing_$(VIEW_CORNER).csv PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 \
-	  $(PNR) scripts/view_timing.tcl > $(view_dir)/timing_$(VIEW_CORNER).log 2>&1; status=$$?; \
+	@rm -f $(view_dir)/timing_$(VIEW_CORNER).csv $(view_dir)/compare_$(VIEW_CORNER).csv
+	$(call view_timing_run,$(VIEW_CORNER),$(call view_file,spef,$(VIEW_CORNER)),$(view_dir)/timing_$(VIEW_CORNER).csv) \
+	  > $(view_dir)/timing_$(VIEW_CORNER).log 2>&1; status=$$?; \
 	  grep "^view-timing:" $(view_dir)/timing_$(VIEW_CORNER).log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(view_dir)/timing_$(VIEW_CORNER).log; exit 1; fi
 	$(PYTHON) scripts/check_view_timing.py $(call view_file,lib,$(VIEW_CORNER)) $(view_dir)/timing_$(VIEW_CORNER).csv \
@@ -79,14 +83,16 @@ define view_expect_failure
 	echo "check-views-selftest: $(1) failed as expected (exit $$status)"
 endef
 
-# Show that each check fails on views broken from the real ones, on a view of the wrong
-# corner, and on inputs that it cannot read
+# Show that each check passes the real views and fails on copies broken from them, on a
+# view of the wrong corner, and on inputs that it cannot read
 view_bad_lef = $(PYTHON) tests/cases/view_bad.py $(1) $(call view_file,lef) '$(2)' $(view_dir)/bad/$(1).lef
 view_lef_check = $(PYTHON) scripts/check_view_lef.py $(1) $(call view_file,def) --cell $(VIEW_LEVEL) $(view_supply_$(VIEW_LEVEL))
 view_timing_check = $(PYTHON) scripts/check_view_timing.py $(1) $(2) --cell $(VIEW_LEVEL) --interfaces $(view_interfaces_$(VIEW_LEVEL))
 
 check-views-selftest:
 	@mkdir -p $(view_dir)/bad
+	@$(MAKE) -s check-view-lef VIEW_LEVEL=$(VIEW_LEVEL) | grep "PASS\|FAIL"; test $${PIPESTATUS[0]} -eq 0
+	@$(MAKE) -s check-view-timing VIEW_LEVEL=$(VIEW_LEVEL) VIEW_CORNER=fast | grep "PASS\|FAIL"; test $${PIPESTATUS[0]} -eq 0
 	@$(call view_bad_lef,moved,$(view_move_$(VIEW_LEVEL)))
 	@$(call view_bad_lef,relayered,$(view_relayer_$(VIEW_LEVEL)))
 	@$(call view_bad_lef,dropped,$(view_drop_$(VIEW_LEVEL)))
@@ -98,15 +104,9 @@ check-views-selftest:
 	$(call view_expect_failure,lef_truncated,$(call view_lef_check,$(view_dir)/bad/truncated.lef),not read)
 	$(call view_expect_failure,lef_supply_moved,$(call view_lef_check,$(view_dir)/bad/supply.lef),VSS on M)
 	$(call view_expect_failure,lef_missing,$(call view_lef_check,$(view_dir)/bad/missing.lef),not read)
-	$(call view_expect_failure,timing_missing_spef,VIEW_KIT_CORNER=FF VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
-	  VIEW_SPEF=$(view_dir)/bad/missing.spef VIEW_EXTRA_LIBS="$(call view_file,extra,fast)" VIEW_OUT=$(view_dir)/bad/missing.csv \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl,FAIL missing input)
+	$(call view_expect_failure,timing_missing_spef,$(call view_timing_run,fast,$(view_dir)/bad/missing.spef,$(view_dir)/bad/missing.csv),FAIL missing input)
 	@awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' $(call view_file,spef,fast) > $(view_dir)/bad/partial.spef
-	$(call view_expect_failure,timing_partial_spef,VIEW_KIT_CORNER=FF VIEW_DB=$(call view_file,db) VIEW_SDC=$(call view_file,sdc) \
-	  VIEW_SPEF=$(view_dir)/bad/partial.spef VIEW_EXTRA_LIBS="$(call view_file,extra,fast)" VIEW_OUT=$(view_dir)/bad/partial.csv \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl,driven nets have no parasitics)
-	@test -s $(view_dir)/timing_fast.csv || $(MAKE) -s check-view-timing VIEW_LEVEL=$(VIEW_LEVEL) VIEW_CORNER=fast > /dev/null || true
-	@test -s $(view_dir)/timing_fast.csv || { echo "check-views-selftest: no fast-corner timing to test against"; exit 1; }
+	$(call view_expect_failure,timing_partial_spef,$(call view_timing_run,fast,$(view_dir)/bad/partial.spef,$(view_dir)/bad/partial.csv),driven nets have no parasitics)
 	$(call view_expect_failure,timing_slow_as_fast,$(call view_timing_check,$(call view_file,lib,slow),$(view_dir)/timing_fast.csv),arcs off)
 	@$(PYTHON) tests/cases/view_bad.py truncated $(call view_file,lib,fast) '$(view_move_$(VIEW_LEVEL))' $(view_dir)/bad/truncated.lib
 	$(call view_expect_failure,timing_truncated,$(call view_timing_check,$(view_dir)/bad/truncated.lib,$(view_dir)/timing_fast.csv),view not read)
