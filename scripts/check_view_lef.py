@@ -62,7 +62,6 @@ def def_statements(handle, path, number=0):
 
 def read_lef(path, cell):
     """Outline and pin shapes of one macro, in microns."""
-    units = None
     macro = None
     pins = {}
     pin = None
@@ -75,8 +74,6 @@ def read_lef(path, cell):
             macro = {"name": words[1], "origin": (0.0, 0.0), "size": None}
             continue
         if macro is None or macro["name"] != cell:
-            if keyword == "DATABASE" and words[1:2] == ["MICRONS"]:
-                units = int(float(words[2]))
             continue
         try:
             if keyword == "END" and len(words) == 2 and words[1] == cell:
@@ -129,7 +126,7 @@ def read_lef(path, cell):
         raise ReadError(f"{path}: macro {cell} has no END")
     if macro["size"] is None:
         raise ReadError(f"{path}: macro {cell} has no SIZE")
-    return units or 1000, macro, pins
+    return macro, pins
 
 
 def numbers_in(words, start, count):
@@ -320,7 +317,7 @@ def main():
 
     print(f"view-lef: reading {args.lef} and {args.def_file}")
     try:
-        lef_units, macro, lef_pins = read_lef(args.lef, args.cell)
+        macro, lef_pins = read_lef(args.lef, args.cell)
         def_units, die, def_pins, specials = read_def(args.def_file)
     except (OSError, UnicodeDecodeError, ReadError) as error:
         fail(f"not read: {error}")
