@@ -160,11 +160,20 @@ def main():
             writer.writeheader()
             writer.writerows(results)
 
-    # Each named interface needs figures on both sides of the comparison
+    # Each named interface needs setup and hold compared on an input, and both arrivals on an output
     for prefix in filter(None, args.interfaces.split(",")):
+        ports = {row["port"] for row in rows if row["port"].startswith(prefix) and row["port"] in view.pins}
+        directions = {view.pins[port].attr("direction") for port in ports}
         quantities = {row["quantity"] for row in results if row["port"].startswith(prefix)}
-        if not quantities:
+        needed = set()
+        if "input" in directions:
+            needed |= {"setup", "hold"}
+        if "output" in directions:
+            needed |= {"late", "early"}
+        if not ports:
             problems.append(f"no arc of interface {prefix}* was compared")
+        elif needed - quantities:
+            problems.append(f"no {' or '.join(sorted(needed - quantities))} arc of interface {prefix}* was compared")
 
     problems = list(dict.fromkeys(problems))
     off = [row for row in results if row["verdict"] == "off"]
