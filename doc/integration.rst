@@ -202,7 +202,7 @@ layouts with ``make view-checks``, after ``make handoff``. It reads the top's vi
 from ``build/handoff`` (set ``HANDOFF_DIR`` for another folder) and the slice's from
 its own build, and it builds nothing. It fails if a view differs from its layout, and
 also if a check cannot run: a missing or unreadable file, a timing run that stops, or
-an interface with no compared arc.
+an interface without compared arcs.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,13 @@ ends and even steps between, and it measures these figures:
   derates unset, because a parent derates a block's delay arcs as its own.
 - the earliest and latest clock insertion at any register, a block's own insertion
   included.
+
+Every interface of the Tolosa-LMU interface needs setup and hold compared at one of
+its inputs at least, and both arrivals at one of its outputs. At the top these are the
+ports ``req_``, ``rsp_``, ``l2_req``, ``l2_fill``, ``l2_credit``, ``nbr_in``,
+``nbr_out``, ``csr_``, ``scan_in`` and ``scan_out``. At the slice they are ``acc_``,
+``rsp_``, ``miss_``, ``wb_``, ``fill_``, ``flush_``, ``bist_``, ``idle``, ``rst_n``
+and ``scan_``.
 
 Each figure is taken at ideal transitions with 2 fF on every output, and again with
 20 ps on the clocks, 40 ps on the data inputs and 10 fF. The view's table is read at the
