@@ -2,11 +2,11 @@ View checks V1
 ==============
 
 Run V1 held the hand-off views of both levels to their routed layouts with
-``make view-checks HANDOFF_DIR=...``. The top's abstract, timing views and SPEF came
+``make view-checks HANDOFF_DIR=...`` and the checks of commit 4bfd7d3. The top's abstract, timing views and SPEF came
 from ``make handoff`` at commit 5aca40e, built from a clean tree. The slice's views
 and both levels' routed databases and DEFs were the final ones in ``build/``, which
 the run read and did not rebuild. Both levels passed every check at SS, TT and FF, and
-every bad-input case failed as it must. The whole target took 2 min 26 s with four
+every bad-input case failed as it must. The whole target took 3 min 4 s with four
 threads.
 
 Abstracts
