@@ -14,9 +14,9 @@ include tools/pnr_top.mk
 include flow/flow.mk
 include flow/flow_top.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/sims.mk
 include scripts/flat.mk
-include scripts/views.mk
 
 .PHONY: help ci model signoff-function signoff-early signoff final-checks top-bumps
 
@@ -30,9 +30,9 @@ help:
 	@echo "make top-place       top floorplan, grid and placement"
 	@echo "make signoff-early   constraint and tap checks of both levels"
 	@echo "make flat-timing     timing of the top with every slice linked flat"
+	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
-	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
 
 # Run the continuous-integration steps
 ci:

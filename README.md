@@ -84,8 +84,8 @@ ends with a line `N passed, N failed`.
 | `make synth` | synthesis of both levels |
 | `make slice-final`, `make top-gds` | each level from synthesis to GDS and views, stage by stage |
 | `make signoff` | both levels rebuilt to GDS, signed off (slice first), then `make final-checks` |
-| `make final-checks` | flat timing, isolation audit, SLVT share, reset check, power-cycle and scan shift simulations, floorplan rules, on the final netlists |
 | `make view-checks` | the abstract and timing views of both levels held to their routed layouts at every corner, with bad-input cases |
+| `make final-checks` | flat timing, isolation audit, SLVT share, reset check, power-cycle and scan shift simulations, floorplan rules, on the final netlists |
 
 The hand-off views are built under `build/`: GDS (`flow_*/final.gds`), the
 slice's LEF and Liberty per corner (`flow_slice/lmu_slice.lef`,
