@@ -90,16 +90,30 @@ def main():
             rows = list(csv.DictReader(handle))
     except OSError as error:
         fail(f"timing not read: {error}")
+    ports = {row["port"]: row["transition"] for row in rows if row["quantity"] == "port"}
+    rows = [row for row in rows if row["quantity"] != "port"]
     measured = [row for row in rows if row["value"]]
     unchecked = [row for row in rows if not row["value"]]
     if not measured:
         fail(f"no port timing in {args.timing}")
     print(f"view-timing: {len(measured)} figures of the routed level from {args.timing}")
 
+    # The view must hold every port of the layout, in the same direction, and no other pin
+    problems = []
+    if not ports:
+        fail(f"no port list in {args.timing}")
+    for name in sorted(set(ports) - set(view.pins)):
+        problems.append(f"{name} is a port of the layout but not a pin of the view")
+    for name in sorted(set(view.pins) - set(ports)):
+        problems.append(f"{name} is a pin of the view but not a port of the layout")
+    for name in sorted(set(ports) & set(view.pins)):
+        if view.pins[name].attr("direction") != ports[name]:
+            problems.append(f"{name} is {ports[name]} in the layout and {view.pins[name].attr('direction')} in the view")
+    print(f"view-timing: {len(ports)} ports of the layout, {len(view.pins)} pins in the view")
+
     # Compare each figure with the view's arc at the same transitions and load
     results = []
     seen = set()
-    problems = []
     for row in measured:
         port, clock_port, quantity = row["port"], row["clock_port"], row["quantity"]
         if port not in view.pins:
@@ -183,7 +197,7 @@ def main():
     for problem in problems[:20]:
         print(f"view-timing: VIOLATION {problem}")
     if off or problems:
-        print(f"view-timing: FAIL {args.view}: {len(off)} of {len(results)} arcs off, {len(problems)} arcs unmatched")
+        print(f"view-timing: FAIL {args.view}: {len(off)} of {len(results)} arcs off, {len(problems)} other differences")
         sys.exit(1)
     print(f"view-timing: PASS {args.view}: {len(results)} arcs within tolerance")
 

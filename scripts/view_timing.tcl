@@ -118,6 +118,11 @@ proc record {fields} {
   puts $::out [join $fields ","]
 }
 
+# List every port with its direction, for the view's pin list
+foreach port [concat [all_inputs] [all_outputs]] {
+  record [list "" "" "" "" "" [get_full_name $port] "" "" port [get_property $port direction] "" "" ""]
+}
+
 proc ps {seconds} {
   format %.4f [expr {$seconds * 1e12}]
 }

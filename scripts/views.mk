@@ -140,7 +140,8 @@ check-views-small:
 	@$(PYTHON) tests/cases/view_bad.py truncated $(SMALL).lib q $(view_dir)/bad/truncated.lib
 	@head -1 $(SMALL)_slow.csv > $(view_dir)/bad/empty.csv
 	@awk -F, -v OFS=, 'NR > 1 && $$11 != "" { $$11 = sprintf("%.4f", $$11 * 0.6) } { print }' $(SMALL)_slow.csv > $(view_dir)/bad/fast.csv
-	@{ awk -F, '$$6 != "q"' $(SMALL)_slow.csv; echo "ideal,0,0,2,off,q,,,none,,,,q"; } > $(view_dir)/bad/untimed.csv
+	@{ awk -F, '$$6 != "q" || $$9 == "port"' $(SMALL)_slow.csv; echo "ideal,0,0,2,off,q,,,none,,,,q"; } > $(view_dir)/bad/untimed.csv
+	@{ cat $(SMALL)_slow.csv; echo ",,,,,z,,,port,input,,,"; } > $(view_dir)/bad/extra_port.csv
 	$(call view_expect_failure,lef_moved,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/moved.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,d[0] on M)
 	$(call view_expect_failure,lef_relayered,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/relayered.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,q is on)
 	$(call view_expect_failure,lef_dropped,$(PYTHON) scripts/check_view_lef.py $(view_dir)/bad/dropped.lef $(SMALL).def --cell view_small --supply-layers M8$(comma)M9,d[1] is in the DEF but not in the abstract)
@@ -151,4 +152,5 @@ check-views-small:
 	$(call view_expect_failure,timing_empty,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(view_dir)/bad/empty.csv --cell view_small,no port timing)
 	$(call view_expect_failure,timing_interface,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(SMALL)_slow.csv --cell view_small --interfaces d$(comma)q$(comma)z,no arc of interface z)
 	$(call view_expect_failure,timing_untimed,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(view_dir)/bad/untimed.csv --cell view_small,q has a view arc)
+	$(call view_expect_failure,timing_extra_port,$(PYTHON) scripts/check_view_timing.py $(SMALL).lib $(view_dir)/bad/extra_port.csv --cell view_small,z is a port of the layout but not a pin of the view)
 	@echo "check-views-small: every bad input failed as expected"
