@@ -218,8 +218,9 @@ an interface without compared arcs.
        is on one side only.
    * - Timing view
      - ``make check-view-timing VIEW_LEVEL=lmu_top VIEW_CORNER=slow``
-     - Every compared arc is within 5 ps of a timing run of the routed level at the
-       same corner.
+     - The view holds exactly the level's ports, in the same directions, and every
+       compared arc is within 5 ps of a timing run of the routed level at the same
+       corner.
    * - Both, every corner
      - ``make check-views VIEW_LEVEL=lmu_top``
      - Both checks pass at SS, TT and FF.
@@ -294,3 +295,5 @@ passes the real abstract and FF view first and then breaks copies of them, and
      - no figures, or the interface named
    * - A view arc on a port that the layout does not time (small block only)
      - the arc named
+   * - A layout port that the view lacks (small block only)
+     - the port named
