@@ -236,16 +236,16 @@ driving cell, and the SPEF that was written with the view. It fails if a driven 
 no parasitics. It samples every scalar port and about seven bits of each bus, the two
 ends and even steps between, and it measures these figures:
 
-- setup and hold at each sampled input, as the margin that the view gives at the
+- Setup and hold at each sampled input, as the margin that the view gives at the
   clock port (data delay less clock insertion plus the register's own check, the other
   way round for hold), with the constraints' derates as the view keeps them.
-- the latest and earliest arrival at each sampled output after the clock edge, with
+- The latest and earliest arrival at each sampled output after the clock edge, with
   derates unset, because a parent derates a block's delay arcs as its own.
-- the earliest and latest clock insertion at any register, a block's own insertion
+- The earliest and latest clock insertion at any register, a block's own insertion
   included.
 
-Every interface of the Tolosa-LMU interface needs setup and hold compared at one of
-its inputs at least, and both arrivals at one of its outputs. At the top these are the
+Each group of ports in the Tolosa-LMU interface needs setup and hold compared at one
+of its inputs at least, and both arrivals at one of its outputs. At the top these are the
 ports ``req_``, ``rsp_``, ``l2_req``, ``l2_fill``, ``l2_credit``, ``nbr_in``,
 ``nbr_out``, ``csr_``, ``scan_in`` and ``scan_out``. At the slice they are ``acc_``,
 ``rsp_``, ``miss_``, ``wb_``, ``fill_``, ``flush_``, ``bist_``, ``idle``, ``rst_n``
@@ -291,8 +291,10 @@ passes the real abstract and FF view first and then breaks copies of them, and
      - not read
    * - A SPEF cut to its first 1,000 nets, or missing
      - driven nets without parasitics, or a missing input
-   * - No timing figures, or an interface with no compared arc (small block only)
-     - no figures, or the interface named
+   * - No timing figures
+     - no figures
+   * - An interface with no compared arc (small block only)
+     - the interface named
    * - A view arc on a port that the layout does not time (small block only)
      - the arc named
    * - A layout port that the view lacks (small block only)
