@@ -40,6 +40,7 @@ def arcs(view, pin_name, clock_port):
         elif timing.attr("related_pin") != clock_port:
             continue
         elif kind == "rising_edge":
+            # The view writer keeps the earliest arrival in a second clock arc marked by an sdf_cond
             quantity = "early" if timing.attr("sdf_cond") is not None else "late"
         else:
             quantity = {value: key for key, value in CHECK_TYPES.items()}.get(kind)
