@@ -2,11 +2,11 @@ View checks V1
 ==============
 
 Run V1 held the hand-off views of both levels to their routed layouts with
-``make view-checks HANDOFF_DIR=...`` and the checks of commit 4bfd7d3. The top's abstract, timing views and SPEF came
+``make view-checks HANDOFF_DIR=...`` and the checks of commit eb2c734. The top's abstract, timing views and SPEF came
 from ``make handoff`` at commit 5aca40e, built from a clean tree. The slice's views
 and both levels' routed databases and DEFs were the final ones in ``build/``, which
 the run read and did not rebuild. Both levels passed every check at SS, TT and FF, and
-every bad-input case failed as it must. The whole target took 3 min 4 s with four
+every bad-input case failed as it must. The whole target took 2 min 55 s with four
 threads.
 
 Abstracts
@@ -27,8 +27,9 @@ and the check does not compare.
 Timing views
 ------------
 
-The slice's runs sampled 58 inputs and 68 outputs, and the top's 91 inputs and 70
-outputs. Each figure was taken at ideal transitions with 2 fF, and with 20 ps on the
+Each level's views hold exactly its ports in the same directions, 1,663 for the slice
+and 3,141 for the top. The slice's runs sampled 58 inputs and 68 outputs, and the
+top's 91 inputs and 70 outputs. Each figure was taken at ideal transitions with 2 fF, and with 20 ps on the
 clocks, 40 ps on the data inputs and 10 fF. The table gives the largest difference,
 view less layout, of each quantity over both conditions, in ps. A positive setup or
 hold difference and a positive latest arrival are on the safe side, as is a negative
