@@ -49,7 +49,8 @@ view_timing_run = VIEW_KIT_CORNER=$(call view_kit_corner,$(1)) VIEW_DB=$(call vi
   VIEW_SPEF=$(2) VIEW_EXTRA_LIBS="$(call view_file,extra,$(1))" VIEW_OUT=$(3) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FOR_VIEWS=1 $(PNR) scripts/view_timing.tcl
 
-# Time the routed level at one corner, then hold its view to that timing
+# Time the routed level at one corner, then hold its view to that timing within 5 ps, since
+# the view's own table model parts from the timer by up to 4 ps and a wrong corner by far more
 VIEW_CORNER ?= slow
 check-view-timing:
 	@mkdir -p $(view_dir)
