@@ -219,7 +219,7 @@ proc measure_insertion {condition} {
   return $count
 }
 
-# Measure at the views' lowest corner of the tables, and again inside them. Check arcs
+# Measure at the lowest point of the views' tables, and again inside them. Check arcs
 # carry the constraints' derates, while delay arcs leave derating to the parent, so
 # outputs are measured with derates unset.
 set conditions {ideal {0 0 2} inside {20 40 10}}
