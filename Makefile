@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/flow_top.mk
 include scripts/checks.mk
 include scripts/integration.mk
+include scripts/views.mk
 include scripts/sims.mk
 include scripts/flat.mk
 include flow/handoff.mk
@@ -33,6 +34,7 @@ help:
 	@echo "make flat-timing     timing of the top with every slice linked flat"
 	@echo "make clock-latency   clock insertion delay of the routed top at SS, TT and FF"
 	@echo "make pin-table       pin table of the integration notes from the routed top"
+	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
 	@echo "make handoff         views of both levels for chip integration, with their manifest"

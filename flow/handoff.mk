@@ -16,7 +16,7 @@ HANDOFF_FILES = \
   $(addprefix $(HANDOFF_DIR)/netlist/,lmu_top.v lmu_slice.v lmu_top.pg.v lmu_slice.pg.v) \
   $(foreach level,lmu_top lmu_slice,$(foreach kind,func shift ports,$(HANDOFF_DIR)/constraints/$(level).$(kind).sdc)) \
   $(addprefix $(HANDOFF_DIR)/upf/,lmu_top.upf lmu_slice.upf) \
-  $(addprefix $(HANDOFF_DIR)/reports/,isolation_audit.txt power_cycle.txt bist.txt)
+  $(addprefix $(HANDOFF_DIR)/reports/,isolation_audit.txt power_cycle.txt bist.txt view_checks.txt)
 
 .PHONY: handoff
 
@@ -162,6 +162,12 @@ handoff_bist = $(PYTHON) scripts/handoff_summary.py bist \
 
 $(HANDOFF_DIR)/reports/bist.txt: $(TOP_FLOW_DIR)/final.odb $(SLICE_FLOW_DIR)/final.odb scripts/handoff_summary.py $(HANDOFF_SOURCE)
 	$(call handoff_step,$(handoff_bist))
+
+# Abstracts and timing views of both levels against their routed layouts, with their bad inputs
+$(HANDOFF_DIR)/reports/view_checks.txt: $(HANDOFF_DIR)/lef/lmu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/lmu_top_$(corner).lib) \
+  scripts/views.mk scripts/check_view_lef.py scripts/check_view_timing.py scripts/view_timing.tcl $(HANDOFF_SOURCE)
+	$(call handoff_step,$(MAKE) -s view-checks HANDOFF_DIR=$(HANDOFF_DIR) > $@ 2>&1 || { tail -30 $@; exit 1; })
+	@grep "^view-checks:" $@
 
 # List every file with what it is, its command, size and checksum
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) scripts/handoff_manifest.py

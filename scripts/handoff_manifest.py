@@ -55,6 +55,8 @@ WHAT = [
     ("reports/power_cycle.txt", "Summary of the power-cycle simulation on the routed netlists."),
     ("reports/bist.txt", "Summary of memory BIST on the final netlists, from sign-off's gate-level runs, with a "
      "check that sign-off read the same routed layout."),
+    ("reports/view_checks.txt", "Checks of both levels' abstracts against their routed DEFs and of their timing "
+     "views against one-corner timing of the routed layouts (within 5 ps), with the bad inputs that must fail."),
     ("reports/gds_*.txt", "Check of the GDS: top cell, and each slice and SRAM placed with its geometry."),
     ("reports/abstract_*.txt", "Check of the abstract: pins by edge and layer against the netlist's ports, supply "
      "pins and obstructions."),
