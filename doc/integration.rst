@@ -426,6 +426,9 @@ SHA-256. The corners are named ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF)
    * - ``reports/power_cycle.txt``, ``reports/bist.txt``
      - Summaries of the power-cycle simulation on the routed netlists and of memory BIST
        in sign-off's gate-level runs on the final netlists.
+   * - ``reports/view_checks.txt``
+     - The abstracts and timing views of both levels held to their routed layouts
+       (``make view-checks``, described below), with the bad inputs that must fail.
    * - ``reports/gds_LEVEL.txt``, ``reports/abstract_LEVEL.txt``
      - Checks of each GDS for its slices and SRAMs, and of each abstract against its
        netlist and layout.
