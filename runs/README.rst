@@ -298,3 +298,135 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release.rst
+   * - M3
+     - top
+     - not recorded
+     - sign-off --only bench, coverage, mutants with an extra bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+   * - V1
+     - both
+     - 5aca40e
+     - view checks of both levels' abstracts and timing views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - view_checks.rst
+   * - S10
+     - slice
+     - 237bced
+     - clean run C2, whole sign-off, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release_1_0.rst
+   * - T12
+     - top
+     - 237bced
+     - clean run C2, whole sign-off, PASS
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_0.rst
+   * - F4
+     - both
+     - 237bced
+     - clean run C2, flat timing on sign-off data
+     - +47.0
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - release_1_0.rst
+   * - S11
+     - slice
+     - f5f17c7
+     - release 1.0, whole sign-off with --release, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release_1_0.rst
+   * - T13
+     - top
+     - f5f17c7
+     - whole sign-off with --release, failed levels and record (started with the slice's run)
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_0.rst
+   * - T14
+     - top
+     - f5f17c7
+     - release 1.0, whole sign-off with --release, PASS
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_0.rst
+   * - F5
+     - both
+     - f5f17c7
+     - release 1.0, final checks with flat timing
+     - +47.0
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - release_1_0.rst
+   * - H1
+     - both
+     - f5f17c7
+     - release 1.0, make handoff with the view checks (V2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_0.rst
+   * - D2
+     - top
+     - f5f17c7
+     - release GDS, sign-off --only drc --seed 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - release_1_0.rst
+   * - D3
+     - top
+     - f5f17c7
+     - release GDS, sign-off --only drc --seed 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - release_1_0.rst

@@ -185,8 +185,8 @@ passed, and failed as expected with ``+open_clamp`` (342 failures) and with
 ``+no_power_up_reset`` (write-backs of half-lines that no store has written).
 
 Command: ``signoff run signoff/lmu_top.toml --only bench,coverage,mutants --out
-build/signoff_xbench`` on commit eedad13 with the trial wrapper and entry (6 min
-23 s).
+build/signoff_xbench`` on commit eedad13 with the trial wrapper and entry, which
+were not committed (6 min 23 s).
 
 ::
 
