@@ -66,8 +66,9 @@ top-bumps: $(TOP_FLOW_DIR)/pdn.odb
 # Rebuild both levels to GDS and sign each off, the slice first, then run the project's own checks
 # on the final netlists. Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_LOCK ?= /tmp/lmu_signoff.lock
-FINAL_TOP = build/flow_top/final
-FINAL_SLICE = build/flow_slice/final
+FINAL_TOP ?= build/flow_top/final
+FINAL_SLICE ?= build/flow_slice/final
+FINAL_TOP_RUN ?= lmu_top
 
 signoff:
 	@failed=""; \
@@ -84,7 +85,7 @@ signoff:
 final-checks:
 	@failed=""; \
 	check() { echo "final-checks: $$3"; "$$@" || failed="$$failed $$3"; }; \
-	check $(MAKE) -s flat-timing; \
+	check $(MAKE) -s flat-timing FLAT_TOP_RUN=$(FINAL_TOP_RUN); \
 	check $(MAKE) -s check-isolation NETLIST=$(FINAL_TOP).v; \
 	check $(MAKE) -s check-vt-unit TOP_NETLIST=$(FINAL_TOP).v SLICE_NETLIST=$(FINAL_SLICE).v; \
 	check $(MAKE) -s reset-xcheck-netlist XCHECK_TOP_NETLIST=$(FINAL_TOP).v XCHECK_SLICE_DESIGN=$(FINAL_SLICE).v; \

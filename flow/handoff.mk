@@ -6,6 +6,11 @@ HANDOFF_SOURCE = $(HANDOFF_DIR)/source.txt
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_STREAM ?= klayout -zz -r
 HANDOFF_SIGNOFF_DIR ?= build/signoff
+
+# The top's final database and the sign-off run that judged it
+HANDOFF_TOP_DIR ?= $(TOP_FLOW_DIR)
+HANDOFF_TOP_RUN ?= lmu_top
+handoff_top_env = $(top_env) TOP_OUT_DIR=$(abspath $(HANDOFF_TOP_DIR))
 PYTHON ?= python3
 
 HANDOFF_FILES = \
@@ -46,8 +51,8 @@ $(HANDOFF_SOURCE): FORCE
 handoff_gds_check = GDS_FILE=$@ GDS_TOP=$(1) GDS_CELLS="$(2)" $(HANDOFF_STREAM) scripts/check_gds.py \
   > $(HANDOFF_DIR)/reports/gds_$(1).txt 2>&1 || { cat $(HANDOFF_DIR)/reports/gds_$(1).txt; exit 1; }
 
-$(HANDOFF_DIR)/gds/lmu_top.gds: $(TOP_FLOW_DIR)/final.gds scripts/check_gds.py $(HANDOFF_SOURCE)
-	$(call handoff_step,cp $(TOP_FLOW_DIR)/final.gds $@)
+$(HANDOFF_DIR)/gds/lmu_top.gds: $(HANDOFF_TOP_DIR)/final.gds scripts/check_gds.py $(HANDOFF_SOURCE)
+	$(call handoff_step,cp $(HANDOFF_TOP_DIR)/final.gds $@)
 	@mkdir -p $(HANDOFF_DIR)/reports
 	$(call handoff_record,$(HANDOFF_DIR)/reports/gds_lmu_top.txt,$(call handoff_gds_check,lmu_top,lmu_slice:8 fakeram7_128x64:64))
 	$(call handoff_gds_check,lmu_top,lmu_slice:8 fakeram7_128x64:64)
@@ -64,18 +69,18 @@ $(HANDOFF_DIR)/gds/lmu_slice.gds: $(SLICE_FLOW_DIR)/final.gds scripts/check_gds.
 handoff_abstract_check = $(PYTHON) scripts/check_abstract.py $@ --macro $(1) --netlist $(2) $(3) \
   > $(HANDOFF_DIR)/reports/abstract_$(1).txt || { cat $(HANDOFF_DIR)/reports/abstract_$(1).txt; exit 1; }
 HANDOFF_TOP_ABSTRACT_RULES = --supply VDD VDD_SW VSS --supply-layers M8 M9 --obs-layers M1 M2 M3 M4 M5 M6 M7 \
-  --free-layers M8 M9 --def $(TOP_FLOW_DIR)/final.def
+  --free-layers M8 M9 --def $(HANDOFF_TOP_DIR)/final.def
 HANDOFF_SLICE_ABSTRACT_RULES = --supply VDD_SW VSS --supply-layers M6 --obs-layers M1 M2 M3 M4 M5 M6
 
-$(HANDOFF_DIR)/lef/lmu_top.lef: $(TOP_FLOW_DIR)/final.odb flow/top/abstract.tcl flow/top/settings.tcl scripts/check_abstract.py \
+$(HANDOFF_DIR)/lef/lmu_top.lef: $(HANDOFF_TOP_DIR)/final.odb flow/top/abstract.tcl flow/top/settings.tcl scripts/check_abstract.py \
   $(HANDOFF_SOURCE)
 	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports
-	$(call handoff_record,$(HANDOFF_DIR)/logs/abstract_lmu_top.log,$(top_env) VIEW_LEF=$(abspath $@) $(PNR_TOP) flow/top/abstract.tcl)
-	$(call handoff_step,$(top_env) VIEW_LEF=$(abspath $@) $(PNR_TOP) flow/top/abstract.tcl \
+	$(call handoff_record,$(HANDOFF_DIR)/logs/abstract_lmu_top.log,$(handoff_top_env) VIEW_LEF=$(abspath $@) $(PNR_TOP) flow/top/abstract.tcl)
+	$(call handoff_step,$(handoff_top_env) VIEW_LEF=$(abspath $@) $(PNR_TOP) flow/top/abstract.tcl \
 	  > $(HANDOFF_DIR)/logs/abstract_lmu_top.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/abstract_lmu_top.log; exit 1; })
 	@grep "^abstract:" $(HANDOFF_DIR)/logs/abstract_lmu_top.log
-	$(call handoff_record,$(HANDOFF_DIR)/reports/abstract_lmu_top.txt,$(call handoff_abstract_check,lmu_top,$(TOP_FLOW_DIR)/final.v,$(HANDOFF_TOP_ABSTRACT_RULES)))
-	$(call handoff_abstract_check,lmu_top,$(TOP_FLOW_DIR)/final.v,$(HANDOFF_TOP_ABSTRACT_RULES))
+	$(call handoff_record,$(HANDOFF_DIR)/reports/abstract_lmu_top.txt,$(call handoff_abstract_check,lmu_top,$(HANDOFF_TOP_DIR)/final.v,$(HANDOFF_TOP_ABSTRACT_RULES)))
+	$(call handoff_abstract_check,lmu_top,$(HANDOFF_TOP_DIR)/final.v,$(HANDOFF_TOP_ABSTRACT_RULES))
 	@grep -v "^  " $(HANDOFF_DIR)/reports/abstract_lmu_top.txt
 
 $(HANDOFF_DIR)/lef/lmu_slice.lef: $(SLICE_FLOW_DIR)/lmu_slice.lef $(SLICE_FLOW_DIR)/final.odb scripts/check_abstract.py $(HANDOFF_SOURCE)
@@ -89,10 +94,10 @@ $(HANDOFF_DIR)/lef/lmu_slice.lef: $(SLICE_FLOW_DIR)/lmu_slice.lef $(SLICE_FLOW_D
 # which the view would otherwise count into every arc from the clock port.
 handoff_top_view_files = $(HANDOFF_DIR)/lib/lmu_top_$(1).lib $(HANDOFF_DIR)/spef/lmu_top_$(1).spef \
   $(HANDOFF_DIR)/logs/views_lmu_top_$(1).log
-handoff_top_view = $(top_env) SDC_FOR_VIEWS=1 VIEW_CORNER=$(1) VIEW_LIB=$(abspath $(HANDOFF_DIR))/lib/lmu_top_$(1).lib \
+handoff_top_view = $(handoff_top_env) SDC_FOR_VIEWS=1 VIEW_CORNER=$(1) VIEW_LIB=$(abspath $(HANDOFF_DIR))/lib/lmu_top_$(1).lib \
   VIEW_SPEF=$(abspath $(HANDOFF_DIR))/spef/lmu_top_$(1).spef $(PNR_TOP) flow/top/views.tcl
 
-$(HANDOFF_DIR)/lib/lmu_top_%.lib $(HANDOFF_DIR)/spef/lmu_top_%.spef: $(TOP_FLOW_DIR)/final.odb $(SLICE_VIEW_DIR)lmu_slice_%.lib \
+$(HANDOFF_DIR)/lib/lmu_top_%.lib $(HANDOFF_DIR)/spef/lmu_top_%.spef: $(HANDOFF_TOP_DIR)/final.odb $(SLICE_VIEW_DIR)lmu_slice_%.lib \
   flow/top/views.tcl flow/top/settings.tcl $(TOP_SDC_FILES) $(HANDOFF_SOURCE)
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/logs
 	$(call handoff_record,$(call handoff_top_view_files,$*),$(call handoff_top_view,$*))
@@ -111,14 +116,14 @@ $(HANDOFF_DIR)/spef/lmu_slice_%.spef: $(SLICE_FLOW_DIR)/lmu_slice_%.lib $(HANDOF
 # Routed netlists, and the same with supply pins from each routed database
 handoff_supply_netlist = NETLIST_DB=$(1) NETLIST_OUT=$@ $(2) flow/handoff/supply_netlist.tcl
 
-$(HANDOFF_DIR)/netlist/lmu_top.v: $(TOP_FLOW_DIR)/final.odb $(HANDOFF_SOURCE)
-	$(call handoff_step,cp $(TOP_FLOW_DIR)/final.v $@)
+$(HANDOFF_DIR)/netlist/lmu_top.v: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_SOURCE)
+	$(call handoff_step,cp $(HANDOFF_TOP_DIR)/final.v $@)
 
 $(HANDOFF_DIR)/netlist/lmu_slice.v: $(SLICE_FLOW_DIR)/final.odb $(HANDOFF_SOURCE)
 	$(call handoff_step,cp $(SLICE_FLOW_DIR)/final.v $@)
 
-$(HANDOFF_DIR)/netlist/lmu_top.pg.v: $(TOP_FLOW_DIR)/final.odb flow/handoff/supply_netlist.tcl $(HANDOFF_SOURCE)
-	$(call handoff_step,$(call handoff_supply_netlist,$(TOP_FLOW_DIR)/final.odb,$(PNR_TOP)))
+$(HANDOFF_DIR)/netlist/lmu_top.pg.v: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/supply_netlist.tcl $(HANDOFF_SOURCE)
+	$(call handoff_step,$(call handoff_supply_netlist,$(HANDOFF_TOP_DIR)/final.odb,$(PNR_TOP)))
 
 $(HANDOFF_DIR)/netlist/lmu_slice.pg.v: $(SLICE_FLOW_DIR)/final.odb flow/handoff/supply_netlist.tcl $(HANDOFF_SOURCE)
 	$(call handoff_step,$(call handoff_supply_netlist,$(SLICE_FLOW_DIR)/final.odb,$(PNR)))
@@ -131,11 +136,11 @@ $(HANDOFF_DIR)/upf/%.upf: upf/%.upf $(HANDOFF_SOURCE)
 	$(call handoff_step,cp upf/$*.upf $@)
 
 # Isolation audit of the routed top, with its table of nets
-handoff_isolation = $(PYTHON) scripts/check_isolation.py $(TOP_FLOW_DIR)/final.v --kit-lef \
+handoff_isolation = $(PYTHON) scripts/check_isolation.py $(HANDOFF_TOP_DIR)/final.v --kit-lef \
   --slice-interface $(CHECKS_DIR)/netlist/lmu_slice_ports.v --enable-source '$(ISOLATION_SOURCE)' \
   --table $(HANDOFF_DIR)/reports/isolation_nets.txt
 
-$(HANDOFF_DIR)/reports/isolation_audit.txt: $(TOP_FLOW_DIR)/final.odb $(CHECKS_DIR)/netlist/lmu_slice_ports.v \
+$(HANDOFF_DIR)/reports/isolation_audit.txt: $(HANDOFF_TOP_DIR)/final.odb $(CHECKS_DIR)/netlist/lmu_slice_ports.v \
   scripts/check_isolation.py $(HANDOFF_SOURCE)
 	$(call handoff_record,$(HANDOFF_DIR)/reports/isolation_nets.txt,$(handoff_isolation))
 	$(call handoff_step,$(handoff_isolation) > $@ || { cat $@; exit 1; })
@@ -146,9 +151,9 @@ $(HANDOFF_DIR)/reports/isolation_audit.txt: $(TOP_FLOW_DIR)/final.odb $(CHECKS_D
 HANDOFF_POWER_CYCLE_FILES = $(addprefix $(HANDOFF_DIR)/sims/,power_cycle/netlist.log power_cycle/clamp_checks.svh \
   models/asap7_cells.v)
 handoff_power_cycle = $(MAKE) -s power-cycle-netlist SIMS_DIR=$(HANDOFF_DIR)/sims \
-  SIMS_TOP_NETLIST=$(TOP_FLOW_DIR)/final.v SIMS_SLICE_NETLIST=$(SLICE_FLOW_DIR)/final.v
+  SIMS_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v SIMS_SLICE_NETLIST=$(SLICE_FLOW_DIR)/final.v
 
-$(HANDOFF_DIR)/reports/power_cycle.txt: $(TOP_FLOW_DIR)/final.odb $(SLICE_FLOW_DIR)/final.odb tests/power_cycle_top.sv \
+$(HANDOFF_DIR)/reports/power_cycle.txt: $(HANDOFF_TOP_DIR)/final.odb $(SLICE_FLOW_DIR)/final.odb tests/power_cycle_top.sv \
   scripts/handoff_summary.py $(HANDOFF_SOURCE)
 	@mkdir -p $(HANDOFF_DIR)/reports
 	$(call handoff_record,$(HANDOFF_POWER_CYCLE_FILES),$(handoff_power_cycle))
@@ -158,17 +163,18 @@ $(HANDOFF_DIR)/reports/power_cycle.txt: $(TOP_FLOW_DIR)/final.odb $(SLICE_FLOW_D
 # Memory BIST on the final netlists, as sign-off's gate-level runs of both levels printed it
 handoff_bist = $(PYTHON) scripts/handoff_summary.py bist \
   --level lmu_slice=$(HANDOFF_SIGNOFF_DIR)/lmu_slice=$(SLICE_FLOW_DIR)/final.def \
-  --level lmu_top=$(HANDOFF_SIGNOFF_DIR)/lmu_top=$(TOP_FLOW_DIR)/final.def --out $@
+  --level lmu_top=$(HANDOFF_SIGNOFF_DIR)/$(HANDOFF_TOP_RUN)=$(HANDOFF_TOP_DIR)/final.def --out $@
 
-$(HANDOFF_DIR)/reports/bist.txt: $(TOP_FLOW_DIR)/final.odb $(SLICE_FLOW_DIR)/final.odb scripts/handoff_summary.py $(HANDOFF_SOURCE)
+$(HANDOFF_DIR)/reports/bist.txt: $(HANDOFF_TOP_DIR)/final.odb $(SLICE_FLOW_DIR)/final.odb scripts/handoff_summary.py $(HANDOFF_SOURCE)
 	$(call handoff_step,$(handoff_bist))
 
 # Abstracts and timing views of both levels against their routed layouts, with their bad inputs
 $(HANDOFF_DIR)/reports/view_checks.txt: $(HANDOFF_DIR)/lef/lmu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/lmu_top_$(corner).lib) \
   scripts/views.mk scripts/check_view_lef.py scripts/check_view_timing.py scripts/view_timing.tcl $(HANDOFF_SOURCE)
-	$(call handoff_step,$(MAKE) -s view-checks HANDOFF_DIR=$(HANDOFF_DIR) > $@ 2>&1 || { tail -30 $@; exit 1; })
+	$(call handoff_step,$(MAKE) -s view-checks HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) > $@ 2>&1 || { tail -30 $@; exit 1; })
 	@grep "^view-checks:" $@
 
 # List every file with what it is, its command, size and checksum
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) --out $@ | tail -1
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) \
+	  --top-db $(HANDOFF_TOP_DIR) --slice-db $(SLICE_FLOW_DIR) --out $@ | tail -1

@@ -9,6 +9,7 @@ FLAT_DATA ?= signoff
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF TT
 FLAT_SIGNOFF_DIR ?= build/signoff
+FLAT_TOP_RUN ?= lmu_top
 FLAT_SLICE_LEF ?= build/flow_slice/lmu_slice.lef
 FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_DATA)
 
@@ -16,9 +17,9 @@ FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_DATA)
 # A routed or placed run takes the layout flows' DEFs and derives netlists and parasitics from them.
 ifeq ($(FLAT_DATA),signoff)
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF_DIR)/lmu_slice/layout/final.v
-FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_DIR)/lmu_top/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP_RUN)/layout/final.v
 FLAT_SLICE_SPEF ?= $(FLAT_SIGNOFF_DIR)/lmu_slice/parasitics/%.spef
-FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_DIR)/lmu_top/parasitics/%.spef
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP_RUN)/parasitics/%.spef
 FLAT_CLOCKS ?= propagated
 FLAT_INPUTS =
 else

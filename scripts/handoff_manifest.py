@@ -89,6 +89,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--records", required=True, help="folder of the recorded commands")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-db", default="build/flow_top", help="folder of the top's final database")
+    parser.add_argument("--slice-db", default="build/flow_slice", help="folder of the slice's final database")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.folder, "source.txt"), encoding="utf-8") as handle:
@@ -128,8 +130,8 @@ def main():
         "============================",
         "",
         f"Every file below was made by ``make handoff`` from commit {commit}, with the working tree {tree}. "
-        "The views come from the final databases of both levels (``build/flow_top/final.*`` and "
-        "``build/flow_slice/final.*``). Sizes are in bytes.",
+        f"The views come from the final databases of both levels (``{arguments.top_db}/final.*`` and "
+        f"``{arguments.slice_db}/final.*``). Sizes are in bytes.",
         "",
         ".. list-table::",
         "   :header-rows: 1",

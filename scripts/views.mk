@@ -5,6 +5,7 @@ VIEW_LEVELS ?= lmu_slice lmu_top
 VIEW_CORNERS = slow typical fast
 VIEWCHECK_DIR = build/viewcheck
 HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP_DIR ?= build/flow_top
 PYTHON ?= python3
 
 # Files of each level, with CORNER standing for the corner's name
@@ -23,8 +24,8 @@ view_relayer_lmu_slice = acc_credit
 view_drop_lmu_slice = rsp_valid
 
 view_lef_lmu_top = $(HANDOFF_DIR)/lef/lmu_top.lef
-view_def_lmu_top = build/flow_top/final.def
-view_db_lmu_top = build/flow_top/final.odb
+view_def_lmu_top = $(HANDOFF_TOP_DIR)/final.def
+view_db_lmu_top = $(HANDOFF_TOP_DIR)/final.odb
 view_sdc_lmu_top = constraints/lmu_top.func.sdc
 view_lib_lmu_top = $(HANDOFF_DIR)/lib/lmu_top_CORNER.lib
 view_spef_lmu_top = $(HANDOFF_DIR)/spef/lmu_top_CORNER.spef
