@@ -124,5 +124,26 @@ foreach net_name {VDD VSS} {
   if {[file exists $out_dir/$net_name.errors] && [file size $out_dir/$net_name.errors] > 0} {
     fail "$net_name grid is not connected"
   }
+
+  # Name the worst cell of the net, leaving out end caps, taps and fillers
+  set stream [open $out_dir/$net_name.voltage.csv]
+  gets $stream
+  set worst ""
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] inst_name terminal layer x y volts
+    if {[regexp {^(PHY_EDGE|TAP|FILLER|DECAP)} $inst_name]} {
+      continue
+    }
+    set drop [expr {$net_name eq "VDD" ? $supply_volts - $volts : $volts}]
+    if {$worst eq "" || $drop > [lindex $worst 0]} {
+      set worst [list $drop $inst_name $x $y]
+    }
+  }
+  close $stream
+  if {$worst eq ""} {
+    fail "no voltages of $net_name"
+  }
+  lassign $worst drop inst_name x y
+  puts [format "grid: %s worst at %s (%s %s), %.2f mV" $net_name $inst_name $x $y [expr {$drop * 1e3}]]
 }
 puts "grid: PASS"
