@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/views.mk
 include scripts/sims.mk
+include scripts/power_states.mk
 include scripts/flat.mk
 include flow/handoff.mk
 
@@ -38,6 +39,8 @@ help:
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
 	@echo "make handoff         views of both levels for chip integration, with their manifest"
+	@echo "make power-states    power by power state on the routed netlists, with the static drop of the top"
+	@echo "make power-states-selftest  the power script against a dump that annotates too few pins"
 
 # Run the continuous-integration steps
 ci:
