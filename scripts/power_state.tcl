@@ -122,6 +122,10 @@ proc write_classes {name source window} {
   }
   puts $stream "$name\t$level\t$corner\t$source\t$window\tleakage\t$leakage"
   close $stream
+  if {$source eq "none"} {
+    puts [format "power: leakage %.4f mW" [expr {$leakage * 1e3}]]
+    return
+  }
   set sum [expr {$leakage + [tcl::mathop::+ {*}[dict values $totals]]}]
   puts [format "power: %s %.3f mW (leakage %.4f mW)" $name [expr {$sum * 1e3}] [expr {$leakage * 1e3}]]
 }

@@ -287,8 +287,10 @@ def main():
     for rail in ("VDD", "VDD_SW", "unit"):
         rows.append(["Unit" if rail == "unit" else rail] + [f"{leakage[corner][rail]:.3f}" for corner in CORNERS])
     lines += table("Leakage by corner with no activity read (mW)", ["Rail", "SS", "TT", "FF"], rows)
-    lines += ["Leakage is taken with the layout tool's default activity, so it differs slightly from the TT "
-              "leakage of each state. While the slices are off, VDD_SW leaks nothing.", ""]
+    lines += ["The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), so FF leaks "
+              "least. The kit has one SRAM Liberty, at TT, so the SRAMs' 1.03 mW a slice is the same at every "
+              "corner. Leakage is taken with the layout tool's default activity, so it differs slightly from the "
+              "TT leakage of each state. While the slices are off, VDD_SW leaks nothing.", ""]
 
     rows = [["Unit", f"{storm_unit:.1f}", f"{SIGNOFF_UNIT_MW:.1f}", percent(storm_unit, SIGNOFF_UNIT_MW)],
             ["Top (VDD)", f"{storm_top:.1f}", f"{SIGNOFF_TOP_MW:.1f}", percent(storm_top, SIGNOFF_TOP_MW)],
