@@ -259,7 +259,7 @@ def main():
         for rail in ("VDD", "VDD_SW", "unit"):
             figures = entry["rails"][rail]
             if key == "slices_off" and rail == "VDD_SW":
-                rows.append([entry["label"], rail] + ["0 (rail off)"] * len(CLASSES) + ["0"])
+                rows.append(["", rail] + ["0 (rail off)"] * len(CLASSES) + ["0"])
                 continue
             rows.append([entry["label"] if rail == "VDD" else "", "Unit" if rail == "unit" else rail] +
                         [f"{figures[name]:.2f}" for name, _ in CLASSES] + [f"{sum(figures.values()):.2f}"])
