@@ -430,3 +430,14 @@ marks a run made from scripts that were changed again before they were committed
      - 0
      - n/a
      - release_1_0.rst
+   * - P1
+     - both
+     - fc4e291
+     - power by state and the top's static drop on the release 1.0 databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_states.rst
