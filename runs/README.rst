@@ -441,3 +441,36 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - power_states.rst
+   * - S12
+     - slice
+     - 7e1704f
+     - base rebuild C3 from an empty build, whole sign-off, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release_1_1.rst
+   * - T15
+     - top
+     - 7e1704f
+     - base rebuild C3 from an empty build, whole sign-off, PASS
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst
+   * - F6
+     - both
+     - 7e1704f
+     - base rebuild C3, final checks with flat timing
+     - +47.0
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst

@@ -30,6 +30,13 @@ this run.
 Survivors and their fate
 ------------------------
 
+Sign-off numbers the mutants of each draw anew. The table gives the numbers of
+the clean run T15 (commit 7e1704f), whose notes read::
+
+   note: survivor 27 (all): rtl/lmu_iso_clamp.sv:13: g_slice[0].u_clamp.enable_n stuck at 1 at pin B of g_slice[3].u_clamp.g_bit[603].u_and
+   note: survivor 99 (control): rtl/lmu_sequencer.sv:159: u_distribute.rst_n inverted in 'if (!rst_n) begin', in the logic of u_sequencer.core_active
+   note: survivor 101 (control): rtl/lmu_sequencer.sv:262: the case match for 'STEP_POWER_OFF: begin' stuck at 0, in the logic of u_sequencer.slice_rst_n
+
 .. list-table::
    :header-rows: 1
    :widths: 6 20 30 44
@@ -48,7 +55,7 @@ Survivors and their fate
        Killed in the power-cycle simulation, which now checks every clamp
        output while the slices are off, on the RTL and on the synthesized
        netlist (6,712 gates). Sign-off still counts it as a survivor.
-   * - 100
+   * - 101 (100 in M1 and T14)
      - ``lmu_sequencer.sv:262``
      - ``STEP_POWER_OFF`` no longer puts the slices into reset, so they stay out
        of reset over the next power-up.
@@ -57,7 +64,7 @@ Survivors and their fate
        simulation, which now loses the slice state while the rail is off
        (``+no_power_up_reset``, on the RTL and the synthesized netlists). Sign-off
        still counts it as a survivor.
-   * - 103
+   * - 99 (103 in M1 and T14)
      - ``lmu_sequencer.sv:159``
      - ``core_active`` is held low whenever ``rst_n`` is released.
      - Equivalent at the ports in function. The register side already refuses
@@ -204,10 +211,12 @@ two-state changes were withdrawn, and the wrapper stays as it was.
 Open items
 ----------
 
-- Sign-off still counts mutants 27, 100 and 103 as survivors. Mutant 27 changes
-  no port even with the rail modelled. Mutant 100 needs a model of the rail,
+- Sign-off still counts mutants 27, 99 and 101 as survivors, the numbers of the
+  clean run T15 at commit 7e1704f, whose draw put them at the same places as
+  27, 103 and 100 of M1 and the release 1.0 run T14. Mutant 27 changes
+  no port even with the rail modelled. Mutant 101 needs a model of the rail,
   which a testbench that stays at the ports cannot hold, and an extra bench
-  cannot reach the slices in the flat mutated design (run M3). Mutant 103 has no
+  cannot reach the slices in the flat mutated design (run M3). Mutant 99 has no
   port difference that the specification fixes. The power-cycle simulation that
   kills them is not part of sign-off's count.
 - The simulation leaves ``clk``, ``scan_en``, the three grants, ``flush_req``
