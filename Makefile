@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include flow/flow.mk
 include flow/flow_top.mk
+include flow/flow_top_eco.mk
 include scripts/checks.mk
 include scripts/integration.mk
 include scripts/views.mk
@@ -35,6 +36,7 @@ help:
 	@echo "make clock-latency   clock insertion delay of the routed top at SS, TT and FF"
 	@echo "make pin-table       pin table of the integration notes from the routed top"
 	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
+	@echo "make top-eco-gds      power recovery ECO of the routed top, to GDS"
 	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make final-checks    the project's own checks on the final netlists"
 	@echo "make handoff         views of both levels for chip integration, with their manifest"

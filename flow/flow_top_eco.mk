@@ -1,0 +1,34 @@
+# lmu_top power recovery ECO on the routed release database
+
+TOP_ECO_DIR ?= build/flow_top_eco
+
+top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+  TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
+  TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR))
+
+.PHONY: top-power-eco top-eco-gds
+
+# The routed top is read as it stands, like the slice views, so that the ECO never starts
+# a build of the release database. Its content still decides whether the ECO reruns.
+$(TOP_ECO_DIR)/power_eco.sum: private TOP_VIEWS = $(TOP_FLOW_DIR)/final.odb $(SLICE_LEF) $(SLICE_VIEW_DIR)lmu_slice_fast.lib
+$(TOP_ECO_DIR)/power_eco.sum: $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/power_eco.tcl $(TOP_SDC_FILES) FORCE
+	$(top_stamp)
+
+$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/power_eco.sum
+	$(top_eco_env) $(PNR_TOP) flow/top/power_eco.tcl > $(TOP_ECO_DIR)/power_eco.log 2>&1 \
+	  || (tail -30 $(TOP_ECO_DIR)/power_eco.log; exit 1)
+	@grep -h "^power_eco: \|^power_eco_[a-z]*: " $(TOP_ECO_DIR)/power_eco.log
+
+# Merge the kit's cells and the slice's own GDS into the changed top
+$(TOP_ECO_DIR)/gds.sum: private TOP_VIEWS = $(SLICE_GDS) $(SLICE_LEF)
+$(TOP_ECO_DIR)/gds.sum: $(TOP_ECO_DIR)/power_eco.sum flow/top/gds.py FORCE
+	$(top_stamp)
+
+$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/gds.sum | $(TOP_ECO_DIR)/final.odb
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_DEF=$(abspath $(TOP_ECO_DIR))/final.def SLICE_LEF=$(abspath $(SLICE_LEF)) \
+	  SLICE_GDS=$(abspath $(SLICE_GDS)) GDS_OUT=$(abspath $@) $(TOP_STREAM) flow/top/gds.py > $(TOP_ECO_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(TOP_ECO_DIR)/gds.log; exit 1)
+	@grep "^gds:" $(TOP_ECO_DIR)/gds.log
+
+top-power-eco: $(TOP_ECO_DIR)/final.odb
+top-eco-gds: $(TOP_ECO_DIR)/final.gds

@@ -1,0 +1,493 @@
+# lmu_top power recovery ECO
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set base_dir $::env(TOP_ECO_BASE)
+file mkdir $out_dir
+
+load_corners
+read_db $base_dir/final.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_layout_rules
+puts "power_eco: [keep_clamp_nets] slice output nets kept as synthesized"
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Time on extracted wires, read back as SPEF
+define_process_corner -ext_model_index 0 X
+proc extract_wires {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out_dir/$name.spef
+  read_spef $::out_dir/$name.spef
+}
+extract_wires power_eco_start
+report_corners power_eco_start
+
+# Keep the margins of the routed design's own ECO. Changes before routing are held a few ps
+# further off, because the new routes of resized cells move slack by about that much.
+set eco_setup_margin 5
+set eco_hold_margin 8
+set route_guard 2
+set check_setup [expr {$eco_setup_margin + $route_guard}]
+set check_hold [expr {$eco_hold_margin + $route_guard}]
+
+proc slack_line {} {
+  return [format "setup at SS %.1f ps, hold at FF %.1f ps, hold at SS %.1f ps" \
+    [corner_slack slow max] [corner_slack fast min] [corner_slack slow min]]
+}
+puts "power_eco: start [slack_line]"
+
+# Pins over a slew or capacitance limit
+proc limit_pins {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set start_limits [limit_pins]
+puts "power_eco: [llength $start_limits] pins over a slew or capacitance limit at the start"
+
+# Freeze the clock tree with its sinks, the isolation cells, the slices and every cell on a kept net
+set register_pattern {^(DFF|SDF|ICG|DHL|DLL|ASYNC)}
+set isolation_pattern {^iso_|u_clamp|u_isolation}
+set frozen {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    foreach iterm [$net getITerms] {
+      dict set frozen [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  if {[$inst isDoNotTouch] || [$master getType] ne "CORE" || [regexp $register_pattern [$master getName]]
+      || [regexp $isolation_pattern [$inst getName]]} {
+    dict set frozen [$inst getName] 1
+  }
+}
+puts "power_eco: [dict size $frozen] cells frozen (clock tree, registers, isolation, slices, kept nets)"
+
+# Worst slack through a cell, over its outputs
+proc cell_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Cells on paths under a margin, and drivers of pins over a limit
+proc failing_cells {} {
+  set names {}
+  foreach {side margin} [list max $::check_setup min $::check_hold] {
+    set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 0.001}]]
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] == 0 && $iterm ne "NULL"} {
+          dict set names [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  foreach name [limit_pins] {
+    if {$name in $::start_limits} {
+      continue
+    }
+    if {[catch {sta::sta_to_db_pin [get_pins $name]} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set names [[$other getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Take back changed cells that lie on failing paths until none is left there, and fall back
+# to the release master of cells that an earlier step changed
+proc revert_failures {changes_name} {
+  upvar $changes_name changes
+  set reverted 0
+  while {1} {
+    set failing [failing_cells]
+    set hits 0
+    foreach name $failing {
+      if {[dict exists $changes $name]} {
+        [$::block findInst $name] swapMaster [$::db findMaster [dict get $changes $name]]
+        dict unset changes $name
+        incr hits
+      }
+    }
+    if {$hits == 0} {
+      foreach name $failing {
+        set inst [$::block findInst $name]
+        if {[dict exists $::original $name] && [[$inst getMaster] getName] ne [dict get $::original $name]} {
+          $inst swapMaster [$::db findMaster [dict get $::original $name]]
+          incr hits
+        }
+      }
+    }
+    if {$hits == 0} {
+      break
+    }
+    incr reverted $hits
+  }
+  return $reverted
+}
+
+proc margins_met {} {
+  return [expr {[corner_slack slow max] >= $::check_setup && [corner_slack fast min] >= $::check_hold
+    && [corner_slack slow min] >= $::check_hold}]
+}
+
+# Candidates for a change: unfrozen cells with their slack
+proc free_cells {} {
+  set cells {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $::frozen [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lappend cells $cell $inst
+  }
+  return $cells
+}
+
+# Record the release masters, then open the rows and the routes for changes
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} footprint
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/$footprint"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_pins $block]
+remove_fillers
+global_route -start_incremental
+
+# Swap SLVT cells to LVT of the same footprint wherever the path has slack
+set vt_slack_floor 15
+set vt_swaps {}
+foreach {cell inst} [free_cells] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_SL$} $master -> base] || [cell_slack $cell max] < $vt_slack_floor} {
+    continue
+  }
+  set lvt [$db findMaster ${base}_L]
+  if {$lvt ne "NULL"} {
+    $inst swapMaster $lvt
+    dict set vt_swaps [$inst getName] $master
+  }
+}
+set tried [dict size $vt_swaps]
+set reverted [revert_failures vt_swaps]
+puts "power_eco: swapped [dict size $vt_swaps] SLVT cells to LVT ($tried tried, $reverted taken back), [slack_line]"
+
+# Size buffers down one step a round where slack and limits allow
+set smaller {
+  BUFx16f BUFx12f  BUFx12f BUFx6f  BUFx12 BUFx8  BUFx10 BUFx6f  BUFx8 BUFx4  BUFx6f BUFx4f
+  BUFx5 BUFx4  BUFx4f BUFx3  BUFx4 BUFx3  BUFx3 BUFx2
+  HB4xp67 HB3xp67  HB3xp67 HB2xp67  HB2xp67 HB1xp67
+}
+set size_slack_floor 10
+set resized {}
+foreach round {1 2 3} {
+  set changes {}
+  foreach {cell inst} [free_cells] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)(\w+)_ASAP7_75t_(\w+)$} $master -> kind size flavor]
+        || ![dict exists $smaller $kind$size] || [cell_slack $cell max] < $size_slack_floor} {
+      continue
+    }
+    set target [$db findMaster [dict get $smaller $kind$size]_ASAP7_75t_$flavor]
+    if {$target ne "NULL"} {
+      $inst swapMaster $target
+      dict set changes [$inst getName] $master
+    }
+  }
+  set tried [dict size $changes]
+  set reverted [revert_failures changes]
+  dict for {name master} $changes {
+    if {![dict exists $resized $name]} {
+      dict set resized $name $master
+    }
+  }
+  puts "power_eco: round $round sized [dict size $changes] buffers down ($tried tried, $reverted taken back), [slack_line]"
+}
+
+# Remove repair buffers whose merged net stays short and whose paths keep slack. Only one buffer
+# of a chain goes in one pass, so that no long wire loses every repeater. Merged nets have no
+# parasitics until they are routed, so each removal is checked again after routing.
+set remove_slack_floor 25
+set remove_hold_floor [expr {$check_hold + 15}]
+set remove_reach 120.0
+set remove_fanout 8
+set dbu [$block getDefUnits]
+set touched {}
+set removals {}
+foreach {cell inst} [free_cells] {
+  set name [$inst getName]
+  if {![regexp {^(rebuffer|load_slew)} $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$in_net getBTerms]] > 0 || [llength [$out_net getBTerms]] > 0
+      || [dict exists $touched [$in_net getName]] || [dict exists $touched [$out_net getName]]} {
+    continue
+  }
+  if {[cell_slack $cell max] < $remove_slack_floor || [cell_slack $cell min] < $remove_hold_floor} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set loads {}
+  set scan 0
+  foreach iterm [concat [$in_net getITerms] [$out_net getITerms]] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    if {[[$iterm getMTerm] getName] in {SE SI}} {
+      set scan 1
+    }
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$scan || [llength $xs] - 1 > $remove_fanout || $span > $remove_reach} {
+    continue
+  }
+  dict set touched [$in_net getName] 1
+  dict set touched [$out_net getName] 1
+  lassign [$inst getLocation] x y
+  dict set removals $name [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$out_net getName] $loads]
+}
+if {[dict size $removals] > 0} {
+  remove_buffers {*}[dict keys $removals]
+}
+puts "power_eco: removed [dict size $removals] repair buffers"
+
+# Legalize the changed cells alone, then route again every net whose pins changed or moved
+proc route_changes {before name} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $::original $cell] && [dict get $::original $cell] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      dict set locked $cell [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {cell status} $locked {
+    [$::block findInst $cell] setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  set rerouted 0
+  dict for {net pins} [net_pins $::block] {
+    if {![dict exists $before $net] || [dict get $before $net] ne $pins} {
+      set wire [[$::block findNet $net] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "power_eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::out_dir/${name}_drc.rpt -verbose 1
+
+  # Route the nets of any short left again from their guides, as a further call can close it
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set file [open $::out_dir/${name}_drc.rpt]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    if {[llength $nets] == 0} {
+      break
+    }
+    puts "power_eco: [llength $nets] nets with routing faults, routed again (pass $pass)"
+    foreach item $nets {
+      set net [$::block findNet [string range $item 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::out_dir/${name}_drc.rpt -verbose 1
+  }
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  extract_wires $name
+  report_corners $name
+  puts "power_eco: routed [slack_line]"
+}
+route_changes $before power_eco_routed
+set last_extraction power_eco_routed
+
+# Swap cells on failing paths back to their release flavor, which keeps the routes
+set check_setup $eco_setup_margin
+set check_hold $eco_hold_margin
+proc release_flavor {name} {
+  set inst [$::block findInst $name]
+  set now [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_(\w+)$} [dict get $::original $name] -> flavor
+  regsub {_ASAP7_75t_\w+$} $now _ASAP7_75t_$flavor target
+  if {$target ne $now} {
+    $inst swapMaster [$::db findMaster $target]
+    return 1
+  }
+  return 0
+}
+set restored 0
+while {1} {
+  set hits 0
+  foreach name [failing_cells] {
+    if {[dict exists $original $name]} {
+      incr hits [release_flavor $name]
+    }
+  }
+  if {$hits == 0} {
+    break
+  }
+  incr restored $hits
+}
+puts "power_eco: $restored cells back to their release flavor after routing"
+
+# Put back each removed buffer whose merged net now misses a margin or a limit
+set failing [failing_cells]
+set over {}
+foreach name [limit_pins] {
+  if {$name ni $start_limits && [catch {sta::sta_to_db_pin [get_pins $name]} iterm] == 0 && $iterm ne "NULL"
+      && [$iterm getNet] ne "NULL"} {
+    dict set over [[$iterm getNet] getName] 1
+  }
+}
+set restore {}
+dict for {name removal} $removals {
+  lassign $removal master x y orient net_name loads
+  set merged [[lindex $loads 0] getNet]
+  set hit [dict exists $over [$merged getName]]
+  foreach iterm [concat [$merged getITerms]] {
+    if {[[$iterm getInst] getName] in $failing} {
+      set hit 1
+    }
+  }
+  if {$hit} {
+    lappend restore $name
+  }
+}
+puts "power_eco: [llength $restore] removed buffers to put back"
+
+# Mend hold that routing took under the margin with hold buffers, as the release ECO did
+set hold_misses [expr {[corner_slack fast min] < $eco_hold_margin || [corner_slack slow min] < $eco_hold_margin}]
+if {[llength $restore] > 0 || $hold_misses} {
+  set before [net_pins $block]
+  remove_fillers
+  global_route -start_incremental
+  foreach name $restore {
+    lassign [dict get $removals $name] master x y orient net_name loads
+    set merged [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$block findNet $net_name] ne "NULL"} {
+      set net_name ${name}_restored
+    }
+    set net [odb::dbNet_create $block $net_name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $merged
+    [$buffer findITerm Y] connect $net
+    dict unset removals $name
+    dict unset original $name
+  }
+  global_connect
+  if {[corner_slack fast min] < $eco_hold_margin || [corner_slack slow min] < $eco_hold_margin} {
+    repair_hold $eco_hold_margin
+  }
+  route_changes $before power_eco_mended
+  set last_extraction power_eco_mended
+}
+
+# Count the changes by kind
+set counts [dict create swapped 0 resized 0 removed 0]
+dict for {name master} $original {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    dict incr counts removed
+    continue
+  }
+  set now [[$inst getMaster] getName]
+  if {$now eq $master} {
+    continue
+  }
+  regsub {_ASAP7_75t_\w+$} $master {} old_footprint
+  regsub {_ASAP7_75t_\w+$} $now {} new_footprint
+  dict incr counts [expr {$old_footprint eq $new_footprint ? "swapped" : "resized"}]
+}
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts "power_eco: [dict get $counts swapped] swapped, [dict get $counts resized] resized, [dict get $counts removed] removed, $slvt SLVT cells left"
+puts "power_eco: final [slack_line]"
+set final_limits [llength [limit_pins]]
+puts "power_eco: $final_limits pins over a slew or capacitance limit"
+
+# Report the final timing
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+file copy -force $out_dir/$last_extraction.spef $out_dir/final.spef
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+puts "power_eco: written $out_dir/final.odb, final.def, final.v and final.spef"
+
+# Fail the stage when the margins or limits are missed
+if {![margins_met] || $final_limits > [llength $start_limits]} {
+  error "power_eco: margins or limits missed after routing"
+}
