@@ -2,9 +2,12 @@
 
 TOP_ECO_DIR ?= build/flow_top_eco
 
+# Steps of the ECO: swap (threshold flavors in place), size and remove (both route again)
+TOP_ECO_STEPS ?= swap
+
 top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
-  TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR))
+  TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR)) TOP_ECO_STEPS="$(TOP_ECO_STEPS)"
 
 .PHONY: top-power-eco top-eco-gds
 
@@ -12,7 +15,9 @@ top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(
 # a build of the release database. Its content still decides whether the ECO reruns.
 $(TOP_ECO_DIR)/power_eco.sum: private TOP_VIEWS = $(TOP_FLOW_DIR)/final.odb $(SLICE_LEF) $(SLICE_VIEW_DIR)lmu_slice_fast.lib
 $(TOP_ECO_DIR)/power_eco.sum: $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/power_eco.tcl $(TOP_SDC_FILES) FORCE
-	$(top_stamp)
+	@mkdir -p $(dir $@)
+	@{ md5sum $(filter-out FORCE,$^) $(TOP_VIEWS); echo "steps: $(TOP_ECO_STEPS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of power_eco changed"; fi
 
 $(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/power_eco.sum
 	$(top_eco_env) $(PNR_TOP) flow/top/power_eco.tcl > $(TOP_ECO_DIR)/power_eco.log 2>&1 \

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
 set base_dir $::env(TOP_ECO_BASE)
+set steps $::env(TOP_ECO_STEPS)
+puts "power_eco: steps $steps"
 file mkdir $out_dir
 
 load_corners
@@ -189,8 +191,11 @@ proc net_pins {block} {
   return $shapes
 }
 set before [net_pins $block]
-remove_fillers
-global_route -start_incremental
+set reroute [expr {"size" in $steps || "remove" in $steps}]
+if {$reroute} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 # Swap SLVT cells to LVT of the same footprint wherever the path has slack
 set vt_slack_floor 15
@@ -218,7 +223,7 @@ set smaller {
 }
 set size_slack_floor 10
 set resized {}
-foreach round {1 2 3} {
+foreach round [expr {"size" in $steps ? {1 2 3} : {}}] {
   set changes {}
   foreach {cell inst} [free_cells] {
     set master [[$inst getMaster] getName]
@@ -252,7 +257,7 @@ set remove_fanout 8
 set dbu [$block getDefUnits]
 set touched {}
 set removals {}
-foreach {cell inst} [free_cells] {
+foreach {cell inst} [expr {"remove" in $steps ? [free_cells] : {}}] {
   set name [$inst getName]
   if {![regexp {^(rebuffer|load_slew)} $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
     continue
@@ -355,8 +360,12 @@ proc route_changes {before name} {
   report_corners $name
   puts "power_eco: routed [slack_line]"
 }
-route_changes $before power_eco_routed
-set last_extraction power_eco_routed
+if {$reroute} {
+  route_changes $before power_eco_routed
+  set last_extraction power_eco_routed
+} else {
+  set last_extraction power_eco_start
+}
 
 # Swap cells on failing paths back to their release flavor, which keeps the routes
 set check_setup $eco_setup_margin
@@ -364,7 +373,9 @@ set check_hold $eco_hold_margin
 proc release_flavor {name} {
   set inst [$::block findInst $name]
   set now [[$inst getMaster] getName]
-  regexp {_ASAP7_75t_(\w+)$} [dict get $::original $name] -> flavor
+  if {![regexp {_ASAP7_75t_(\w+)$} [dict get $::original $name] -> flavor]} {
+    return 0
+  }
   regsub {_ASAP7_75t_\w+$} $now _ASAP7_75t_$flavor target
   if {$target ne $now} {
     $inst swapMaster [$::db findMaster $target]
@@ -464,7 +475,7 @@ dict for {name master} $original {
 }
 set slvt 0
 foreach inst [$block getInsts] {
-  if {[string match *_SL [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getType] eq "CORE" && [string match *_SL [[$inst getMaster] getName]]} {
     incr slvt
   }
 }
