@@ -430,3 +430,47 @@ marks a run made from scripts that were changed again before they were committed
      - 0
      - n/a
      - release_1_0.rst
+   * - E1
+     - top
+     - not recorded
+     - power ECO, stopped in detailed routing
+     - +5.2 before routing
+     - n/a
+     - +8.0 before routing
+     - n/a
+     - about 1,000 router markers
+     - n/a
+     - eco_power.rst
+   * - E2
+     - top
+     - not recorded
+     - power ECO, detailed routing
+     - +7.0 before routing
+     - n/a
+     - +10.0 before routing
+     - n/a
+     - 2 shorts
+     - n/a
+     - eco_power.rst
+   * - E3
+     - top
+     - ec619c4
+     - power ECO, routed and extracted
+     - -45.1
+     - -566.2
+     - +2.4
+     - n/a
+     - 0
+     - n/a
+     - eco_power.rst
+   * - E4
+     - top
+     - ce7ca5f
+     - power ECO, swaps alone, sign-off --only
+     - +12.3
+     - 0
+     - +9.8
+     - n/a
+     - not run
+     - n/a
+     - eco_power.rst

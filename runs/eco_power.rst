@@ -1,0 +1,260 @@
+Power recovery ECO
+==================
+
+Release 1.0 signed off the unit at 148.6 mW in its storm workload at the
+typical corner: 112.3 mW in the eight slices and 36.3 mW in the top. The ECO
+works on the routed top alone (``make top-power-eco``, then ``make
+top-eco-gds``). It reads the release database, changes cells where the timing
+of both modes allows, routes the changed nets again and writes its own database,
+netlist, SPEF and GDS in ``build/flow_top_eco``. The sign-off configuration of
+the changed top is ``signoff/lmu_top_eco.toml``. It holds the release
+database frozen in logic, pins, outline and clock tree, and sets three goals:
+the unit's power at most 144.97 mW (a tenth of the top's 36.3 mW recovered),
+never above release 1.0, and the top's leakage at most 0.1948 mW (half of
+release 1.0's 0.3897 mW).
+
+Where the power goes
+--------------------
+
+The per-instance power of the release sign-off (its ``power/instances.tsv``)
+and a timing session on the release database with the sign-off parasitics
+(setup at SS and hold at FF with scan enable left free, 45.6 ps and 9.8 ps, as
+sign-off read 47.2 ps and 9.8 ps) give the split below. The slack of a cell is
+the worst slack through its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of the top
+     - Count
+     - Power (mW)
+     - Leakage (mW)
+   * - Repair buffers (``rebuffer*``)
+     - 16,897
+     - 15.80
+     - 0.210
+   * - Load buffers (``load_slew*``)
+     - 2,924
+     - 3.17
+     - 0.059
+   * - Clock tree
+     - 521
+     - 3.15
+     - 0.002
+   * - Hold buffers (``hold*``)
+     - 7,419
+     - 0.77
+     - 0.003
+   * - Port buffers (``input*``, ``output*``)
+     - 2,152
+     - 1.11
+     - 0.015
+   * - Registers, logic and the rest
+     - 28,184
+     - 12.28
+     - 0.101
+   * - All
+     - 58,097
+     - 36.28
+     - 0.390
+
+Leakage comes mostly from the 9,038 SLVT cells, which leak 0.311 mW, eleven
+times as much as an LVT cell of the same size. Of them, 8,567 are neither
+registers nor in the clock tree. No SLVT cell has less than 40 ps of setup
+slack at SS: 265 have 40 to 100 ps, 4,168 have 100 to 200 ps and 4,605 more. Dynamic power sits in the repair buffers. Their switching power (11.7
+mW) is mostly the wires that they drive, but 4,227 of them are BUFx12f and 577
+BUFx16f, whose internal power and input capacitance are twice those of the
+next smaller buffer. 11,439 repair buffers drive one pin, and most sit in
+chains of repeaters 80 to 160 um apart, which the router's repair added
+against crosstalk rather than for a limit. Almost all have over 100 ps of
+setup slack. The hold buffers have 10 to 50 ps of hold slack at FF and cost
+0.8 mW in all, so they matter little.
+
+An estimate of the storm's power with the sign-off activity, on the release
+parasitics and without legalizing, put the top at 35.39 mW with every SLVT
+cell swapped to LVT (leakage 0.126 mW), and at 33.13 mW when the buffers are
+also sized one step down. The layout tool's own power recovery (``repair_timing
+-recover_power 100``) reached only 35.54 mW, because it also sized 9,526 cells
+up. A tenth of the top's power therefore needs more than swaps and sizing, so
+the ECO also removes repeaters from the shorter chains.
+
+How the ECO works
+-----------------
+
+The clock tree with its gates and sinks, every register, the isolation cells
+and their enable tree, the slices and every cell on a net that is kept as
+synthesized (the slice outputs ahead of their clamps) are frozen. The other
+cells change in three steps, each judged on the extracted wires of the release
+database with the margins of the release ECO (setup 5 ps at SS, hold 8 ps at
+FF and SS) plus 2 ps held back for the new routes:
+
+#. Every SLVT cell with at least 15 ps of setup slack is swapped to LVT of the
+   same footprint.
+#. Three rounds size buffers one step down (BUFx16f to BUFx12f, BUFx12f to
+   BUFx6f, down to BUFx2, and the hold buffers HB4 to HB1).
+#. A repair buffer is removed where the merged net spans at most 120 um and
+   drives at most eight pins, with 25 ps of setup slack and 25 ps of hold
+   slack, and only one buffer of a chain at a time.
+
+After each step the changed cells on every path under a margin, and the
+drivers of every new pin over a slew or capacitance limit, are taken back
+until none is left. The changed cells are then legalized with every other cell
+locked, the changed nets routed again incrementally, and the wires extracted
+again. Cells on paths that then miss a margin go back to their release flavor,
+which keeps the routes. A removed buffer whose merged net misses a margin or a
+limit is put back, and hold repair runs if hold still misses, before a second
+incremental route.
+
+``TOP_ECO_STEPS`` selects the steps: ``swap`` alone needs no new routing,
+because the flavors share their footprints, while ``size`` and ``remove`` route
+again. The default is ``swap``, for the reasons below.
+
+Runs
+----
+
+E1 to E3 ran all three steps and E4 the swaps alone. Slack in this table is
+the layout tool's own, on its own extraction, which reads setup about 12 ps
+below sign-off. The release database reads 34.6 ps of setup at SS and 10.3 ps of
+hold at FF there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Swapped
+     - Sizing steps
+     - Removed
+     - Setup SS before routing (ps)
+     - Hold FF before routing (ps)
+     - Routed setup SS (ps)
+     - Routed hold FF (ps)
+   * - E1
+     - 8,481
+     - 29,212
+     - 188
+     - +5.2
+     - +8.0
+     - not routed
+     - not routed
+   * - E2
+     - 8,481
+     - 36,908
+     - 5,604
+     - +7.0
+     - +10.0
+     - not extracted
+     - not extracted
+   * - E3
+     - 8,481
+     - 36,908
+     - 5,604
+     - +7.0
+     - +10.0
+     - -45.1
+     - +2.4
+   * - E4
+     - 8,481
+     - 0
+     - 0
+     - +8.4
+     - +10.3
+     - +8.4 (same wires)
+     - +10.3 (same wires)
+
+E1 sized two rounds and removed buffers only where the merged net spanned 20
+um. It routed 27,724 nets again, and the router still held about 1,000
+violations after ten rounds and 40 minutes, beside a second layout run. It was
+stopped. E2 kept 2 ps more in hand before routing, sized three rounds and
+removed buffers up to a span of 120 um, which a pre-routing estimate with the
+sign-off activity put at 28.7 mW for the top (low, since merged nets had no
+wires yet). Its 26,821 nets routed in 47 minutes down to two shorts on M6,
+and the extraction then refused the layout (RCX-0577), so no database was
+written. E3 routed the nets of such faults once more from their guides, which
+cleared them, and was extracted:
+
+::
+
+   power_eco: routed setup at SS -45.1 ps, hold at FF 2.4 ps, hold at SS 15.7 ps
+   power_eco_routed: tns max -566.17
+
+The removals had been timed on merged nets that had no wires, so the timer saw
+only pin loads there, and the sizes chosen after them rested on the same
+timing. Which of the two lost the 52 ps was not separated. E3 then stopped
+before it put any buffer back, because the flavor step met a slice on a
+failing path and could not parse its master's name, and it wrote no database.
+The step now leaves such cells alone. Each of these runs took
+close to an hour, most of it in detailed routing, and there was no time for a
+fourth.
+
+E4 swapped 8,481 SLVT cells to LVT and took one back. No net was routed again,
+so the release wires and parasitics stand.
+Its sign-off trials (``--only power,goals`` and ``--only
+timing,frozen,placement,routing``, each ``-j 4``) read:
+
+::
+
+   PASS  power        4 of 4 items passed, 512 s
+   FAIL  goals        2 of 6 items passed, 0 s
+           fail power_mw: 147.72 (at most 144.97)
+   figures: power_mw=147.72 power_saved_mw=0.88721
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (storm, TT)
+     - Release 1.0
+     - E4
+     - Goal
+   * - Unit power (mW)
+     - 148.61
+     - 147.72
+     - at most 144.97
+   * - Top power (mW)
+     - 36.28
+     - 35.39
+     -
+   * - Internal power (mW)
+     - 15.33
+     - 14.72
+     -
+   * - Switching power (mW)
+     - 20.56
+     - 20.54
+     -
+   * - Top leakage (mW)
+     - 0.390
+     - 0.133
+     - at most 0.1948
+   * - SLVT cells
+     - 9,038
+     - 557
+     -
+
+The timing trial passed frozen (logic, pins, outline and clock tree),
+placement, parasitics, electrical, slack and corners. Sign-off read setup at
+SS of +12.3 ps in functional mode (release 1.0: +47.2 ps) and +637.1 ps in
+shift mode, and hold at FF of +9.8 ps in both modes, as before.
+
+The leakage goal and the bound against release 1.0 are met. The power goal is
+missed by 2.75 mW, because swaps alone leave the repair buffers, which hold
+most of the top's dynamic power, as they are. The three other goals of the
+specification (throughput, load hit and die area) are measured by other
+checks, so a power trial reports them as errors. The top's power agrees with
+the estimate made before any run (35.39 mW).
+
+Open
+----
+
+- The power goal is missed. The next attempt sizes buffers down without
+  removing any, since sizing alone keeps every net, and routes the changed pins
+  again. Removal needs its merged nets timed with estimated wires (for example
+  from global routes) before it is kept.
+- The kit's RVT flavor was not used. Its LEF and Liberty exist in the
+  platform, but the GDS merge and the timing stages read the L and SL views
+  alone, so every tool of the flow and the final checks would need the R views
+  first.
+- No whole sign-off of the changed top was run, so DRC, LVS, the final checks
+  and the release faults on the ECO netlist are unchecked, and
+  ``runs/signoff.csv`` holds no row of it.
+- ``make signoff`` does not yet build or sign off the ECO. The ECO reads the
+  routed release database as it stands and never starts a build of it.
