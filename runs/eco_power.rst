@@ -231,7 +231,9 @@ timing,frozen,placement,routing``, each ``-j 4``) read:
      -
 
 The timing trial passed frozen (logic, pins, outline and clock tree),
-placement, parasitics, electrical, slack and corners. Sign-off read setup at
+placement, routing, parasitics, electrical, slack and corners. Its clocks,
+sdc, constrained and exceptions checks had not reported when this record was
+written, and stand unchecked here. Sign-off read setup at
 SS of +12.3 ps in functional mode (release 1.0: +47.2 ps) and +637.1 ps in
 shift mode, and hold at FF of +9.8 ps in both modes, as before.
 
