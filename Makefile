@@ -7,6 +7,10 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS = lmu_slice lmu_top
 
+# The top's database that the hand-off and its checks read: the power recovery ECO's
+HANDOFF_TOP_DIR ?= build/flow_top_eco
+HANDOFF_TOP_RUN ?= lmu_top_eco
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/pnr.mk
@@ -22,7 +26,7 @@ include scripts/power_states.mk
 include scripts/flat.mk
 include flow/handoff.mk
 
-.PHONY: help ci model signoff-function signoff-early signoff final-checks top-bumps base-checksums base-checksums-record
+.PHONY: help ci model signoff-function signoff-early signoff signoff-eco final-checks top-bumps base-checksums base-checksums-record
 
 help:
 	@echo "make ci              checks that run on every landing (the test command)"
@@ -37,8 +41,10 @@ help:
 	@echo "make clock-latency   clock insertion delay of the routed top at SS, TT and FF"
 	@echo "make pin-table       pin table of the integration notes from the routed top"
 	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
-	@echo "make top-eco-gds      power recovery ECO of the routed top, to GDS"
-	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
+	@echo "make top-eco-gds     power recovery ECO of the routed top, to GDS"
+	@echo "make signoff         both levels rebuilt to GDS and signed off, then the top's ECO and final-checks"
+	@echo "make signoff-eco     the top's power recovery ECO, its sign-off and final-checks on its netlist"
+	@echo "make base-checksums  the rebuilt final files of both levels against release 1.0's"
 	@echo "make final-checks    the project's own checks on the final netlists"
 	@echo "make handoff         views of both levels for chip integration, with their manifest"
 	@echo "make power-states    power by power state on the routed netlists, with the static drop of the top"
@@ -85,22 +91,36 @@ base-checksums-record:
 	{ echo "# SHA-256 of release 1.0's layouts without their dates, written by 'make base-checksums-record' from the release build"; \
 	  $(PYTHON) scripts/gds_digest.py $(BASE_GDS); } > $(BASE_GDS_SUMS)
 
-# Rebuild both levels to GDS and sign each off, the slice first, then run the project's own checks
-# on the final netlists. Every step runs, and the target fails at the end if any step failed.
+# Rebuild both levels to GDS and sign each off, the slice first, then the power recovery ECO of the
+# top with its own sign-off, then the project's own checks on the final netlists, which are the ECO's.
+# Every step runs, and the target fails at the end if any step failed. SIGNOFF_ARGS may add --record.
 SIGNOFF_LOCK ?= /tmp/lmu_signoff.lock
+SIGNOFF_ARGS ?=
 FINAL_TOP ?= build/flow_top/final
 FINAL_SLICE ?= build/flow_slice/final
 FINAL_TOP_RUN ?= lmu_top
+ECO_FINAL_CHECKS = FINAL_TOP=$(TOP_ECO_DIR)/final FINAL_TOP_RUN=lmu_top_eco
 
 signoff:
 	@failed=""; \
 	step() { echo "signoff: $$1"; shift; "$$@" || failed="$$failed $$1"; }; \
 	step slice-layout $(MAKE) -s slice-final; \
-	step slice-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_slice.toml -j 8; \
+	step slice-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_slice.toml -j 8 $(SIGNOFF_ARGS); \
 	step top-layout $(MAKE) -s top-gds; \
-	step top-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top.toml -j 8; \
-	step final-checks $(MAKE) -s final-checks; \
+	step base-checksums $(MAKE) -s base-checksums; \
+	step top-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top.toml -j 8 $(SIGNOFF_ARGS); \
+	step eco $(MAKE) -s signoff-eco; \
 	echo "signoff: failed steps:$${failed:- none}"; \
+	test -z "$$failed"
+
+# The ECO part alone, on the top's final database as it stands
+signoff-eco:
+	@failed=""; \
+	step() { echo "signoff-eco: $$1"; shift; "$$@" || failed="$$failed $$1"; }; \
+	step top-eco-layout $(MAKE) -s top-eco-gds; \
+	step top-eco-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top_eco.toml -j 8 $(SIGNOFF_ARGS); \
+	step final-checks $(MAKE) -s final-checks $(ECO_FINAL_CHECKS); \
+	echo "signoff-eco: failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 
 # Run the project's own checks on the final netlists and layouts
