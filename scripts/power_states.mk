@@ -11,7 +11,9 @@ POWER_SLICE_NETLIST ?= $(POWER_SLICE_DIR)/final.v
 POWER_SLICE_SPEF ?= $(POWER_SLICE_DIR)/view_typical.spef
 POWER_SLICE_VIEWS ?= $(POWER_SLICE_DIR)
 POWER_BUMPS ?= signoff/lmu_top.bumps.toml
-POWER_SIGNOFF_INSTANCES ?= build/signoff/lmu_top/power/instances.tsv
+# The top's sign-off run that the storm is compared with
+POWER_SIGNOFF_RUN ?= build/signoff/lmu_top
+POWER_SIGNOFF_INSTANCES ?= $(POWER_SIGNOFF_RUN)/power/instances.tsv
 
 POWER_DIR ?= build/power_states
 POWER_SIM_DIR ?= build/sims/power_states
@@ -59,7 +61,8 @@ power-states: $(SIMS_DIR)/models/asap7_cells.v
 	$(MAKE) -s -k -j 2 power-states-grid || status=1; \
 	$(PYTHON) scripts/power_states.py --power $(POWER_DIR) --sims $(POWER_SIM_DIR) \
 	  --top-db $(POWER_TOP_DB) --slice-db $(POWER_SLICE_DB) --top-spef $(POWER_TOP_SPEF) --slice-spef $(POWER_SLICE_SPEF) \
-	  --min-annotated $(POWER_MIN_ANNOTATED) --signoff-instances $(POWER_SIGNOFF_INSTANCES) || status=1; \
+	  --min-annotated $(POWER_MIN_ANNOTATED) --signoff-instances $(POWER_SIGNOFF_INSTANCES) \
+	  --signoff-report $(POWER_SIGNOFF_RUN)/report.json || status=1; \
 	echo "power-states: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

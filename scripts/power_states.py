@@ -25,12 +25,6 @@ CLASSES = [("clock_tree", "Clock tree"), ("register", "Registers"), ("logic", "L
 SLICES = 8
 CORNERS = ["SS", "TT", "FF"]
 
-# Release 1.0 sign-off of the storm at TT (mW, and % of 0.7 V)
-SIGNOFF_UNIT_MW = 148.6
-SIGNOFF_TOP_MW = 36.3
-SIGNOFF_SLICE_MW = 14.04
-SIGNOFF_WINDOW_NS = (1078.6, 1802.7)
-SIGNOFF_DROP = {"VDD": 1.05, "VSS": 1.63}
 TOP_DROP_BUDGET = 1.8
 STORM_MARGIN = 1.25
 
@@ -38,6 +32,30 @@ STORM_MARGIN = 1.25
 def fail(message):
     print(f"power-states: FAIL {message}")
     sys.exit(1)
+
+
+def read_signoff(path):
+    """Storm figures of the top's sign-off report: unit, top and slice power in mW, window, drop in %."""
+    if not path.is_file():
+        fail(f"missing sign-off report {path}")
+    report = json.loads(path.read_text())
+    figures = report.get("figures", {})
+    try:
+        unit = figures["power_mw"]
+        slices = figures["macro_power_mw"]
+        window = (round(figures["bench_storm_start_ns"], 1), round(figures["bench_storm_end_ns"], 1))
+    except KeyError as error:
+        fail(f"{path} lacks the figure {error}")
+    drop = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        found = re.match(r"drop/(\w+)$", item.get("name", ""))
+        value = re.match(r"([0-9.]+) %", item.get("text", ""))
+        if found and value:
+            drop[found.group(1)] = float(value.group(1))
+    if "VDD" not in drop or "VSS" not in drop:
+        fail(f"{path} gives no drop of VDD and VSS")
+    return {"name": report.get("name", path.parent.name), "unit_mw": unit, "top_mw": unit - slices,
+            "slice_mw": slices / SLICES, "window_ns": window, "drop": drop}
 
 
 def read_classes(path):
@@ -159,6 +177,7 @@ def main():
     parser.add_argument("--slice-spef", required=True)
     parser.add_argument("--min-annotated", type=float, required=True)
     parser.add_argument("--signoff-instances", type=Path)
+    parser.add_argument("--signoff-report", type=Path, required=True, help="the top's sign-off report.json")
     arguments = parser.parse_args()
 
     # Gather each state
@@ -198,15 +217,21 @@ def main():
     grid = {key: read_grid(arguments.power / "grid" / key / "grid.log") for key in ("storm", "storm_neighbor")}
 
     # Compare the storm with sign-off
+    signoff = read_signoff(arguments.signoff_report)
+    signoff_unit = signoff["unit_mw"]
+    signoff_top = signoff["top_mw"]
+    signoff_slice = signoff["slice_mw"]
+    signoff_window = signoff["window_ns"]
+    signoff_drop = signoff["drop"]
     storm = results["storm"]
     storm_unit = sum(storm["rails"]["unit"].values())
     storm_top = sum(storm["rails"]["VDD"].values())
     storm_slice = sum(storm["slice_totals_mw"]) / SLICES
     crosscheck = {
         "unit_mw": storm_unit, "top_mw": storm_top, "slice_mean_mw": storm_slice,
-        "signoff_unit_mw": SIGNOFF_UNIT_MW, "signoff_top_mw": SIGNOFF_TOP_MW, "signoff_slice_mw": SIGNOFF_SLICE_MW,
+        "signoff_unit_mw": signoff_unit, "signoff_top_mw": signoff_top, "signoff_slice_mw": signoff_slice,
         "window_matches": (storm["window"].get("bench_start_ns"), storm["window"].get("bench_end_ns")) ==
-        SIGNOFF_WINDOW_NS,
+        signoff_window,
     }
     signoff_classes = None
     if arguments.signoff_instances and arguments.signoff_instances.is_file():
@@ -292,12 +317,12 @@ def main():
               "corner. Leakage is taken with the layout tool's default activity, so it differs slightly from the "
               "TT leakage of each state. While the slices are off, VDD_SW leaks nothing.", ""]
 
-    rows = [["Unit", f"{storm_unit:.1f}", f"{SIGNOFF_UNIT_MW:.1f}", percent(storm_unit, SIGNOFF_UNIT_MW)],
-            ["Top (VDD)", f"{storm_top:.1f}", f"{SIGNOFF_TOP_MW:.1f}", percent(storm_top, SIGNOFF_TOP_MW)],
-            ["Slice 0", f"{storm['slice_totals_mw'][0]:.2f}", f"{SIGNOFF_SLICE_MW:.2f}",
-             percent(storm["slice_totals_mw"][0], SIGNOFF_SLICE_MW)],
-            ["Slice, mean of eight", f"{storm_slice:.2f}", f"{SIGNOFF_SLICE_MW:.2f}",
-             percent(storm_slice, SIGNOFF_SLICE_MW)]]
+    rows = [["Unit", f"{storm_unit:.1f}", f"{signoff_unit:.1f}", percent(storm_unit, signoff_unit)],
+            ["Top (VDD)", f"{storm_top:.1f}", f"{signoff_top:.1f}", percent(storm_top, signoff_top)],
+            ["Slice 0", f"{storm['slice_totals_mw'][0]:.2f}", f"{signoff_slice:.2f}",
+             percent(storm["slice_totals_mw"][0], signoff_slice)],
+            ["Slice, mean of eight", f"{storm_slice:.2f}", f"{signoff_slice:.2f}",
+             percent(storm_slice, signoff_slice)]]
     if signoff_classes:
         ours = storm["rails"]["VDD"]
         for name, title in CLASSES:
@@ -305,7 +330,7 @@ def main():
                 continue
             rows.append([f"Top {title.lower()}", f"{ours[name]:.2f}", f"{signoff_classes[name]:.2f}",
                          percent(ours[name], signoff_classes[name]) if signoff_classes[name] else "none"])
-    lines += table("RUN storm against the release sign-off (mW)", ["Figure", "This run", "Sign-off", "Difference"],
+    lines += table(f"RUN storm against sign-off's run of {signoff['name']} (mW)", ["Figure", "This run", "Sign-off", "Difference"],
                    rows)
     if signoff_classes:
         lines += ["Sign-off's top figures by class are its own per-instance powers summed into the classes above.",
@@ -326,7 +351,7 @@ def main():
                          f"{figure['worst_mv']:.2f}", f"{figure['drop_percent']:.2f}%",
                          f"{STORM_MARGIN * figure['drop_percent']:.2f}%",
                          f"{figure['worst_cell']} ({figure['worst_x']:.0f}, {figure['worst_y']:.0f})",
-                         f"{SIGNOFF_DROP[net]:.2f}%" if key == "storm" else ""])
+                         f"{signoff_drop[net]:.2f}%" if key == "storm" else ""])
     lines += table("Static drop of the top, estimate",
                    ["State", "Net", "Power (mW)", "Worst drop (mV)", "Drop", "At 1.25 times", "Worst cell (um)",
                     "Sign-off"], rows)
