@@ -49,6 +49,7 @@ help:
 	@echo "make handoff         views of both levels for chip integration, with their manifest"
 	@echo "make power-states    power by power state on the routed netlists, with the static drop of the top"
 	@echo "make power-states-selftest  the power script against a dump that annotates too few pins"
+	@echo "make power-table     the power table of the integration notes from make power-states"
 
 # Run the continuous-integration steps
 ci:

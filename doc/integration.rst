@@ -8,9 +8,16 @@ pass-through bus. Eight slices (``lmu_slice``) run on the switched rail VDD_SW, 
 both share VSS. The chip's regulator switches VDD_SW, and the unit's sequencer,
 driven through the register port, prepares the slices for each change.
 
-These notes describe the final layout, which is the layout of the release run C1.
-Its netlists and DEFs are byte-identical to those of the main build, and the
-figures below are taken from one of the two unless another run is named. The
+These notes describe release 1.1, which is release 1.0's slice with a top that a
+power recovery ECO changed. The ECO swapped 8,481 of the top's SLVT cells to LVT
+cells of the same footprint and left every wire, pin and clock tree cell as it
+was. Outline, pins, supplies, clock insertion and the hand-off views' layouts are
+therefore those of release 1.0, whose release run C1 gave the figures below
+unless another run is named. The base rebuild C3 gave netlists and DEFs
+byte-identical to C1's. Figures of the ECO'd top come from its sign-off (T16),
+its final checks (F7), its power run (P2) and its hand-off (H2). Release 1.1 is
+not signed off: its top misses the ECO's power goal, and flat timing misses by
+11.1 ps on one path into a scan output (see Estimates and limits). The
 behaviour at the ports and registers is specified in the Tolosa-LMU interface.
 
 Outline
@@ -237,8 +244,9 @@ drive the inputs, the clock pins included, from a BUFx4 and load the outputs wit
      - ``clk``, ``clk_csr``
      - 100 ps in both modes
 
-The budgets are met in the release run C1. The top's sign-off (T11) has a worst setup
-slack of +47.2 ps at SS and a worst hold slack of +9.8 ps at FF, port paths included.
+The budgets are met in the release run C1 and by the ECO'd top. The ECO'd top's
+sign-off (T16) has a worst setup slack of +12.3 ps at SS and a worst hold slack of
++9.8 ps at FF, port paths included (release 1.0: +47.2 ps and +9.8 ps).
 ``scan_en`` carries no budget, because it is static in each mode.
 
 Resets
@@ -441,6 +449,116 @@ registers through a helper of the sign-off command, which they source from its
 installation. A timer without that helper must set the reference itself, from the mean
 latencies given under Clocks.
 
+Power by state
+--------------
+
+Use the table below as the unit's power model. It gives the power of each power
+state at TT on the routed netlists of release 1.1 with their parasitics (run P2,
+``make power-states`` on the ECO'd top). The activity of each state comes from a
+four-state simulation of the routed top and slices over the window that the
+Power by state document gives, with every cell pin annotated. VDD carries the
+top and VDD_SW the eight slices, and both return through VSS. That document also
+splits each rail into clock tree, registers, logic, buffers, SRAMs and leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - What runs
+     - VDD (mW)
+     - VDD_SW (mW)
+     - Unit (mW)
+   * - RUN storm
+     - Every slice loads and stores full waves while evictions stream to L2
+     - 37.10
+     - 121.43
+     - 158.53
+   * - RUN idle
+     - Slices on and clocks running, with no request, fill or neighbor beat
+     - 3.72
+     - 73.44
+     - 77.16
+   * - SLICES_OFF
+     - Slices flushed, isolated and off, top idle on VDD
+     - 4.00
+     - 0
+     - 4.00
+   * - Neighbor stream
+     - A random 512-bit beat every cycle, otherwise idle
+     - 10.61
+     - 73.44
+     - 84.05
+   * - Neighbor stream in the storm
+     - Both at once
+     - 44.06
+     - 121.46
+     - 165.52
+
+Leakage with no activity, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - SS
+     - TT
+     - FF
+   * - VDD
+     - 1.202
+     - 0.125
+     - 0.068
+   * - VDD_SW
+     - 10.612
+     - 8.494
+     - 8.383
+   * - Unit
+     - 11.814
+     - 8.619
+     - 8.451
+
+The kit's FF corner is at 0 C, so it leaks least. Every VDD_SW figure rests on
+the kit's SRAM Liberty, which charges 2.85 mW per SRAM access against the
+specification's 2.0 mW and gives the SRAMs 1.03 mW of leakage a slice at every
+corner from its one typical view. The SRAMs draw 32.8 mW of the storm's VDD_SW,
+so treat those figures as estimates.
+
+Sign-off reads 147.7 mW for the storm, because it takes the power of slice 0
+and counts it eight times. The storm's stores fall on slices 1, 4 and 6, which
+draw 16.9 to 17.0 mW each against 14.1 mW for the others. An idle slice draws
+9.2 mW, mostly in the clock pins of its flops, since only its SRAMs are
+clock-gated, so switching the slices off saves 73 of the 77 mW. The neighbor
+stream adds about 7 mW on VDD in either state.
+
+The static drop of the top was estimated with the layout tool's grid analysis,
+fed at the bumps, with each slice's power returned through VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - VDD
+     - VSS
+     - Worst place
+   * - RUN storm, this estimate
+     - 1.10%
+     - 1.23%
+     - clock buffer at (31, 155) um
+   * - RUN storm, sign-off (T16)
+     - 1.04%
+     - 1.63%
+     - clock buffer and slice 1
+   * - Neighbor stream in the storm, this estimate
+     - 1.99%
+     - 1.97%
+     - ``nbr_out_data`` port buffers at (286, 103) um
+
+The specification's drop limit is set at 1.25 times storm power, and the storm
+has no neighbor traffic. With the neighbor stream added, the estimate exceeds
+the top's 1.8% share of that limit at the south edge of the spine's centre,
+where the pass-through's output buffers drive their pins. If the chip runs the
+neighbor bus during a spill storm, place VDD and VSS bumps close to that edge
+or budget the extra drop there.
+
 Estimates and limits
 --------------------
 
@@ -448,7 +566,8 @@ The figures below rest on estimates or models, or leave something unchecked.
 
 - IR drop and power. Sign-off takes SRAM power from the kit's Liberty, which charges
   2.85 mW per SRAM access against the specification's 2.0 mW, so the drops and the
-  148.6 mW overstate the SRAM share. The activity comes from a simulation without cell
+  sign-off's storm power (148.6 mW in release 1.0, 147.7 mW with the ECO'd top)
+  overstate the SRAM share. The activity comes from a simulation without cell
   delays, so glitch power is left out. The bumps are ideal sources.
 - SRAM timing. The kit's ``fakeram7_128x64`` has one typical view (0.70 V, 25 C). It is
   used at all corners with a 10% derate in place of the cells' 5%, in the slice's
@@ -458,6 +577,11 @@ The figures below rest on estimates or models, or leave something unchecked.
   slice's routed layout at each corner. Flat timing across the hierarchy (F3 in the
   release run C1) rechecks the crossings with each slice linked from its netlist
   and parasitics, and its worst slack is +47.0 ps setup at SS and +9.8 ps hold at FF.
+  With the ECO'd top (F7) it reads -11.1 ps of setup at SS on one path, from the
+  core reset through the isolation enable and slice 6's clamp of its scan chain
+  output to ``scan_out[25]``, while the top's own sign-off passes that port. The
+  scan outputs carry no functional data, but treat that port's budget in
+  functional mode as unmet until the ECO is redone.
 - Clock insertion delay. ASAP7 has one set of extraction rules, so the same
   parasitics serve all three corners, and the delay inside each slice comes from its
   timing view, not from its netlist.

@@ -518,3 +518,58 @@ marks a run made from scripts that were changed again before they were committed
      - not run
      - n/a
      - eco_power.rst
+   * - S13
+     - slice
+     - f1abae9
+     - release 1.1, whole sign-off with --release, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release_1_1.rst
+   * - E5
+     - top
+     - f1abae9
+     - power ECO in the release clone, swaps alone, same files as E4
+     - +8.4 (flow)
+     - 0
+     - +10.3 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst
+   * - T16
+     - top
+     - f1abae9
+     - ECO'd top, whole sign-off, OPEN on the power goal
+     - +12.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst
+   * - F7
+     - both
+     - f1abae9
+     - final checks on the ECO's netlist, flat timing failed
+     - -11.1
+     - -11.1
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst
+   * - P2
+     - both
+     - 6bf2c75
+     - power by state and the top's static drop on the ECO'd top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst

@@ -244,6 +244,24 @@ specification (throughput, load hit and die area) are measured by other
 checks, so a power trial reports them as errors. The top's power agrees with
 the estimate made before any run (35.39 mW).
 
+The slice
+---------
+
+The slice was left as it is. It has no SLVT cell, and run P1 puts its leakage
+at 1.06 mW, of which the SRAMs' Liberty gives 1.03 mW, and its buffers at 0.54
+mW in the storm. Sizing its buffers down could save a fraction of that 0.54 mW,
+against a new sign-off of the slice and a top rebuilt on its new views.
+
+Whole sign-off
+--------------
+
+``make signoff`` now runs the ECO and its sign-off after the base levels. In
+the release clone, the ECO (E5) gave a netlist and DEF byte-identical to E4's,
+and its whole sign-off (T16) ended ``SIGNOFF OPEN lmu_top_eco (not signed off):
+29 passed; open: goals``, with DRC and LVS passing and the figures of E4's
+trials. The final checks on its netlist (F7) failed flat timing by 11.1 ps on
+one path into ``scan_out[25]``. See Release 1.1 for both.
+
 Open
 ----
 
@@ -251,12 +269,10 @@ Open
   removing any, since sizing alone keeps every net, and routes the changed pins
   again. Removal needs its merged nets timed with estimated wires (for example
   from global routes) before it is kept.
+- The swaps took flat timing of one path into ``scan_out[25]`` to -11.1 ps
+  (F7). The swap step must leave out the cells of paths into the scan outputs,
+  or be judged with flat timing.
 - The kit's RVT flavor was not used. Its LEF and Liberty exist in the
   platform, but the GDS merge and the timing stages read the L and SL views
   alone, so every tool of the flow and the final checks would need the R views
   first.
-- No whole sign-off of the changed top was run, so DRC, LVS, the final checks
-  and the release faults on the ECO netlist are unchecked, and
-  ``runs/signoff.csv`` holds no row of it.
-- ``make signoff`` does not yet build or sign off the ECO. The ECO reads the
-  routed release database as it stands and never starts a build of it.

@@ -61,3 +61,171 @@ added (``sha256sum: WARNING: 1 computed checksum did NOT match``).
 
 The top's mutant check in T15 drew the same three survivors as T14 at the same
 places, numbered 27, 99 and 101 (see Mutant survivors of the top).
+
+Power recovery ECO of the top
+-----------------------------
+
+The ECO (see Power recovery ECO) swaps SLVT cells of the routed top to LVT of
+the same footprint where both modes keep the flow's margins, so it changes no
+wire. Runs E1 to E3, which also sized and removed buffers, failed in routing or
+lost 45 ps of setup once routed. Run E4 kept the swaps alone, and its database
+is the one signed off here.
+
+At commit f1abae9, which adds the ECO to ``make signoff``, the clone of C3 was
+pulled forward. ``make slice-final top-gds`` then rebuilt nothing (0.5 s) and
+``make base-checksums`` passed, so the base databases are still C3's. The ECO
+part of ``make signoff`` ran as ``make signoff-eco SIGNOFF_ARGS=--record`` from
+03:12 to 04:18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ECO of the top (E5)
+     - 4 min
+     - 8,481 SLVT cells swapped to LVT, 1 taken back, 557 SLVT cells left, no
+       net routed again; netlist and DEF byte-identical to E4's
+   * - ECO sign-off (T16)
+     - 60 min
+     - ``SIGNOFF OPEN lmu_top_eco (not signed off): 29 passed; open: goals;
+       not applicable: antenna, rebuilt, faults, record``
+   * - final checks on the ECO's netlist (F7)
+     - 2 min
+     - ``final-checks: failed: flat-timing``
+
+T16 passed every check but one goal. Its frozen check found the release
+database's logic, pins, outline and clock tree unchanged, with 8,481 cells
+resized and none added, removed or moved, and no net rerouted. The goals read:
+
+::
+
+   pass bench_bytes_per_cycle: 64 (at least 63.5)
+   pass bench_load_hit_cycles: 7 (at most 8)
+   pass die_area_um2: 1.6074e+05 (at most 1.615e+05)
+   fail power_mw: 147.72 (at most 144.97)
+   pass power_saved_mw: 0.88721 (at least 0)
+   pass leakage_power_mw: 0.13283 (at most 0.1948)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the top
+     - Release 1.0 (T15)
+     - ECO (T16)
+   * - Setup at SS, func / shift
+     - +47.2 / +637.1 ps
+     - +12.3 / +637.1 ps
+   * - Hold at FF
+     - +9.8 ps
+     - +9.8 ps
+   * - Storm power of the unit
+     - 148.61 mW
+     - 147.72 mW
+   * - Top's own storm power
+     - 36.28 mW
+     - 35.39 mW
+   * - Top leakage at TT
+     - 0.390 mW
+     - 0.133 mW
+   * - SLVT cells of the top
+     - 9,038
+     - 557
+   * - Drop VDD / VDD_SW / VSS
+     - 1.05 / 1.57 / 1.63%
+     - 1.04 / 1.57 / 1.63%
+   * - DRC
+     - 0 judged, 276,034 stock markers
+     - 0 judged, 276,034 stock markers
+   * - Mutants caught
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The power goal stays on the pending list, since swaps alone recover 0.89 mW
+of the 3.6 mW asked for. The rest sits in the repair buffers, whose sizing and
+removal did not survive routing in E1 to E3 (see Power recovery ECO).
+
+F7 passed the isolation audit (6,712 slice output pins, 6,712 clamps, 0
+violations, 0 cells before a clamp), the SLVT share (0.21% of the unit), the
+four-state reset check (1,452 checks, 0 unknown), the power-cycle simulation
+(3 off windows, 10,095 checks while off, 0 unknown, 0 failures), the scan shift
+of all 45 chain runs and the floorplan rules of both levels. Flat timing
+failed on one endpoint:
+
+::
+
+   func   SS  signoff     -11.1      -11.1      17.8        0.0     99426         1         0
+   Worst setup path (-11.1 ps): u_core_reset.rst_out_n$_DFF_PN0_/QN -> scan_out[25]
+
+The path runs from the core reset synchronizer through the isolation gate and
+its enable tree to the clamp of slice 6's scan chain output, then through ten
+repeaters to ``scan_out[25]``. The swaps slowed those repeaters. Both runs
+set the port's budget against the clock of a reference register, which the
+sign-off command's SDC helper picks from the registers at the ports. In T16 its
+SDC audit names ``u_request.skid_offset[12]``, and every path passes by at
+least 12.3 ps. Flat timing, with the slices linked in, takes
+``u_l2_port.wb_grant[5]``, whose clock arrives at 428 ps at SS, 69 ps before
+the launching flop's. Which reference suits this port was not settled. The miss stands in the pending list as ``flat-timing``.
+The fix is to keep the cells of paths into the scan outputs out of the swaps,
+or to judge the swaps with flat timing, and to sign the top off again.
+
+Power by state
+--------------
+
+Run P2 was ``make power-states POWER_TOP_DIR=build/flow_top_eco
+POWER_SIGNOFF_RUN=build/signoff/lmu_top_eco`` in the release clone at commit
+6bf2c75, with the same windows as P1 on release 1.0 (see Power states P1).
+Every scope annotated all of its pins. Its table step first stopped because
+T16 had not yet written its report, and ran again once it had. The table is
+kept as the Power by state document (``make power-table``), and the
+integration notes give it as the unit's power model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State (mW at TT)
+     - VDD, 1.0 (P1)
+     - VDD, 1.1 (P2)
+     - Unit, 1.0
+     - Unit, 1.1
+   * - RUN storm
+     - 37.98
+     - 37.10
+     - 159.41
+     - 158.53
+   * - RUN idle
+     - 4.03
+     - 3.72
+     - 77.48
+     - 77.16
+   * - SLICES_OFF
+     - 4.32
+     - 4.00
+     - 4.32
+     - 4.00
+   * - Neighbor stream
+     - 10.99
+     - 10.61
+     - 84.43
+     - 84.05
+   * - Neighbor stream in the storm
+     - 45.01
+     - 44.06
+     - 166.47
+     - 165.52
+
+The top's leakage with no activity fell from 2.691 to 1.202 mW at SS, from
+0.367 to 0.125 mW at TT and from 0.220 to 0.068 mW at FF. The slices are the
+same in both releases. The estimated drop of the top with the neighbor stream
+in the storm fell from 2.13% to 1.99% on VDD and from 2.10% to 1.97% on VSS,
+still over the top's 1.8% share.
+
+Release runs
+------------
+
+``signoff run signoff/lmu_slice.toml --release -j 6 --out
+build/signoff_release/lmu_slice`` (S13) ran from 03:12 to 03:33 beside the ECO,
+and ended ``SIGNOFF PASS lmu_slice: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. Its own folder kept the slice run of C3
+(S12), which the top's ``levels`` check reads, in place.

@@ -153,3 +153,8 @@ power-states-selftest:
 	if ! grep -qE '$(POWER_SELFTEST_LINE)' $(POWER_SELFTEST_DIR)/power.log; then \
 	  echo "power-states-selftest: failed, but without '$(POWER_SELFTEST_LINE)'"; exit 1; fi; \
 	echo "power-states-selftest: the thin dump failed as expected (exit $$status)"
+
+# Copy the power table of the released layout into the documents
+.PHONY: power-table
+power-table: $(POWER_DIR)/power_states.rst
+	cp $< doc/power_states.rst

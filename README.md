@@ -18,23 +18,37 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-Release 1.0 is commit f5f17c7, and both levels are signed off. It was made in
-one fresh clone (see [runs/release_1_0.rst](runs/release_1_0.rst)). The clean
-run C2 (`make signoff` at commit 237bced, 2 h 40 min) rebuilt both levels from
-the RTL and ended SIGNOFF PASS for `lmu_slice` (run S10) and `lmu_top` (run
-T12), with every final check passing. At the release commit, which changes no
-input of the layout, `signoff run --release` then passed at both levels (runs
-S11 and T14, the top after the slice), the final checks passed again (F5) and
-`make handoff` wrote and checked the views for chip integration (H1). Both
-release faults, a buffer before a clamp and a clamp held open, were caught. A
-first top run with the release bars (T13) started in the same second as the
-slice's and failed `levels` for want of a slice run, which T14 then had. The
-pending list is empty, and the RTL is frozen at commit 1a3f689. Figures come
-from the release runs S11, T14 and F5 at commit f5f17c7 unless the table names
-another run, and [runs/README.rst](runs/README.rst) lists every run with its
-commit.
+Release 1.1 is commit b998aed, and it is **not signed off**. Release 1.0
+(commit f5f17c7) stays the release in which both levels are signed off (runs
+S11 and T14, see [runs/release_1_0.rst](runs/release_1_0.rst)).
 
-These items remain open, and none of them fails sign-off:
+Release 1.1 keeps release 1.0's slice and replaces the top with a power
+recovery ECO of its routed database: 8,481 SLVT cells swapped to LVT of the
+same footprint, with no wire changed. All of it was made in one fresh clone
+(see [runs/release_1_1.rst](runs/release_1_1.rst)):
+
+- `make signoff` at commit 7e1704f from an empty build (run C3, 1 h 56 min)
+  rebuilt both levels and ended SIGNOFF PASS for `lmu_slice` (S12) and
+  `lmu_top` (T15), with every final check passing. Its netlists and DEFs are
+  byte-identical to release 1.0's, and its layouts equal them apart from their
+  dates (`make base-checksums`).
+- At the release commit, which adds the ECO to `make signoff`, the base rebuilt
+  nothing, and the ECO part ran (`make signoff-eco`). The ECO'd top ended
+  `SIGNOFF OPEN lmu_top_eco: 29 passed; open: goals` (T16). Its unit power is
+  147.72 mW against the goal of 144.97 mW, which swaps alone cannot reach, and
+  its leakage 0.133 mW against at most 0.195 mW.
+- The final checks on the ECO's netlists (F7) passed but for flat timing, which
+  reads -11.1 ps of setup at SS on one path from the core reset through slice
+  6's scan output clamp to `scan_out[25]`. The top's own sign-off passes it.
+- `signoff run --release` passed for the slice (S13). The ECO'd top's release
+  run (T17) is recorded in the run record.
+- `make handoff` wrote the views from the ECO'd top and release 1.0's slice
+  (H2).
+
+Both misses stand in `signoff/pending`. Figures come from the runs named in the
+table, and [runs/README.rst](runs/README.rst) lists every run with its commit.
+
+These items also remain open:
 
 - Sign-off's mutant check counts three survivors at the top (29 of 30 mutants
   caught, and 18 of 20 in control logic). The testbench stays at the unit's ports
@@ -44,32 +58,58 @@ These items remain open, and none of them fails sign-off:
   the RTL and the netlists, and asserts the invariant behind the third. See
   [runs/mutants.rst](runs/mutants.rst).
 - The IR figures are estimates, because the kit's SRAM Liberty charges 2.85 mW
-  per access against the requirements' 2.0 mW.
-- DRC is judged on sampled windows: the release run and two further seeds drew
+  per access against the requirements' 2.0 mW. With the neighbor bus streaming
+  during a storm, which the requirements' storm leaves out, the top's drop is
+  estimated at 1.99% on VDD and 1.97% on VSS, over its 1.8% share (run P2).
+- DRC is judged on sampled windows: release 1.0's run and two further seeds drew
   553 of the top's 1,653 windows (33.5%), with no judged marker.
+
+### Power by state
+
+At TT on the routed netlists with their parasitics (runs P1 on release 1.0 and
+P2 on release 1.1, `make power-states`), in mW. The SRAM share rests on the
+kit's Liberty, so the VDD_SW figures are estimates. The integration notes give
+the states by class and the leakage at SS and FF.
+
+| State | VDD 1.0 | VDD 1.1 | VDD_SW (both) | Unit 1.0 | Unit 1.1 |
+|---|---|---|---|---|---|
+| RUN storm | 37.98 | 37.10 | 121.43 | 159.41 | 158.53 |
+| RUN idle | 4.03 | 3.72 | 73.44 | 77.48 | 77.16 |
+| SLICES_OFF | 4.32 | 4.00 | 0 | 4.32 | 4.00 |
+| Neighbor stream | 10.99 | 10.61 | 73.44 | 84.43 | 84.05 |
+| Neighbor stream in the storm | 45.01 | 44.06 | 121.46 | 166.47 | 165.52 |
+| Leakage at SS (no activity) | 2.691 | 1.202 | 10.612 | 13.303 | 11.814 |
+
+Sign-off's storm figure (148.61 mW for 1.0, 147.72 mW for 1.1) is lower,
+because it counts slice 0 eight times while the storm's stores fall on slices
+1, 4 and 6.
+
+### Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +47.2 ps; flat across the hierarchy +47.0 ps | S11, T14, F5 |
-| Hold at FF | met | slice +11.4 ps; top +9.8 ps; flat +9.8 ps | S11, T14, F5 |
-| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +637.1 ps at SS; register clock paths timed in every corner | S11, T14 |
-| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 12.5 ps) | T14 |
-| SLVT share | at most 25% of cells | 3.36% of the unit (slice 0%, top 9,038 of 58,097 cells) | `make check-vt-unit` in F5 |
-| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S11 |
-| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S11 |
-| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` in F5 |
-| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T14 |
-| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33%; top VDD 1.05%, VDD_SW 1.57%, VSS 1.63%; VDD_SW through both levels 1.90% and VSS 1.94% of the 2.4% (estimates, see below) | S11, T14 |
-| Load-hit latency | at most 8 cycles | 7 | `test=load_hit` in S11 and T14 |
-| Peak bandwidth | 64 bytes per cycle (goal at least 63.5) | 64.00 | `test=storm` in S11 and T14 |
-| Cells | about 219,000 | 182,411 logic cells at synthesis (slice 19,349 x 8, top 27,619); 268,785 placed cells with buffers, tree and hold cells | T14, `make check-vt-unit` in F5 |
-| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations, 0 cells before a clamp | `make check-isolation` in F5 |
-| Power-cycle simulation | outputs known while off, workload finishes | routed netlists with the slice state lost while off: 3 off windows, 10,095 checks while off, 0 unknown, 6,712 clamps watched, BENCH PASS | `make power-cycle-netlist` in F5 |
-| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S11, T14 |
-| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` in F5 |
-| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` in F5 |
-| Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S11, T14 |
-| Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S11, T14 |
+| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +12.3 ps (release 1.0: +47.2 ps); flat across the hierarchy -11.1 ps on one path, missed (release 1.0: +47.0 ps) | S13, T16, F7 |
+| Hold at FF | met | slice +11.4 ps; top +9.8 ps; flat +9.8 ps | S13, T16, F7 |
+| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +637.1 ps at SS; register clock paths timed in every corner | S13, T16 |
+| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 12.5 ps) | T16 |
+| SLVT share | at most 25% of cells | 0.21% of the unit (slice 0%, top 557 of 58,097 cells; release 1.0: 3.36%) | `make check-vt-unit` in F7 |
+| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S13 |
+| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S13 |
+| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` in F7 |
+| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T16 |
+| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33%; top VDD 1.04%, VDD_SW 1.57%, VSS 1.63%; VDD_SW through both levels 1.90% and VSS 1.94% of the 2.4% (estimates, see below) | S13, T16 |
+| Storm power, ECO goal | unit at most 144.97 mW (a tenth of the top's own power recovered), never above release 1.0's 148.61 mW | 147.72 mW, missed (pending) | T16 |
+| Top leakage, ECO goal | at most 0.1948 mW at TT (half of release 1.0's) | 0.133 mW; 1.20 mW at SS against release 1.0's 2.69 mW | T16, P2 |
+| Load-hit latency | at most 8 cycles | 7 | `test=load_hit` in S13 and T16 |
+| Peak bandwidth | 64 bytes per cycle (goal at least 63.5) | 64.00 | `test=storm` in S13 and T16 |
+| Cells | about 219,000 | 182,411 logic cells at synthesis (slice 19,349 x 8, top 27,619); 268,785 placed cells with buffers, tree and hold cells | T16, `make check-vt-unit` in F7 |
+| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations, 0 cells before a clamp | `make check-isolation` in F7 |
+| Power-cycle simulation | outputs known while off, workload finishes | routed netlists with the slice state lost while off: 3 off windows, 10,095 checks while off, 0 unknown, 6,712 clamps watched, BENCH PASS | `make power-cycle-netlist` in F7 |
+| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S13, T16 |
+| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` in F7 |
+| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` in F7 |
+| Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S13, T16 |
+| Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S13, T16 |
 | Hand-off views | true of the layout | top abstract equal to the routed DEF (3,141 signal pins); top and slice timing views within 5 ps of one-corner timing of the routed levels at SS, TT and FF (worst difference 3.95 ps, top setup at FF) | V2 in H1 |
 | Release faults | caught | a buffer between a slice output and its clamp (isolation audit) and a clamp held open (power-cycle simulation), both caught | T14 |
 
@@ -93,7 +133,9 @@ ends with a line `N passed, N failed`.
 | `make model` | model checking of the L2 link and slice pipeline protocols (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make slice-final`, `make top-gds` | each level from synthesis to GDS and views, stage by stage |
-| `make signoff` | both levels rebuilt to GDS, signed off (slice first), then `make final-checks` |
+| `make signoff` | both levels rebuilt to GDS and signed off (slice first), the rebuilt files compared with release 1.0's, then the top's power recovery ECO, its sign-off and `make final-checks` on its netlist |
+| `make signoff-eco` | the ECO part of `make signoff` alone |
+| `make power-states` | power by power state on the routed netlists, with the top's static drop (`POWER_TOP_DIR=build/flow_top_eco` for the ECO'd top) |
 | `make view-checks` | the abstract and timing views of both levels held to their routed layouts at every corner, with bad-input cases |
 | `make final-checks` | flat timing, isolation audit, SLVT share, reset check, power-cycle and scan shift simulations, floorplan rules, on the final netlists |
 | `make handoff` | views of both levels for chip integration, with their manifest |
