@@ -573,3 +573,14 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release_1_1.rst
+   * - H2
+     - both
+     - b998aed
+     - release 1.1 hand-off from the ECO'd top, view checks passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst

@@ -229,3 +229,24 @@ build/signoff_release/lmu_slice`` (S13) ran from 03:12 to 03:33 beside the ECO,
 and ended ``SIGNOFF PASS lmu_slice: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``. Its own folder kept the slice run of C3
 (S12), which the top's ``levels`` check reads, in place.
+
+Hand-off
+--------
+
+``make handoff`` (H2) ran in the release clone at commit b998aed with a clean
+tree, from 04:21 to 04:27, after F7. It read the ECO'd top
+(``build/flow_top_eco``) and its sign-off run T16, and release 1.0's slice, and
+wrote the same 45 files as release 1.0 with their manifest
+(``manifest: 45 files from commit b998aedd5d13 (clean tree)``). The top's GDS is
+190,304,302 bytes and its slow Liberty 7,947,990 bytes. The checks in it
+passed:
+
+- The top's abstract has its outline and all 3,144 pins equal to the ECO's DEF,
+  and the slice's 1,665 pins equal its DEF.
+- The top's timing views lie within 5 ps of one-corner timing of the ECO'd top
+  at SS, TT and FF, with 1,224 arcs each. The worst difference is 3.95 ps, on
+  setup at ``scan_in[30]`` at FF, as in release 1.0. Every bad input of both
+  levels failed as it must (``view-checks: failed: none``).
+- The isolation audit of the ECO's netlist found 6,712 clamps for 6,712 slice
+  output pins, 0 violations and 0 cells before a clamp (ISOLATION AUDIT PASS),
+  and the power-cycle simulation on the ECO's netlists passed.

@@ -110,7 +110,7 @@ because it counts slice 0 eight times while the storm's stores fall on slices
 | Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` in F7 |
 | Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S13, T16 |
 | Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S13, T16 |
-| Hand-off views | true of the layout | top abstract equal to the routed DEF (3,141 signal pins); top and slice timing views within 5 ps of one-corner timing of the routed levels at SS, TT and FF (worst difference 3.95 ps, top setup at FF) | V2 in H1 |
+| Hand-off views | true of the layout | top abstract equal to the ECO's routed DEF (3,141 signal pins); top and slice timing views within 5 ps of one-corner timing of the routed levels at SS, TT and FF (worst difference 3.95 ps, top setup at FF) | H2 |
 | Release faults | caught | a buffer between a slice output and its clamp (isolation audit) and a clamp held open (power-cycle simulation), both caught | T14 |
 
 The IR figures are estimates. Sign-off takes SRAM power from the kit's
