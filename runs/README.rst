@@ -584,3 +584,14 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release_1_1.rst
+   * - T17
+     - top
+     - b998aed
+     - release 1.1, whole sign-off of the ECO'd top with --release, FAIL on the open power goal
+     - +12.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst

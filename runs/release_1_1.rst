@@ -250,3 +250,23 @@ passed:
 - The isolation audit of the ECO's netlist found 6,712 clamps for 6,712 slice
   output pins, 0 violations and 0 cells before a clamp (ISOLATION AUDIT PASS),
   and the power-cycle simulation on the ECO's netlists passed.
+
+The ECO'd top's release run, ``signoff run signoff/lmu_top_eco.toml --release
+-j 8 --out build/signoff_release/lmu_top_eco`` (T17), ran at commit b998aed
+from 04:19 to 05:29, beside the hand-off and a trial of the next ECO. It failed
+on the open goal alone, which the release bars do not accept, and caught both
+release faults on the ECO's netlist:
+
+::
+
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail power_mw: 147.72 (at most 144.97) [open: ...]
+   PASS  faults       2 of 2 items passed, 86 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL lmu_top_eco (not signed off): 31 passed; failed: goals; not applicable: antenna, rebuilt
+
+The faults read ``the command exited with 2 and printed 'reaches fault_buffer/A
+(BUFx2_ASAP7_75t_L), not a clamp'`` (buffer_before_clamp) and ``the command
+exited with 1 and printed 'clamp outputs not all zero while the slices are
+off'`` (open_clamp). Every figure equals T16's. So release 1.1 has the slice
+signed off with the release bars and a top that is not.

@@ -40,8 +40,9 @@ same footprint, with no wire changed. All of it was made in one fresh clone
 - The final checks on the ECO's netlists (F7) passed but for flat timing, which
   reads -11.1 ps of setup at SS on one path from the core reset through slice
   6's scan output clamp to `scan_out[25]`. The top's own sign-off passes it.
-- `signoff run --release` passed for the slice (S13). The ECO'd top's release
-  run (T17) is recorded in the run record.
+- `signoff run --release` passed for the slice (S13). For the ECO'd top it
+  failed on the open power goal alone, which the release bars refuse, and
+  caught both release faults on the ECO's netlist (T17).
 - `make handoff` wrote the views from the ECO'd top and release 1.0's slice
   (H2).
 
@@ -111,7 +112,7 @@ because it counts slice 0 eight times while the storm's stores fall on slices
 | Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S13, T16 |
 | Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S13, T16 |
 | Hand-off views | true of the layout | top abstract equal to the ECO's routed DEF (3,141 signal pins); top and slice timing views within 5 ps of one-corner timing of the routed levels at SS, TT and FF (worst difference 3.95 ps, top setup at FF) | H2 |
-| Release faults | caught | a buffer between a slice output and its clamp (isolation audit) and a clamp held open (power-cycle simulation), both caught | T14 |
+| Release faults | caught | a buffer between a slice output and its clamp (isolation audit) and a clamp held open (power-cycle simulation), both caught on the ECO's netlist | T17 |
 
 The IR figures are estimates. Sign-off takes SRAM power from the kit's
 Liberty, which charges 2.85 mW per SRAM access, against the requirements' 2.0 mW,
