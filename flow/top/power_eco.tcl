@@ -75,6 +75,19 @@ foreach inst [$block getInsts] {
     dict set frozen [$inst getName] 1
   }
 }
+
+# Keep the repeaters into the scan outputs as they are. Flat timing budgets those ports against
+# another reference register than the top's own timing does, and read one of them 11 ps short
+# once its repeaters had been swapped.
+set scan_out_cells 0
+foreach cell [get_fanin -to [get_ports scan_out*] -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![dict exists $frozen [$inst getName]]} {
+    dict set frozen [$inst getName] 1
+    incr scan_out_cells
+  }
+}
+puts "power_eco: $scan_out_cells cells into the scan outputs frozen"
 puts "power_eco: [dict size $frozen] cells frozen (clock tree, registers, isolation, slices, kept nets)"
 
 # Worst slack through a cell, over its outputs
