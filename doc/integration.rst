@@ -581,7 +581,8 @@ The figures below rest on estimates or models, or leave something unchecked.
   core reset through the isolation enable and slice 6's clamp of its scan chain
   output to ``scan_out[25]``, while the top's own sign-off passes that port. The
   scan outputs carry no functional data, but treat that port's budget in
-  functional mode as unmet until the ECO is redone.
+  functional mode as unmet in release 1.1. The ECO as the build now runs it
+  (E6) keeps those repeaters and passes flat timing at +13.0 ps (F8).
 - Clock insertion delay. ASAP7 has one set of extraction rules, so the same
   parasitics serve all three corners, and the delay inside each slice comes from its
   timing view, not from its netlist.

@@ -595,3 +595,36 @@ marks a run made from scripts that were changed again before they were committed
      - 0
      - 160,744 die
      - release_1_1.rst
+   * - E6
+     - top
+     - 1b9b4db
+     - power ECO, swaps with the scan outputs' fan-in kept
+     - +8.4 (flow)
+     - 0
+     - +10.3 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - eco_power.rst
+   * - T18
+     - top
+     - 1b9b4db
+     - E6, whole sign-off, OPEN on the power goal
+     - +10.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst
+   * - F8
+     - both
+     - 1b9b4db
+     - final checks on E6's netlist, all passing
+     - +13.0
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst

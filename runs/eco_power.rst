@@ -262,6 +262,29 @@ and its whole sign-off (T16) ended ``SIGNOFF OPEN lmu_top_eco (not signed off):
 trials. The final checks on its netlist (F7) failed flat timing by 11.1 ps on
 one path into ``scan_out[25]``. See Release 1.1 for both.
 
+Scan outputs kept (E6)
+----------------------
+
+The swaps of E4 took flat timing of one path into ``scan_out[25]`` to -11.1
+ps (F7), because flat timing budgets that port against another reference
+register than the top's own timing. E6 keeps the 215 cells in the fan-in of
+the scan outputs out of the swaps, and swaps 8,364 cells, leaving 674 SLVT
+cells. A flat run on routes extracted by the layout tool (func mode at SS) read
++6.6 ps for E6 and -2.9 ps on the same path for E4's database. At commit
+1b9b4db, ``make signoff-eco`` in a copy of the release clone's base build gave:
+
+::
+
+   SIGNOFF OPEN lmu_top_eco (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, faults
+   fail power_mw: 147.73 (at most 144.97)
+   func   SS  signoff      13.0        0.0      17.8        0.0     99426         0         0
+   final-checks: failed: none
+
+Its sign-off (T18) read setup +10.8 ps at SS and hold +9.8 ps at FF, top
+leakage 0.139 mW, drops of 1.05%, 1.57% and 1.63%, and no judged DRC marker.
+Its final checks (F8) all passed, flat timing with a worst setup slack of
++13.0 ps. The power goal is still missed.
+
 Open
 ----
 
@@ -269,9 +292,9 @@ Open
   removing any, since sizing alone keeps every net, and routes the changed pins
   again. Removal needs its merged nets timed with estimated wires (for example
   from global routes) before it is kept.
-- The swaps took flat timing of one path into ``scan_out[25]`` to -11.1 ps
-  (F7). The swap step must leave out the cells of paths into the scan outputs,
-  or be judged with flat timing.
+- Release 1.1 carries E4's swaps and so the flat miss into ``scan_out[25]``.
+  E6, which ``make signoff`` now builds, clears it (T18, F8), and is not yet
+  released.
 - The kit's RVT flavor was not used. Its LEF and Liberty exist in the
   platform, but the GDS merge and the timing stages read the L and SL views
   alone, so every tool of the flow and the final checks would need the R views

@@ -270,3 +270,14 @@ The faults read ``the command exited with 2 and printed 'reaches fault_buffer/A
 exited with 1 and printed 'clamp outputs not all zero while the slices are
 off'`` (open_clamp). Every figure equals T16's. So release 1.1 has the slice
 signed off with the release bars and a top that is not.
+
+After the release
+-----------------
+
+The ECO now keeps the repeaters into the scan outputs out of its swaps (E6, see
+Power recovery ECO). At commit 1b9b4db, in a copy of the release clone's base
+build, ``make signoff-eco`` ran from 04:49 to 05:57 and ended ``SIGNOFF OPEN
+lmu_top_eco (not signed off): 30 passed; open: goals`` (T18) and
+``final-checks: failed: none`` (F8), with flat timing at +13.0 ps. So ``make
+signoff`` at that commit and later builds E6, while release 1.1 and its
+hand-off keep E5's database. No release run or hand-off was made of E6.
