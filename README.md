@@ -50,8 +50,9 @@ Since the release, the ECO keeps the repeaters into the scan outputs out of
 its swaps (E6 at commit 1b9b4db). Its sign-off is again OPEN on the power goal
 alone (T18, 147.73 mW), and every final check passes, flat timing at +13.0 ps
 (F8). `make signoff` now builds E6, which no release run or hand-off has used
-yet, so only the power goal stands in `signoff/pending`. Figures come from the runs named in the
-table, and [runs/README.rst](runs/README.rst) lists every run with its commit.
+yet, so only the power goal stands in `signoff/pending`. Figures come from the
+runs named in the table, and [runs/README.rst](runs/README.rst) lists every run
+with its commit.
 
 These items also remain open:
 
