@@ -18,7 +18,7 @@ proc fail {reason} {
 set slice_view [dict get {SS lmu_slice_slow.lib TT lmu_slice_typ.lib FF lmu_slice_fast.lib} $corner]
 set lib_dir $platform_dir/lib/NLDM
 set libs {}
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT SLVT RVT} {
   lappend libs \
     $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \

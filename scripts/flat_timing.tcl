@@ -26,11 +26,11 @@ proc read_corner {corner} {
   global lib_dir sram_master
   set files {}
   foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
       lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
     }
   }
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   lappend files $lib_dir/$sram_master.lib
@@ -52,6 +52,7 @@ switch $step {
       $platform_dir/lef/asap7_tech_1x_201209.lef \
       $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
       $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+      $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
       $platform_dir/lef/$sram_master.lef]
     require $def_file $rules_file {*}$lefs {*}$block_lefs
     puts "flat: reading $def_file"

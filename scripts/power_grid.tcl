@@ -26,7 +26,7 @@ if {![string is digit -strict $begin_time] || ![string is digit -strict $end_tim
 }
 set lib_dir $platform_dir/lib/NLDM
 set libs {}
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT SLVT RVT} {
   lappend libs \
     $lib_dir/asap7sc7p5t_AO_${flavor}_TT_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${flavor}_TT_nldm_220122.lib.gz \

@@ -24,7 +24,7 @@ if {![dict exists {SS 1 TT 1 FF 1} $corner]} {
 }
 set lib_dir $platform_dir/lib/NLDM
 set libs {}
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT SLVT RVT} {
   lappend libs \
     $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \

@@ -16,11 +16,11 @@ proc fail {reason} {
 # Collect the kit's cell views of one corner
 set libs {}
 foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$date.lib.gz
   }
 }
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
 }
 

@@ -16,12 +16,12 @@ top_name = "lmu_top"
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [
-    os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
-    os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
-    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    slice_lef,
-]
+# Threshold flavors of the kit's cells in the design: the release uses L and SL, and the power
+# recovery ECO adds R
+flavors = os.environ.get("GDS_FLAVORS", "L SL").split()
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in flavors
+] + [slice_lef]
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -31,8 +31,7 @@ print(f"gds: read {def_file}", flush=True)
 for cell in layout.each_cell():
     if cell.name != top_name and not cell.name.startswith("VIA"):
         cell.clear()
-for source in [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
-               os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds")]:
+for source in [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in flavors]:
     layout.read(source)
     print(f"gds: merged {source}", flush=True)
 

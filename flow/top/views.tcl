@@ -12,6 +12,12 @@ set sram_lib $platform_dir/lib/NLDM/fakeram7_128x64.lib
 foreach lib $libs($kit_corner) {
   read_liberty $lib
 }
+# The power recovery ECO may have swapped cells to RVT
+set tag [dict get {slow SS typ TT fast FF} $kit_corner]
+foreach file {AO_RVT_@_nldm_211120.lib.gz INVBUF_RVT_@_nldm_220122.lib.gz OA_RVT_@_nldm_211120.lib.gz
+              SEQ_RVT_@_nldm_220123.lib SIMPLE_RVT_@_nldm_211120.lib.gz} {
+  read_liberty $lib_dir/asap7sc7p5t_[string map [list @ $tag] $file]
+}
 read_liberty $slice_view_dir/lmu_slice_$corner.lib
 read_liberty $sram_lib
 read_db $out_dir/final.odb
