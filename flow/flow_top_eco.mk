@@ -2,12 +2,16 @@
 
 TOP_ECO_DIR ?= build/flow_top_eco
 
-# Steps of the ECO: swap (threshold flavors in place), size and remove (both route again)
-TOP_ECO_STEPS ?= swap
+# Steps of the ECO: swap and rvt (threshold flavors in place), size and remove (both route again)
+TOP_ECO_STEPS ?= swap size rvt
+
+# Setup slack in ps, over the margin, that a net to be routed again keeps before routing
+TOP_ECO_REROUTE_GUARD ?= 60
 
 top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
-  TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR)) TOP_ECO_STEPS="$(TOP_ECO_STEPS)"
+  TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR)) TOP_ECO_STEPS="$(TOP_ECO_STEPS)" \
+  TOP_ECO_REROUTE_GUARD=$(TOP_ECO_REROUTE_GUARD)
 
 .PHONY: top-power-eco top-eco-gds
 
@@ -16,21 +20,31 @@ top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(
 $(TOP_ECO_DIR)/power_eco.sum: private TOP_VIEWS = $(TOP_FLOW_DIR)/final.odb $(SLICE_LEF) $(SLICE_VIEW_DIR)lmu_slice_fast.lib
 $(TOP_ECO_DIR)/power_eco.sum: $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/power_eco.tcl $(TOP_SDC_FILES) FORCE
 	@mkdir -p $(dir $@)
-	@{ md5sum $(filter-out FORCE,$^) $(TOP_VIEWS); echo "steps: $(TOP_ECO_STEPS)"; } > $@.new
+	@{ md5sum $(filter-out FORCE,$^) $(TOP_VIEWS); echo "steps: $(TOP_ECO_STEPS)"; \
+	  echo "reroute guard: $(TOP_ECO_REROUTE_GUARD)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of power_eco changed"; fi
 
-$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/power_eco.sum
-	$(top_eco_env) $(PNR_TOP) flow/top/power_eco.tcl > $(TOP_ECO_DIR)/power_eco.log 2>&1 \
+$(TOP_ECO_DIR)/eco_routed.odb: $(TOP_ECO_DIR)/power_eco.sum
+	$(top_eco_env) $(PNR_TOP_ECO) flow/top/power_eco.tcl > $(TOP_ECO_DIR)/power_eco.log 2>&1 \
 	  || (tail -30 $(TOP_ECO_DIR)/power_eco.log; exit 1)
 	@grep -h "^power_eco: \|^power_eco_[a-z]*: " $(TOP_ECO_DIR)/power_eco.log
 
+# Pins that the routed ECO left over a slew or capacitance limit, mended on the routed database
+$(TOP_ECO_DIR)/limits.sum: $(TOP_ECO_DIR)/power_eco.sum flow/top/power_eco_limits.tcl FORCE
+	$(top_stamp)
+
+$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/limits.sum | $(TOP_ECO_DIR)/eco_routed.odb
+	$(top_eco_env) $(PNR_TOP_ECO) flow/top/power_eco_limits.tcl > $(TOP_ECO_DIR)/power_eco_limits.log 2>&1 \
+	  || (tail -30 $(TOP_ECO_DIR)/power_eco_limits.log; exit 1)
+	@grep -h "^power_eco_limits: \|^power_eco_final: " $(TOP_ECO_DIR)/power_eco_limits.log
+
 # Merge the kit's cells and the slice's own GDS into the changed top
 $(TOP_ECO_DIR)/gds.sum: private TOP_VIEWS = $(SLICE_GDS) $(SLICE_LEF)
-$(TOP_ECO_DIR)/gds.sum: $(TOP_ECO_DIR)/power_eco.sum flow/top/gds.py FORCE
+$(TOP_ECO_DIR)/gds.sum: $(TOP_ECO_DIR)/limits.sum flow/top/gds.py FORCE
 	$(top_stamp)
 
 $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/gds.sum | $(TOP_ECO_DIR)/final.odb
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_DEF=$(abspath $(TOP_ECO_DIR))/final.def SLICE_LEF=$(abspath $(SLICE_LEF)) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GDS_FLAVORS="L SL R" GDS_DEF=$(abspath $(TOP_ECO_DIR))/final.def SLICE_LEF=$(abspath $(SLICE_LEF)) \
 	  SLICE_GDS=$(abspath $(SLICE_GDS)) GDS_OUT=$(abspath $@) $(TOP_STREAM) flow/top/gds.py > $(TOP_ECO_DIR)/gds.log 2>&1 \
 	  || (tail -20 $(TOP_ECO_DIR)/gds.log; exit 1)
 	@grep "^gds:" $(TOP_ECO_DIR)/gds.log

@@ -8,8 +8,20 @@ set steps $::env(TOP_ECO_STEPS)
 puts "power_eco: steps $steps"
 file mkdir $out_dir
 
+# The ECO may swap cells to RVT, which the release flow never used: add the flavor's Liberty at
+# both corners and its cell views to the database
+foreach {corner tag} {slow SS fast FF} {
+  foreach file {AO_RVT_@_nldm_211120.lib.gz INVBUF_RVT_@_nldm_220122.lib.gz OA_RVT_@_nldm_211120.lib.gz
+                SEQ_RVT_@_nldm_220123.lib SIMPLE_RVT_@_nldm_211120.lib.gz} {
+    lappend libs($corner) $lib_dir/asap7sc7p5t_[string map [list @ $tag] $file]
+  }
+}
 load_corners
 read_db $base_dir/final.odb
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend filler_cells ${cell}_ASAP7_75t_R
+}
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -27,6 +39,14 @@ proc extract_wires {name} {
 }
 extract_wires power_eco_start
 report_corners power_eco_start
+
+# Wire length of each routed net in the release, in database units
+set release_length {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set release_length [$net getName] [[$net getWire] getLength]
+  }
+}
 
 # Keep the margins of the routed design's own ECO. Changes before routing are held a few ps
 # further off, because the new routes of resized cells move slack by about that much.
@@ -52,6 +72,9 @@ proc limit_pins {} {
   return [lsort -unique $pins]
 }
 set start_limits [limit_pins]
+set file [open $out_dir/release_limits.txt w]
+puts $file [join $start_limits \n]
+close $file
 puts "power_eco: [llength $start_limits] pins over a slew or capacitance limit at the start"
 
 # Freeze the clock tree with its sinks, the isolation cells, the slices and every cell on a kept net
@@ -90,6 +113,17 @@ foreach cell [get_fanin -to [get_ports scan_out*] -flat -only_cells] {
 puts "power_eco: $scan_out_cells cells into the scan outputs frozen"
 puts "power_eco: [dict size $frozen] cells frozen (clock tree, registers, isolation, slices, kept nets)"
 
+# Scan registers may change threshold flavor, which keeps their footprint, their clock pin and
+# the tree. Synchronizers, lockup latches and asynchronous-reset registers stay as they are.
+set flavor_registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDFH} $master] && ![regexp -nocase {sync} [$inst getName]] && ![$inst isDoNotTouch]} {
+    dict set flavor_registers [$inst getName] 1
+  }
+}
+puts "power_eco: [dict size $flavor_registers] scan registers free for threshold swaps"
+
 # Worst slack through a cell, over its outputs
 proc cell_slack {cell side} {
   set worst 1e9
@@ -116,6 +150,9 @@ proc failing_cells {} {
       }
     }
   }
+  foreach name [guard_failures] {
+    dict set names $name 1
+  }
   foreach name [limit_pins] {
     if {$name in $::start_limits} {
       continue
@@ -126,6 +163,60 @@ proc failing_cells {} {
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         dict set names [[$other getInst] getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Nets that will be routed again, those of a cell with another footprint than in the release,
+# keep their release wires in the timing until then. Routing them again cost the worst path of
+# earlier runs about 55 ps, so before routing every such net keeps the setup margin plus a guard
+# (TOP_ECO_REROUTE_GUARD, 60 ps; 0 turns the guard off):
+# its worst path is held to that floor, and its changed cells and the cells of that path count as
+# failing. size_nets lists each candidate for sizing with its two nets and their pins.
+set reroute_guard $::env(TOP_ECO_REROUTE_GUARD)
+set reroute_slack_floor [expr {$eco_setup_margin + $reroute_guard}]
+set guard_active 0
+set size_nets {}
+proc footprint {master} {
+  regsub {_ASAP7_75t_\w+$} $master {} base
+  return $base
+}
+proc guard_failures {} {
+  set names {}
+  if {!$::guard_active} {
+    return $names
+  }
+  set seen {}
+  foreach {inst nets} $::size_nets {
+    if {[footprint [[$inst getMaster] getName]] eq [footprint [dict get $::original [$inst getName]]]} {
+      continue
+    }
+    foreach {db_net net pins} $nets {
+      if {[dict exists $seen [$db_net getName]]} {
+        continue
+      }
+      dict set seen [$db_net getName] 1
+      set worst 1e9
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst >= $::reroute_slack_floor} {
+        continue
+      }
+      foreach iterm [$db_net getITerms] {
+        dict set names [[$iterm getInst] getName] 1
+      }
+      foreach path_end [find_timing_paths -through $net -path_delay max -group_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+          if {[catch {sta::sta_to_db_pin $pin} iterm] == 0 && $iterm ne "NULL"} {
+            dict set names [[$iterm getInst] getName] 1
+          }
+        }
       }
     }
   }
@@ -170,11 +261,15 @@ proc margins_met {} {
 }
 
 # Candidates for a change: unfrozen cells with their slack
-proc free_cells {} {
+proc free_cells {{registers 0}} {
   set cells {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [dict exists $::frozen [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[dict exists $::frozen [$inst getName]]
+        && !($registers && [dict exists $::flavor_registers [$inst getName]])} {
       continue
     }
     lappend cells $cell $inst
@@ -234,8 +329,27 @@ set smaller {
   BUFx5 BUFx4  BUFx4f BUFx3  BUFx4 BUFx3  BUFx3 BUFx2
   HB4xp67 HB3xp67  HB3xp67 HB2xp67  HB2xp67 HB1xp67
 }
-set size_slack_floor 10
+set size_slack_floor [expr {max(10, $reroute_slack_floor)}]
 set resized {}
+if {"size" in $steps} {
+  foreach {cell inst} [free_cells] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"
+          || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      lappend nets [$iterm getNet] $net [get_pins -of_objects $net]
+    }
+    lappend size_nets $inst $nets
+  }
+  set guard_active [expr {$reroute_guard > 0}]
+  puts "power_eco: [expr {[llength $size_nets] / 2}] buffers to size, their rerouted nets held to $reroute_slack_floor ps of setup slack"
+}
 foreach round [expr {"size" in $steps ? {1 2 3} : {}}] {
   set changes {}
   foreach {cell inst} [free_cells] {
@@ -259,6 +373,48 @@ foreach round [expr {"size" in $steps ? {1 2 3} : {}}] {
   }
   puts "power_eco: round $round sized [dict size $changes] buffers down ($tried tried, $reverted taken back), [slack_line]"
 }
+
+# Swap LVT cells to RVT of the same footprint in bands of falling slack, so that the cells with
+# the most slack change first and a band's failures take back only that band's swaps. Registers
+# are judged at their data pin too, since a slower register needs more setup time there.
+proc register_data_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set rvt_swaps {}
+foreach floor [expr {"rvt" in $steps ? {200 100 50 25} : {}}] {
+  set changes {}
+  foreach {cell inst} [free_cells 1] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t)_L$} $master -> base] || [dict exists $rvt_swaps $name]
+        || [cell_slack $cell max] < $floor} {
+      continue
+    }
+    if {[dict exists $flavor_registers $name] && [register_data_slack $cell] < $floor} {
+      continue
+    }
+    set rvt [$db findMaster ${base}_R]
+    if {$rvt ne "NULL"} {
+      $inst swapMaster $rvt
+      dict set changes $name $master
+    }
+  }
+  set tried [dict size $changes]
+  set reverted [revert_failures changes]
+  set rvt_swaps [dict merge $rvt_swaps $changes]
+  puts "power_eco: band $floor ps swapped [dict size $changes] LVT cells to RVT ($tried tried, $reverted taken back), [slack_line]"
+}
+puts "power_eco: [dict size $rvt_swaps] cells swapped to RVT"
 
 # Remove repair buffers whose merged net stays short and whose paths keep slack. Only one buffer
 # of a chain goes in one pass, so that no long wire loses every repeater. Merged nets have no
@@ -348,6 +504,7 @@ proc route_changes {before name} {
   puts "power_eco: $rerouted nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::out_dir/${name}_drc.rpt -verbose 1
+  write_db $::out_dir/${name}_detailed.odb
 
   # Route the nets of any short left again from their guides, as a further call can close it
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -380,7 +537,16 @@ if {$reroute} {
   set last_extraction power_eco_start
 }
 
-# Swap cells on failing paths back to their release flavor, which keeps the routes
+# Mend the routed design in up to three rounds, each routed and extracted again:
+# - cells on failing paths go back to their release flavor, which keeps the routes;
+# - each removed buffer whose merged net misses a margin or a limit is put back;
+# - cells that still sit on a path under a margin with another footprint than in the release go
+#   back to their release master;
+# - nets on a failing path or over a new limit whose wire the router laid longer than in the
+#   release (over 1.2 times plus 10 um) are routed again from new guides, since the router's
+#   repair of its own faults can send an untouched net on a long detour;
+# - hold buffers mend hold that routing took under the margin, as the release ECO did.
+set guard_active 0
 set check_setup $eco_setup_margin
 set check_hold $eco_hold_margin
 proc release_flavor {name} {
@@ -396,52 +562,110 @@ proc release_flavor {name} {
   }
   return 0
 }
-set restored 0
-while {1} {
-  set hits 0
-  foreach name [failing_cells] {
-    if {[dict exists $original $name]} {
-      incr hits [release_flavor $name]
+
+# Nets on paths under a margin, and nets with a pin over a limit that the release did not have
+proc failing_nets {} {
+  set nets {}
+  foreach {side margin} [list max $::check_setup min $::check_hold] {
+    set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 0.001}]]
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $pin} iterm] == 0 && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] 1
+        }
+      }
     }
   }
-  if {$hits == 0} {
+  foreach name [limit_pins] {
+    if {$name ni $::start_limits && [catch {sta::sta_to_db_pin [get_pins $name]} iterm] == 0
+        && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Of those, the nets routed over 1.2 times their release length plus 10 um, clock and kept nets aside
+proc detoured_nets {} {
+  set dbu [$::block getDefUnits]
+  set detours {}
+  foreach name [failing_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set now [expr {[[$net getWire] getLength] / double($dbu)}]
+    set was [expr {[dict exists $::release_length $name] ? [dict get $::release_length $name] / double($dbu) : 0.0}]
+    if {$now > 1.2 * $was + 10.0} {
+      lappend detours $name
+    }
+  }
+  return $detours
+}
+
+for {set mend 1} {$mend <= 3 && $reroute} {incr mend} {
+  set restored 0
+  while {1} {
+    set hits 0
+    foreach name [failing_cells] {
+      if {[dict exists $original $name]} {
+        incr hits [release_flavor $name]
+      }
+    }
+    if {$hits == 0} {
+      break
+    }
+    incr restored $hits
+  }
+  puts "power_eco: mend $mend: $restored cells back to their release flavor"
+
+  set failing [failing_cells]
+  set over {}
+  foreach name [limit_pins] {
+    if {$name ni $start_limits && [catch {sta::sta_to_db_pin [get_pins $name]} iterm] == 0 && $iterm ne "NULL"
+        && [$iterm getNet] ne "NULL"} {
+      dict set over [[$iterm getNet] getName] 1
+    }
+  }
+  set restore {}
+  dict for {name removal} $removals {
+    lassign $removal master x y orient net_name loads
+    set merged [[lindex $loads 0] getNet]
+    set hit [dict exists $over [$merged getName]]
+    foreach iterm [concat [$merged getITerms]] {
+      if {[[$iterm getInst] getName] in $failing} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      lappend restore $name
+    }
+  }
+
+  set resize_back {}
+  foreach name $failing {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $original $name]} {
+      continue
+    }
+    if {[footprint [dict get $original $name]] ne [footprint [[$inst getMaster] getName]]} {
+      lappend resize_back $name
+    }
+  }
+  set detours [detoured_nets]
+  set hold_misses [expr {[corner_slack fast min] < $eco_hold_margin || [corner_slack slow min] < $eco_hold_margin}]
+  puts "power_eco: mend $mend: [llength $restore] removed buffers to put back, [llength $resize_back] resized cells to take back, [llength $detours] detoured nets to route again, [slack_line]"
+  if {[llength $restore] == 0 && [llength $resize_back] == 0 && [llength $detours] == 0 && !$hold_misses} {
     break
   }
-  incr restored $hits
-}
-puts "power_eco: $restored cells back to their release flavor after routing"
 
-# Put back each removed buffer whose merged net now misses a margin or a limit
-set failing [failing_cells]
-set over {}
-foreach name [limit_pins] {
-  if {$name ni $start_limits && [catch {sta::sta_to_db_pin [get_pins $name]} iterm] == 0 && $iterm ne "NULL"
-      && [$iterm getNet] ne "NULL"} {
-    dict set over [[$iterm getNet] getName] 1
-  }
-}
-set restore {}
-dict for {name removal} $removals {
-  lassign $removal master x y orient net_name loads
-  set merged [[lindex $loads 0] getNet]
-  set hit [dict exists $over [$merged getName]]
-  foreach iterm [concat [$merged getITerms]] {
-    if {[[$iterm getInst] getName] in $failing} {
-      set hit 1
-    }
-  }
-  if {$hit} {
-    lappend restore $name
-  }
-}
-puts "power_eco: [llength $restore] removed buffers to put back"
-
-# Mend hold that routing took under the margin with hold buffers, as the release ECO did
-set hold_misses [expr {[corner_slack fast min] < $eco_hold_margin || [corner_slack slow min] < $eco_hold_margin}]
-if {[llength $restore] > 0 || $hold_misses} {
   set before [net_pins $block]
   remove_fillers
   global_route -start_incremental
+  foreach name $resize_back {
+    [$block findInst $name] swapMaster [$db findMaster [dict get $original $name]]
+  }
   foreach name $restore {
     lassign [dict get $removals $name] master x y orient net_name loads
     set merged [[lindex $loads 0] getNet]
@@ -462,17 +686,32 @@ if {[llength $restore] > 0 || $hold_misses} {
     dict unset removals $name
     dict unset original $name
   }
+  # Reconnecting a pin marks the net for the incremental global route, which then lays new guides
+  foreach name $detours {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
   global_connect
   if {[corner_slack fast min] < $eco_hold_margin || [corner_slack slow min] < $eco_hold_margin} {
     repair_hold $eco_hold_margin
   }
-  route_changes $before power_eco_mended
-  set last_extraction power_eco_mended
+  route_changes $before power_eco_mended_$mend
+  set last_extraction power_eco_mended_$mend
 }
 
 # Count the changes by kind
 set counts [dict create swapped 0 resized 0 removed 0]
 dict for {name master} $original {
+  # Fillers and decoupling cells are placed anew after each route
+  if {[regexp {^(FILLER|DECAP)} $master]} {
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     dict incr counts removed
@@ -505,13 +744,12 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-file copy -force $out_dir/$last_extraction.spef $out_dir/final.spef
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-puts "power_eco: written $out_dir/final.odb, final.def, final.v and final.spef"
+# The routed ECO; the limits stage (power_eco_limits.tcl) mends pins over a limit and writes final
+file copy -force $out_dir/$last_extraction.spef $out_dir/eco_routed.spef
+write_db $out_dir/eco_routed.odb
+puts "power_eco: written $out_dir/eco_routed.odb and eco_routed.spef"
 
-# Fail the stage when the margins or limits are missed
-if {![margins_met] || $final_limits > [llength $start_limits]} {
-  error "power_eco: margins or limits missed after routing"
+# Fail the stage when the margins are missed
+if {![margins_met]} {
+  error "power_eco: margins missed after routing"
 }
