@@ -628,3 +628,25 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release_1_1.rst
+   * - E7
+     - top
+     - not recorded
+     - power ECO with sizing and RVT swaps, no reroute guard, six threads; stage failed after mending
+     - +3.9 (flow)
+     - 0
+     - +10.0 (flow)
+     - n/a
+     - 0
+     - n/a
+     - eco_power.rst
+   * - E8
+     - top
+     - not recorded
+     - power ECO as E7 with the 60 ps reroute guard; stage failed after mending
+     - +4.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - n/a
+     - 0
+     - n/a
+     - eco_power.rst

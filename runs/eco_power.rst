@@ -92,22 +92,50 @@ FF and SS) plus 2 ps held back for the new routes:
    same footprint.
 #. Three rounds size buffers one step down (BUFx16f to BUFx12f, BUFx12f to
    BUFx6f, down to BUFx2, and the hold buffers HB4 to HB1).
+#. LVT cells, scan registers among them, are swapped to RVT of the same
+   footprint in four bands of falling setup slack (at least 200, 100, 50 and
+   25 ps), so that the cells with the most slack change first and the
+   failures of a band take back only that band's swaps. A register is judged
+   at its data pins too, since an RVT register needs more setup time. The
+   isolation cells, the clock tree with its gates, the synchronizers and the
+   lockup latches keep their flavor.
 #. A repair buffer is removed where the merged net spans at most 120 um and
    drives at most eight pins, with 25 ps of setup slack and 25 ps of hold
    slack, and only one buffer of a chain at a time.
 
 After each step the changed cells on every path under a margin, and the
 drivers of every new pin over a slew or capacitance limit, are taken back
-until none is left. The changed cells are then legalized with every other cell
-locked, the changed nets routed again incrementally, and the wires extracted
-again. Cells on paths that then miss a margin go back to their release flavor,
-which keeps the routes. A removed buffer whose merged net misses a margin or a
-limit is put back, and hold repair runs if hold still misses, before a second
-incremental route.
+until none is left. Nets that will be routed again (those with a pin on a
+cell of another footprint than in the release) are timed on their release
+wires until then. Routing them again took the worst path of E3 and E7 down by
+about 55 ps, so while the steps run, each such net keeps the setup margin plus
+a guard of 60 ps (``TOP_ECO_REROUTE_GUARD``; 0 turns it off): where its worst
+path falls below that floor, its changed cells and the changed cells of that
+path are taken back too. The candidates for sizing need that floor at their
+outputs to begin with.
 
-``TOP_ECO_STEPS`` selects the steps: ``swap`` alone needs no new routing,
-because the flavors share their footprints, while ``size`` and ``remove`` route
-again. The default is ``swap``, for the reasons below.
+The changed cells are then legalized with every other cell locked, the changed
+nets routed again incrementally, and the wires extracted again. Up to three
+mending rounds follow, each routed incrementally and extracted again:
+
+- cells on paths that miss a margin go back to their release flavor, which
+  keeps the routes;
+- a resized cell that still lies on such a path goes back to its release
+  master, and a removed buffer whose merged net misses a margin or a limit is
+  put back;
+- a net on such a path, or with a new pin over a limit, that the router laid
+  longer than 1.2 times its release length plus 10 um is routed again from new
+  guides, since the router's repair of its own faults can send even an
+  untouched net on a long detour (E8, below);
+- hold repair runs if hold still misses.
+
+The stage fails when the margins or the limits are still missed after the last
+round.
+
+``TOP_ECO_STEPS`` selects the steps: ``swap`` and ``rvt`` alone need no new
+routing, because the flavors share their footprints, while ``size`` and
+``remove`` route again. The default is ``swap size rvt`` (E9, below); E4 to E6
+ran ``swap`` alone.
 
 Runs
 ----
@@ -285,17 +313,105 @@ leakage 0.139 mW, drops of 1.05%, 1.57% and 1.63%, and no judged DRC marker.
 Its final checks (F8) all passed, flat timing with a worst setup slack of
 +13.0 ps. The power goal is still missed.
 
+Sizing with RVT swaps (E7 to E10)
+---------------------------------
+
+E7 to E9 ran ``swap size rvt`` on a base rebuilt from an empty build, whose
+netlists, DEFs and layouts ``make base-checksums`` found equal to release
+1.0's. Slack here is the layout tool's own, on its own extraction. An estimate
+of the storm's power with the sign-off activity, on the release parasitics
+and before any run, put the top at 33.14 mW with every buffer sized down, 32.44
+mW with the combinational LVT cells also swapped to RVT, and 31.99 mW with the
+scan registers too; the goal needs at most 32.64 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Guard (ps)
+     - Sized in rounds 1, 2, 3
+     - To RVT
+     - Nets routed
+     - Setup SS before routing
+     - Routed setup SS
+     - After mending
+   * - E7
+     - 0
+     - 17,850, 10,836, 7,886
+     - 42,602
+     - 27,342
+     - +7.0
+     - -48.2 (tns -3,398.7)
+     - +3.9 ps, 21 pins over the slew limit
+   * - E8
+     - 60
+     - 17,313, 9,286, 6,034
+     - 38,087
+     - 26,623
+     - +7.0
+     - -108.9 (tns -313.7)
+     - +4.7 ps, 21 pins over the slew limit
+   * - E9
+     - 60
+     - as E8
+     - as E8
+     - as E8
+     - +7.0
+     - -108.9 (tns -313.7)
+     - +6.7 ps after three rounds, 6 pins over the slew limit
+
+All three swapped 8,364 SLVT cells to LVT first, and hold at FF stayed at
++10.0 to +10.1 ps throughout. E7 ran on six layout threads beside E8 and was
+made from scripts that were changed again before they were committed, as were
+E8 and E9 (see Runs).
+
+- E7 had no guard. Routing took its worst path 55 ps down, and the total
+  negative slack shows that thousands of paths lost slack. Putting 1,555 cells
+  back to their release flavor and 28 resized cells back to their release
+  master brought setup to +3.9 ps after a second route, short of the 5 ps
+  margin, and left 21 input pins over the 320 ps slew limit at SS (worst 374
+  ps), each behind a buffer sized down or swapped to RVT.
+- E8 held each net to be routed again at 65 ps of setup slack before routing.
+  It gave up 537 of the first sizing round's changes and 4,515 RVT swaps, and
+  its total negative slack after routing fell to a tenth of E7's, but a few
+  paths lost up to 116 ps. One of them runs through ``net15814`` between two
+  repair buffers that the ECO did not change: the router, repairing its own
+  faults, laid that net again with 194 um on M7 beside its 83 um of release
+  wire, and the pin at its end reached 542 ps of slew. The mending round put
+  222 cells back to their release flavor and 47 resized cells back, which
+  left +4.7 ps and 21 pins over the slew limit. A storm power trial on E8's
+  database (``--only power,goals``, with no slice sign-off in that build, so
+  that it counted the top alone) read 32.40 mW for the top and 0.071 mW of
+  leakage, which with the slices' 112.33 mW is 144.73 mW for the unit, within
+  the goal.
+- E9 added the mending rounds described above, each of which routes detoured
+  nets on failing paths again from new guides. Its three rounds routed 21, 3
+  and 1 detoured nets again and reached +6.7 ps, and 6 input pins stayed over
+  the slew limit (worst 412 ps) behind drivers at their release master and
+  flavor on wires of ordinary length.
+- E10 adds the limits stage, which gives each pin that the routed ECO left
+  over a limit a repeater half way along its wire on the routed database, as
+  the release ECO does, repairs setup and hold if the repeaters take them
+  under the margins, routes the changed nets and extracts again, in up to
+  three rounds. A trial of the stage (``flow/top/power_eco_limits.tcl``, four
+  threads) on E9's last routed database with E9's extraction inserted 6
+  repeaters in its first round and 1 in its second, for a pin whose slew the
+  new routes had moved to 322 ps, and ended with setup +6.6 ps at SS, hold
+  +10.1 ps at FF and no pin over a limit that the release did not have. The
+  whole E10 run of ``make top-power-eco`` had not finished when this record
+  was written.
+
 Open
 ----
 
-- The power goal is missed. The next attempt sizes buffers down without
-  removing any, since sizing alone keeps every net, and routes the changed pins
-  again. Removal needs its merged nets timed with estimated wires (for example
-  from global routes) before it is kept.
+- The power goal is missed by every signed-off database so far (T18 at
+  147.73 mW). E8's trial puts the sized and RVT-swapped top within it, and
+  E10 is to carry that into a database that keeps every margin and limit.
+  Removal of buffers needs its merged nets timed with estimated wires (for
+  example from global routes) before it is kept.
 - Release 1.1 carries E4's swaps and so the flat miss into ``scan_out[25]``.
   E6, which ``make signoff`` now builds, clears it (T18, F8), and is not yet
   released.
-- The kit's RVT flavor was not used. Its LEF and Liberty exist in the
-  platform, but the GDS merge and the timing stages read the L and SL views
-  alone, so every tool of the flow and the final checks would need the R views
-  first.
+- The GDS merge, the hand-off views, flat timing, clock latency, the power
+  states, the static drop and the view checks now read the kit's RVT views;
+  none of them has yet run on a database with RVT cells.

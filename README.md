@@ -49,10 +49,19 @@ same footprint, with no wire changed. All of it was made in one fresh clone
 Since the release, the ECO keeps the repeaters into the scan outputs out of
 its swaps (E6 at commit 1b9b4db). Its sign-off is again OPEN on the power goal
 alone (T18, 147.73 mW), and every final check passes, flat timing at +13.0 ps
-(F8). `make signoff` now builds E6, which no release run or hand-off has used
-yet, so only the power goal stands in `signoff/pending`. Figures come from the
+(F8). No release run or hand-off has used E6, and only the power goal stands in
+`signoff/pending`. Figures come from the
 runs named in the table, and [runs/README.rst](runs/README.rst) lists every run
 with its commit.
+
+Three further attempts (E7 to E9, see
+[runs/eco_power.rst](runs/eco_power.rst)) sized the top's buffers down and
+swapped cells with slack to RVT. A power trial on E8 read 144.73 mW for the
+unit, within the goal, but the routed databases of E7 to E9 missed the 5 ps
+setup margin or left pins over the slew limit, so none was signed off. `make
+signoff` now builds E10, which adds a stage that mends those pins on the routed
+database; E10 has not finished a run here, so its figures and sign-off are
+open.
 
 These items also remain open:
 
