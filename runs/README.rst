@@ -650,3 +650,14 @@ marks a run made from scripts that were changed again before they were committed
      - 0
      - n/a
      - eco_power.rst
+   * - E10
+     - top
+     - b872868
+     - power ECO with sizing, RVT swaps, mending rounds and the limits stage
+     - +6.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - n/a
+     - 0
+     - 101,705 design
+     - eco_power.rst

@@ -397,9 +397,22 @@ E8 and E9 (see Runs).
   threads) on E9's last routed database with E9's extraction inserted 6
   repeaters in its first round and 1 in its second, for a pin whose slew the
   new routes had moved to 322 ps, and ended with setup +6.6 ps at SS, hold
-  +10.1 ps at FF and no pin over a limit that the release did not have. The
-  whole E10 run of ``make top-power-eco`` had not finished when this record
-  was written.
+  +10.1 ps at FF and no pin over a limit that the release did not have.
+
+E10 is ``make top-power-eco`` at commit b872868, in the same build on eight
+threads (59 min for the routed ECO, then 6 min for the limits stage). Its
+routed ECO repeated E9 figure for figure: 8,364 swaps to LVT, the same sizing
+rounds and RVT bands, 26,623 nets routed again, -108.9 ps once routed, three
+mending rounds to +6.7 ps, and 6 pins over the slew limit. It ended with
+29,522 cells swapped in place, 17,246 resized and none removed, and 834 SLVT
+cells left. The limits stage then gave the trial's result exactly::
+
+   power_eco_limits: round 1: 6 repeaters inserted, setup at SS 6.7 ps, hold at FF 10.1 ps, hold at SS 26.5 ps
+   power_eco_limits: round 2: 1 repeaters inserted, setup at SS 6.6 ps, hold at FF 10.1 ps, hold at SS 26.5 ps
+   power_eco_limits: final setup at SS 6.6 ps, hold at FF 10.1 ps, hold at SS 26.5 ps, 0 new pins over a limit
+
+The router reported no violation after its last pass. E10's sign-off (T19)
+is recorded under Release 1.1 once it has run.
 
 Open
 ----

@@ -60,8 +60,9 @@ swapped cells with slack to RVT. A power trial on E8 read 144.73 mW for the
 unit, within the goal, but the routed databases of E7 to E9 missed the 5 ps
 setup margin or left pins over the slew limit, so none was signed off. `make
 signoff` now builds E10, which adds a stage that mends those pins on the routed
-database; E10 has not finished a run here, so its figures and sign-off are
-open.
+database. E10 ended with setup +6.6 ps at SS and hold +10.1 ps at FF on the
+layout tool's extraction and no new pin over a limit; its sign-off had not
+ended when these figures were written, so the power goal stays pending.
 
 These items also remain open:
 
