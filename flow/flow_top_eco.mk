@@ -13,7 +13,7 @@ top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(
   TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR)) TOP_ECO_STEPS="$(TOP_ECO_STEPS)" \
   TOP_ECO_REROUTE_GUARD=$(TOP_ECO_REROUTE_GUARD)
 
-.PHONY: top-power-eco top-eco-gds
+.PHONY: top-power-eco top-eco-gds top-eco-routed-picture
 
 # The routed top is read as it stands, like the slice views, so that the ECO never starts
 # a build of the release database. Its content still decides whether the ECO reruns.
@@ -51,3 +51,11 @@ $(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/gds.sum | $(TOP_ECO_DIR)/final.odb
 
 top-power-eco: $(TOP_ECO_DIR)/final.odb
 top-eco-gds: $(TOP_ECO_DIR)/final.gds
+
+# Picture of the changed top, as released
+$(TOP_ECO_DIR)/routed.png: $(TOP_ECO_DIR)/gds.sum flow/top/picture.tcl | $(TOP_ECO_DIR)/final.odb
+	$(top_env) PICTURE_DEF=$(abspath $(TOP_ECO_DIR))/final.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 PICTURE_RVT=1 \
+	  $(TOP_PICTURE) flow/top/picture.tcl > $(TOP_ECO_DIR)/picture_routed.log 2>&1 || (tail -20 $(TOP_ECO_DIR)/picture_routed.log; exit 1)
+
+top-eco-routed-picture: $(TOP_ECO_DIR)/routed.png
+	cp $< doc/images/top_eco_routed.png

@@ -6,6 +6,10 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
+# The power recovery ECO's database also holds RVT cells
+if {[info exists ::env(PICTURE_RVT)]} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 read_lef $slice_lef
 read_def $::env(PICTURE_DEF)
 
