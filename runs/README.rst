@@ -661,3 +661,124 @@ marks a run made from scripts that were changed again before they were committed
      - 0
      - 101,705 design
      - eco_power.rst
+   * - T19
+     - top
+     - a251120
+     - E10, whole sign-off with --record, FAIL only because the pending power goal passed (144.74 mW)
+     - +10.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 160,744 die
+     - eco_power.rst
+   * - F9
+     - both
+     - a251120
+     - final checks on E10's netlist, all passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_power.rst
+   * - C4
+     - both
+     - a251120
+     - release 1.1 build: base rebuilt from an empty build, checksums equal to release 1.0's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst
+   * - S15
+     - slice
+     - a251120
+     - release 1.1, whole sign-off with --release, PASS
+     - +24.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 6,668
+     - release_1_1.rst
+   * - T20
+     - top
+     - a251120
+     - release 1.1 build, whole sign-off of the base top, PASS
+     - +47.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst
+   * - E11
+     - top
+     - a251120
+     - release 1.1 build, power ECO as E10
+     - +6.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - n/a
+     - 0
+     - n/a
+     - release_1_1.rst
+   * - T21
+     - top
+     - b1e312c
+     - release 1.1, whole sign-off of E11 with --record, PASS
+     - +10.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst
+   * - F10
+     - both
+     - b1e312c
+     - final checks on E11's netlist, all passing
+     - +13.2
+     - 0
+     - +8.2
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst
+   * - T22
+     - top
+     - b1e312c
+     - release 1.1, whole sign-off of E11 with --release, PASS
+     - +10.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 160,744 die
+     - release_1_1.rst
+   * - H3
+     - both
+     - b1e312c
+     - release 1.1 hand-off from E11, view checks passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst
+   * - P3
+     - both
+     - b1e312c
+     - power by state and the top's static drop on E11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst

@@ -411,20 +411,56 @@ cells left. The limits stage then gave the trial's result exactly::
    power_eco_limits: round 2: 1 repeaters inserted, setup at SS 6.6 ps, hold at FF 10.1 ps, hold at SS 26.5 ps
    power_eco_limits: final setup at SS 6.6 ps, hold at FF 10.1 ps, hold at SS 26.5 ps, 0 new pins over a limit
 
-The router reported no violation after its last pass. E10's sign-off (T19)
-is recorded under Release 1.1 once it has run.
+The router reported no violation after its last pass.
+
+E10's whole sign-off, ``make signoff-eco SIGNOFF_ARGS=--record`` (T19, in the
+same build at commit a251120), passed every check of the ECO'd top and ended
+``SIGNOFF FAIL lmu_top_eco: 29 passed; failed: goals`` only because the power
+goal, then on the pending list, passed: 144.74 mW for the unit against at most
+144.97 mW, with setup +10.9 ps at SS, hold +8.1 ps at FF and 0.072 mW of top
+leakage. Its final checks on E10's netlist (F9) all passed. Once the row was
+removed, E11 rebuilt the ECO from an empty build with the same figures, and its
+sign-off T21 and release run T22 passed (see Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change of E11, by kind
+     - Cells
+     - Figure
+   * - SLVT to LVT, in place
+     - 8,364
+     - before sizing; 834 SLVT cells left of release 1.0's 9,038
+   * - buffers sized down, three rounds
+     - 17,313, 9,286, 6,034 in rounds 1 to 3
+     - 17,246 cells end on another size
+   * - LVT to RVT, in slack bands
+     - 38,087
+     - 37,943 RVT cells in the final netlist
+   * - flavor or size taken back by mending
+     - 222 and 47
+     - three mending rounds: 21, 3 and 1 detoured nets routed again
+   * - repeaters for slew pins
+     - 7
+     - 6 and 1 in the limits stage, no new pin over a limit
+   * - buffers removed
+     - 0
+     - not attempted (steps 'swap size rvt')
+
+T21's frozen check counts 46,768 cells with another master, 7 added, none
+removed or moved, and 46,197 nets routed again. The top's storm power fell from
+36.28 to 32.41 mW (-3.87 mW, 10.7%) and its leakage at TT from 0.390 to 0.072
+mW, at a cost of 36.3 ps of setup slack at SS (+47.2 to +10.9 ps) and 1.7 ps of
+hold at FF (+9.8 to +8.1 ps).
 
 Open
 ----
 
-- The power goal is missed by every signed-off database so far (T18 at
-  147.73 mW). E8's trial puts the sized and RVT-swapped top within it, and
-  E10 is to carry that into a database that keeps every margin and limit.
-  Removal of buffers needs its merged nets timed with estimated wires (for
-  example from global routes) before it is kept.
-- Release 1.1 carries E4's swaps and so the flat miss into ``scan_out[25]``.
-  E6, which ``make signoff`` now builds, clears it (T18, F8), and is not yet
-  released.
-- The GDS merge, the hand-off views, flat timing, clock latency, the power
-  states, the static drop and the view checks now read the kit's RVT views;
-  none of them has yet run on a database with RVT cells.
+- Removal of buffers (the step 'remove') was not run in E7 to E11. It needs its
+  merged nets timed with estimated wires (for example from global routes)
+  before a removal is kept; E1 to E3 removed buffers and failed in routing.
+- The slice was left as it is (see The slice): sizing its buffers down could
+  save a fraction of their 0.54 mW, against a new sign-off of the slice.
+- E7 and E8 were made from scripts that were changed before they were
+  committed, and are not repeatable from the project's history; E9 is repeated
+  by E10 and E11.

@@ -5,8 +5,273 @@ Release 1.1 keeps release 1.0's slice and replaces its top with a power-recovery
 ECO of the routed top. This record covers the rebuild of the base layouts, the
 ECO's sign-off and the release runs.
 
+Release 1.1 is commit b1e312c, whose ECO sizes buffers down and swaps cells to
+LVT and RVT (E11). It is signed off at both levels with the release bars, and
+the first section below records how it was built. The sections after it record
+the first candidate, commit b998aed, whose top carried threshold swaps alone and
+missed the power goal; that candidate is superseded.
+
+Release build C4
+----------------
+
+Every run of this section used one build, linked to an empty folder under
+``/var/cache`` in the project's checkout, with the tree clean but for the
+sign-off record (see below). The base and the ECO ran at commit a251120 and
+the rest at commit b1e312c, which removes the pending list's last row and
+changes no input of the layouts: ``make`` rebuilt nothing when pulled forward.
+The steps of ``make signoff`` were run one by one, so that the release runs and
+the hand-off could run beside them, on 2026-12-22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``make slice-final top-gds`` (C4), four layout threads
+     - 19:59 to 20:22
+     - both levels routed, merged and written with their views
+   * - ``make base-checksums``
+     - 20:22
+     - both levels' netlists and DEFs equal to release 1.0's SHA-256, both
+       layouts equal to its date-free digests (4,871,073 and 21,444,547
+       records)
+   * - ``signoff run signoff/lmu_slice.toml --release -j 8`` (S15)
+     - 20:21 to 20:31
+     - ``SIGNOFF PASS lmu_slice: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults``
+   * - ``signoff run signoff/lmu_top.toml -j 6`` (T20), the base top
+     - 20:31 to 21:14
+     - ``SIGNOFF PASS lmu_top: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+   * - ``make top-eco-gds`` (E11), eight layout threads
+     - 20:22 to 21:28
+     - as E10 figure for figure (see Power recovery ECO): setup +6.6 ps at SS,
+       hold +10.1 ps at FF on the layout tool's extraction, no new pin over a
+       limit
+   * - ``make signoff-eco SIGNOFF_ARGS=--record`` at b1e312c: ECO sign-off (T21)
+     - 21:30 to 22:05
+     - ``SIGNOFF PASS lmu_top_eco: 30 passed; not applicable: antenna,
+       rebuilt, faults, record``
+   * - the same target's final checks on the ECO's netlists (F10)
+     - 22:05 to 22:10
+     - ``final-checks: failed: none``
+   * - ``signoff run signoff/lmu_top_eco.toml --release -j 6 --out
+       build/signoff_release/lmu_top_eco`` (T22)
+     - 21:30 to 22:16
+     - ``SIGNOFF PASS lmu_top_eco: 32 passed; not applicable: antenna,
+       rebuilt``
+   * - ``make handoff`` (H3)
+     - 22:10 to 22:14
+     - ``manifest: 45 files from commit b1e312cd1f7b (clean tree)``, view
+       checks passing
+   * - ``make power-states POWER_TOP_DIR=build/flow_top_eco
+       POWER_SIGNOFF_RUN=build/signoff/lmu_top_eco`` (P3)
+     - 22:11 to 22:16
+     - every state annotated on 100% of its pins
+
+S15 ran into the slice's own sign-off folder, which the top's ``levels`` check
+reads, so the slice's release run is the slice sign-off of this build. Its
+figures equal release 1.0's: 14.042 mW, setup +24.6 ps, hold +11.4 ps. T20's
+figures equal release 1.0's top (T14, T15): setup +47.2 ps, hold +9.8 ps,
+148.61 mW.
+
+The record of the ECO'd top in ``runs/signoff.csv`` was first written by T19,
+``make signoff-eco SIGNOFF_ARGS=--record`` on E10 in an earlier build at commit
+a251120. T19 ended ``SIGNOFF FAIL lmu_top_eco: 29 passed; failed: goals``,
+whose only failure was that the power goal passed while it was still on the
+pending list ("nothing fails under the pending row ... remove the row"). Commit
+b1e312c removes that row and commits T19's record. T21 wrote the record again
+and left the file unchanged, since every figure of T21 equals T19's, and T22's
+``record`` check passed 20 of 20 items against it.
+
+ECO sign-off T21 and release run T22
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T21's frozen check found logic, pins, outline and clock tree unchanged against
+release 1.0's database, with 7 cells added (the limits stage's repeaters), none
+removed or moved, 46,768 resized (a change of master: flavor or size) and
+46,197 nets routed again. Its goals read:
+
+::
+
+   pass bench_bytes_per_cycle: 64 (at least 63.5)
+   pass bench_load_hit_cycles: 7 (at most 8)
+   pass die_area_um2: 1.6074e+05 (at most 1.615e+05)
+   pass power_mw: 144.74 (at most 144.97)
+   pass power_saved_mw: 3.8703 (at least 0)
+   pass leakage_power_mw: 0.071602 (at most 0.1948)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the top
+     - Release 1.0 (T20)
+     - First candidate (T16)
+     - Release 1.1 (T21)
+   * - Setup at SS, func
+     - +47.2 ps
+     - +12.3 ps
+     - +10.9 ps
+   * - Hold at FF
+     - +9.8 ps
+     - +9.8 ps
+     - +8.1 ps
+   * - Storm power of the unit
+     - 148.61 mW
+     - 147.72 mW
+     - 144.74 mW
+   * - Top's own storm power
+     - 36.28 mW
+     - 35.39 mW
+     - 32.41 mW
+   * - Top leakage at TT
+     - 0.390 mW
+     - 0.133 mW
+     - 0.072 mW
+   * - Top cell area
+     - 8,264 um2
+     - 8,264 um2
+     - 7,091 um2
+   * - Wire length
+     - 2.2546 m
+     - 2.2546 m
+     - 2.2607 m
+   * - Drop VDD / VDD_SW / VSS
+     - 1.05 / 1.57 / 1.63%
+     - 1.04 / 1.57 / 1.63%
+     - 1.00 / 1.57 / 1.62%
+   * - DRC
+     - 0 judged, 276,034 stock markers
+     - 0 judged, 276,034 stock markers
+     - 0 judged, 299,065 stock markers
+   * - Mutants caught
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The top's own power fell by 3.87 mW, 10.7% of release 1.0's 36.28 mW, and its
+leakage at TT by 82%. Of T21's 32.41 mW, 17.87 mW are buffers, 7.65 mW
+registers, 3.66 mW logic, 3.15 mW the clock tree and 0.07 mW leakage (P3's
+grouping of T21's per-instance power). The stock DRC markers, which sign-off
+does not judge, rose by 23,031 in the same 331 sampled windows, with the RVT
+cells and the routes laid again.
+
+The mutant check drew the same three survivors at the same places as in
+release 1.0 (see Mutant survivors of the top). Their numbers differ between
+draws: T21 numbers them 27, 99 and 101, and T20 and T22 27, 100 and 103.
+
+T22 passed every check, the two release faults among them, on the ECO's
+netlist:
+
+::
+
+   PASS  faults       2 of 2 items passed, 50 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lmu_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+The faults read ``the command exited with 1 and printed 'clamp outputs not all
+zero while the slices are off'`` (open_clamp) and ``the command exited with 2
+and printed 'reaches fault_buffer/A (BUFx2_ASAP7_75t_L), not a clamp'``
+(buffer_before_clamp). Every figure equals T21's.
+
+Final checks F10
+~~~~~~~~~~~~~~~~
+
+F10 ran on E11's netlist with release 1.0's slice:
+
+- Flat timing, with each slice linked from its netlist and sign-off's
+  parasitics: setup +13.2 ps at SS and hold +8.2 ps at FF in functional mode,
+  setup +407.3 ps and hold +8.2 ps in shift mode, no negative endpoint among
+  99,426. The worst setup path runs from the core reset synchronizer to
+  ``u_l2_port.outstanding_addr[67]``; every crossing between top and slices
+  keeps at least +23.4 ps of setup at SS and +25.7 ps of hold at FF.
+- Isolation audit: 8 slices with 839 output pins each, 0 violations, 0 cells
+  before a clamp (ISOLATION AUDIT PASS).
+- Threshold share: the top holds 58,104 cells, 19,327 LVT, 37,943 RVT and 834
+  SLVT (1.44%); the unit 268,792 cells with 0.31% SLVT (VT SHARE PASS).
+- Four-state reset check: 1,452 output checks, 0 unknown.
+- Power-cycle simulation: 3 off windows, 10,095 output checks while off and
+  81,797 while on, 0 unknown, 0 failures.
+- Scan shift of all chains, 256 bits each, 0 wrong; the floorplan rules of both
+  levels pass.
+
+Hand-off H3
+~~~~~~~~~~~
+
+``make handoff`` read the ECO'd top (``build/flow_top_eco``) with its sign-off
+T21 and release 1.0's slice with S15, and wrote the same 45 files as release
+1.0 with their manifest. The top's GDS is 210,697,526 bytes and holds the kit's
+LVT, SLVT and RVT cells; its slow Liberty is 7,996,456 bytes. Its checks
+passed:
+
+- The top's abstract has its outline and all 3,144 pins equal to E11's DEF,
+  and the slice's 1,665 pins equal its DEF.
+- The top's timing views lie within 5 ps of one-corner timing of the ECO'd top
+  at SS, TT and FF, with 1,224 arcs each; the worst difference is 3.95 ps, on
+  setup at ``req_data[510]`` at FF. Every bad input of both levels failed as it
+  must (``view-checks: failed: none``).
+- The GDS checks of both levels, the isolation audit, the power-cycle
+  simulation and the BIST runs of both sign-off runs passed
+  (``SUMMARY PASS``).
+
+Power by state P3
+~~~~~~~~~~~~~~~~~
+
+P3 used the windows of P1 and P2. Every scope annotated all of its pins, and
+its storm figure for the top, 33.85 mW, lies 1.44 mW (4.4%) over sign-off's
+32.41 mW, 1.14 mW of it in the buffers (19.01 against 17.87 mW), as P1 read
+4.6% over release 1.0's sign-off (see Power states P1); the difference was not
+traced to its nets. The table is the Power by state document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State (mW at TT)
+     - VDD, 1.0 (P1)
+     - VDD, 1.1 (P3)
+     - Unit, 1.0
+     - Unit, 1.1
+   * - RUN storm
+     - 37.98
+     - 33.85
+     - 159.41
+     - 155.28
+   * - RUN idle
+     - 4.03
+     - 3.61
+     - 77.48
+     - 77.06
+   * - SLICES_OFF
+     - 4.32
+     - 3.87
+     - 4.32
+     - 3.87
+   * - Neighbor stream
+     - 10.99
+     - 9.89
+     - 84.43
+     - 83.33
+   * - Neighbor stream in the storm
+     - 45.01
+     - 40.17
+     - 166.47
+     - 161.63
+
+The top's leakage with no activity fell from 2.691 to 0.580 mW at SS, from
+0.367 to 0.067 mW at TT and from 0.220 to 0.039 mW at FF. The slices are the
+same in both releases. The estimated drop of the top with the neighbor stream
+in the storm fell from 2.13% to 1.61% on VDD and from 2.10% to 1.64% on VSS,
+within the top's 1.8% share.
+
+First candidate (b998aed)
+-------------------------
+
+The sections below record the first candidate of release 1.1, whose top
+carried E5's threshold swaps alone.
+
 Base rebuild C3
----------------
+~~~~~~~~~~~~~~~
 
 Run C3 was ``make signoff`` at commit 7e1704f in a fresh clone, with build/
 linked to an empty folder and four layout threads. It took 1 h 56 min, from
@@ -63,7 +328,7 @@ The top's mutant check in T15 drew the same three survivors as T14 at the same
 places, numbered 27, 99 and 101 (see Mutant survivors of the top).
 
 Power recovery ECO of the top
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO (see Power recovery ECO) swaps SLVT cells of the routed top to LVT of
 the same footprint where both modes keep the flow's margins, so it changes no
@@ -171,7 +436,7 @@ The fix is to keep the cells of paths into the scan outputs out of the swaps,
 or to judge the swaps with flat timing, and to sign the top off again.
 
 Power by state
---------------
+~~~~~~~~~~~~~~
 
 Run P2 was ``make power-states POWER_TOP_DIR=build/flow_top_eco
 POWER_SIGNOFF_RUN=build/signoff/lmu_top_eco`` in the release clone at commit
@@ -222,7 +487,7 @@ in the storm fell from 2.13% to 1.99% on VDD and from 2.10% to 1.97% on VSS,
 still over the top's 1.8% share.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/lmu_slice.toml --release -j 6 --out
 build/signoff_release/lmu_slice`` (S13) ran from 03:12 to 03:33 beside the ECO,
@@ -231,7 +496,7 @@ antenna, rebuilt, levels, faults``. Its own folder kept the slice run of C3
 (S12), which the top's ``levels`` check reads, in place.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` (H2) ran in the release clone at commit b998aed with a clean
 tree, from 04:21 to 04:27, after F7. It read the ECO'd top
@@ -272,7 +537,7 @@ off'`` (open_clamp). Every figure equals T16's. So release 1.1 has the slice
 signed off with the release bars and a top that is not.
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 The ECO now keeps the repeaters into the scan outputs out of its swaps (E6, see
 Power recovery ECO). At commit 1b9b4db, in a copy of the release clone's base
