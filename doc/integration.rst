@@ -9,16 +9,21 @@ both share VSS. The chip's regulator switches VDD_SW, and the unit's sequencer,
 driven through the register port, prepares the slices for each change.
 
 These notes describe release 1.1, which is release 1.0's slice with a top that a
-power recovery ECO changed. The ECO swapped 8,481 of the top's SLVT cells to LVT
-cells of the same footprint and left every wire, pin and clock tree cell as it
-was. Outline, pins, supplies, clock insertion and the hand-off views' layouts are
-therefore those of release 1.0, whose release run C1 gave the figures below
-unless another run is named. The base rebuild C3 gave netlists and DEFs
-byte-identical to C1's. Figures of the ECO'd top come from its sign-off (T16),
-its final checks (F7), its power run (P2) and its hand-off (H2). Release 1.1 is
-not signed off: its top misses the ECO's power goal, and flat timing misses by
-11.1 ps on one path into a scan output (see Estimates and limits). The
-behaviour at the ports and registers is specified in the Tolosa-LMU interface.
+power recovery ECO changed on its routed database. The ECO swapped SLVT cells to
+LVT and LVT cells with slack to RVT, each of the same footprint, sized repair and
+hold buffers down, routed the nets it touched again and added 7 repeaters; it
+left logic, pins, outline, supplies and the clock tree as they were. Outline,
+pins, supplies and the slice are therefore those of release 1.0, whose release
+run C1 gave the figures below unless another run is named. The base rebuild C4
+gave netlists and DEFs byte-identical to C1's. Figures of the ECO'd top come
+from its sign-off (T21), its release run (T22), its final checks (F10), its power
+run (P3) and its hand-off (H3). Both levels of release 1.1 are signed off.
+
+The ECO'd top holds cells of three threshold flavors: 19,327 LVT, 37,943 RVT and
+834 SLVT of its 58,104 logic cells. Reading its netlist, timing it, or merging
+or checking its GDS needs the kit's RVT cell views (Liberty at each corner, LEF
+and GDS) beside the LVT and SLVT ones; the hand-off GDS already holds the cells
+of all three. The behaviour at the ports and registers is specified in the Tolosa-LMU interface.
 
 Outline
 -------
@@ -116,7 +121,8 @@ rails. VDD_SW reaches nothing but the slices, and the block contains no power sw
      - 1.63% in the top and 0.31% in the slice, 1.94% through both
 
 The drops are estimates from the release run C1 (sign-off runs T11 and S9), for the
-reasons under Estimates and limits. They are static, at the spill storm's power at TT
+reasons under Estimates and limits. Release 1.1's top (T21) reads 1.00% on VDD, 1.57%
+on VDD_SW and 1.62% on VSS at 144.7 mW. They are static, at the spill storm's power at TT
 (148.6 mW for the block, of which each slice draws 14.04 mW), with the bumps as ideal
 sources at 54 (VDD), 102 (VDD_SW) and 153 (VSS) feed points on the M9 straps under the
 pads. These feed points are kept in the top's sign-off configuration and are written
@@ -151,9 +157,12 @@ clock pin lead the top's registers by the slice's insertion delay, so that the
 slices' registers see the clock with the top's.
 
 The insertion delay below runs from the edge at the clock pin to the rising edge at
-the register clock pins. It was measured on the routed top of the release run C1 with
-its extracted parasitics, one corner per session, by ``scripts/clock_latency.tcl``
-(``make clock-latency``) at commit 6b5aac7. The figures leave out the 5% derates that
+the register clock pins. It was measured on the routed top of release 1.1 (the
+ECO's database of run E11) with its extracted parasitics, one corner per session,
+by ``scripts/clock_latency.tcl`` (``make clock-latency
+LATENCY_DB=build/flow_top_eco/final.odb LATENCY_SPEF=build/flow_top_eco/final.spef``)
+at commit b065435. Release 1.0's top (run C1, commit 6b5aac7) gave figures within
+2.3 ps of these, since the ECO left the clock tree as it was. The figures leave out the 5% derates that
 timing applies. For the slice registers, the delay inside each slice comes from its
 timing view at the slew of its clock pin. Min is the earliest arrival, max the latest
 and mean the average over the sinks of each group.
@@ -170,27 +179,27 @@ and mean the average over the sinks of each group.
    * - ``clk``
      - Top registers
      - 7,226
-     - 433.6, 453.4, 475.4
-     - 330.4, 344.2, 359.0
-     - 271.5, 282.3, 293.6
+     - 435.1, 453.7, 475.2
+     - 331.5, 344.4, 359.2
+     - 271.9, 282.4, 293.7
    * - ``clk``
      - Slice clock pins
      - 8
-     - 274.3, 282.5, 293.6
-     - 212.1, 217.6, 226.4
-     - 176.8, 180.9, 188.4
+     - 274.9, 283.0, 294.3
+     - 212.5, 218.0, 226.9
+     - 177.1, 181.2, 188.8
    * - ``clk``
      - Slice registers
      - 8 slices
-     - 431.3, 449.5, 470.8
-     - 329.1, 343.6, 361.4
-     - 271.3, 283.5, 299.1
+     - 431.8, 450.0, 471.5
+     - 329.6, 344.0, 361.9
+     - 271.6, 283.9, 299.5
    * - ``clk_csr``
      - Top registers
      - 76
-     - 137.5, 141.1, 145.3
-     - 101.5, 104.6, 108.4
-     - 81.2, 84.0, 87.3
+     - 138.1, 141.8, 147.6
+     - 101.9, 105.0, 109.9
+     - 81.5, 84.3, 88.5
 
 The SS corner is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C. The
 port budgets below count from the mean clock arrival at the top's registers, so
@@ -198,7 +207,8 @@ balance the core's registers that talk to the unit against the mean of the top
 registers on ``clk``. The sign-off of the release run C1 (run T11) takes as this
 reference the mean over the 3,840 port registers on ``clk``, 459.5 ps at SS, 350.9 ps
 at TT and 289.1 ps at FF with its derates, and those registers lie within 12.5 ps of
-it at SS. Balance the logic that drives the register port against the mean of the
+it at SS. In release 1.1 (T21) the mean is 459.1 ps at SS, 350.6 ps at TT and 288.8 ps
+at FF, within 11.9 ps at SS. Balance the logic that drives the register port against the mean of the
 ``clk_csr`` registers in the same way. The two clocks are asynchronous, so they need no
 balancing against each other.
 
@@ -245,8 +255,8 @@ drive the inputs, the clock pins included, from a BUFx4 and load the outputs wit
      - 100 ps in both modes
 
 The budgets are met in the release run C1 and by the ECO'd top. The ECO'd top's
-sign-off (T16) has a worst setup slack of +12.3 ps at SS and a worst hold slack of
-+9.8 ps at FF, port paths included (release 1.0: +47.2 ps and +9.8 ps).
+sign-off (T21) has a worst setup slack of +10.9 ps at SS and a worst hold slack of
++8.1 ps at FF, port paths included (release 1.0: +47.2 ps and +9.8 ps).
 ``scan_en`` carries no budget, because it is static in each mode.
 
 Resets
@@ -328,7 +338,8 @@ isolation from it.
 Never place a buffer between a slice pin and its clamp in a later change of the
 layout. Such a buffer would sit on a net that floats while VDD_SW is off and would
 pass an unknown value into the top. The isolation audit of the release run C1 found
-6,712 slice output pins, each with one clamp and nothing else before it.
+6,712 slice output pins, each with one clamp and nothing else before it, and so did the
+audit of release 1.1's top (F10).
 
 Memory BIST
 -----------
@@ -346,7 +357,7 @@ The memory BIST runs from the register port while the unit is on:
 The flush puts the contents in L2 first, so traffic goes on with the same data. Keep
 VDD_SW up during BIST. The BIST testbench run (``test=bist``) passes on the synthesized
 and the final netlists in the gate-level simulations of both sign-off runs of the
-release run C1 (S9 and T11).
+release run C1 (S9 and T11), and of release 1.1's (S15 and T21).
 
 Scan
 ----
@@ -453,7 +464,7 @@ Power by state
 --------------
 
 Use the table below as the unit's power model. It gives the power of each power
-state at TT on the routed netlists of release 1.1 with their parasitics (run P2,
+state at TT on the routed netlists of release 1.1 with their parasitics (run P3,
 ``make power-states`` on the ECO'd top). The activity of each state comes from a
 four-state simulation of the routed top and slices over the window that the
 Power by state document gives, with every cell pin annotated. VDD carries the
@@ -470,29 +481,29 @@ splits each rail into clock tree, registers, logic, buffers, SRAMs and leakage.
      - Unit (mW)
    * - RUN storm
      - Every slice loads and stores full waves while evictions stream to L2
-     - 37.10
+     - 33.85
      - 121.43
-     - 158.53
+     - 155.28
    * - RUN idle
      - Slices on and clocks running, with no request, fill or neighbor beat
-     - 3.72
+     - 3.61
      - 73.44
-     - 77.16
+     - 77.06
    * - SLICES_OFF
      - Slices flushed, isolated and off, top idle on VDD
-     - 4.00
+     - 3.87
      - 0
-     - 4.00
+     - 3.87
    * - Neighbor stream
      - A random 512-bit beat every cycle, otherwise idle
-     - 10.61
+     - 9.89
      - 73.44
-     - 84.05
+     - 83.33
    * - Neighbor stream in the storm
      - Both at once
-     - 44.06
+     - 40.17
      - 121.46
-     - 165.52
+     - 161.63
 
 Leakage with no activity, in mW:
 
@@ -504,17 +515,17 @@ Leakage with no activity, in mW:
      - TT
      - FF
    * - VDD
-     - 1.202
-     - 0.125
-     - 0.068
+     - 0.580
+     - 0.067
+     - 0.039
    * - VDD_SW
      - 10.612
      - 8.494
      - 8.383
    * - Unit
-     - 11.814
-     - 8.619
-     - 8.451
+     - 11.192
+     - 8.561
+     - 8.422
 
 The kit's FF corner is at 0 C, so it leaks least. Every VDD_SW figure rests on
 the kit's SRAM Liberty, which charges 2.85 mW per SRAM access against the
@@ -522,12 +533,13 @@ specification's 2.0 mW and gives the SRAMs 1.03 mW of leakage a slice at every
 corner from its one typical view. The SRAMs draw 32.8 mW of the storm's VDD_SW,
 so treat those figures as estimates.
 
-Sign-off reads 147.7 mW for the storm, because it takes the power of slice 0
-and counts it eight times. The storm's stores fall on slices 1, 4 and 6, which
+Sign-off reads 144.7 mW for the storm, because it takes the power of slice 0
+and counts it eight times, and its top reads 32.4 mW against this run's 33.9
+mW. The storm's stores fall on slices 1, 4 and 6, which
 draw 16.9 to 17.0 mW each against 14.1 mW for the others. An idle slice draws
 9.2 mW, mostly in the clock pins of its flops, since only its SRAMs are
 clock-gated, so switching the slices off saves 73 of the 77 mW. The neighbor
-stream adds about 7 mW on VDD in either state.
+stream adds about 6 mW on VDD in either state.
 
 The static drop of the top was estimated with the layout tool's grid analysis,
 fed at the bumps, with each slice's power returned through VSS:
@@ -540,24 +552,26 @@ fed at the bumps, with each slice's power returned through VSS:
      - VSS
      - Worst place
    * - RUN storm, this estimate
-     - 1.10%
-     - 1.23%
+     - 1.05%
+     - 1.19%
      - clock buffer at (31, 155) um
-   * - RUN storm, sign-off (T16)
-     - 1.04%
-     - 1.63%
+   * - RUN storm, sign-off (T21)
+     - 1.00%
+     - 1.62%
      - clock buffer and slice 1
    * - Neighbor stream in the storm, this estimate
-     - 1.99%
-     - 1.97%
+     - 1.61%
+     - 1.64%
      - ``nbr_out_data`` port buffers at (286, 103) um
 
 The specification's drop limit is set at 1.25 times storm power, and the storm
-has no neighbor traffic. With the neighbor stream added, the estimate exceeds
-the top's 1.8% share of that limit at the south edge of the spine's centre,
-where the pass-through's output buffers drive their pins. If the chip runs the
-neighbor bus during a spill storm, place VDD and VSS bumps close to that edge
-or budget the extra drop there.
+has no neighbor traffic. With the neighbor stream added, the estimate stays
+within the top's 1.8% share at storm power, and reads 2.01% on VDD and 2.05% on
+VSS at 1.25 times, within the share of 2.25% there. Its worst place is the
+south edge of the spine's centre, where the pass-through's output buffers drive
+their pins (release 1.0: 2.13% and 2.10% at storm power, over the share). If
+the chip runs the neighbor bus during a spill storm, place VDD and VSS bumps
+close to that edge.
 
 Estimates and limits
 --------------------
@@ -566,7 +580,7 @@ The figures below rest on estimates or models, or leave something unchecked.
 
 - IR drop and power. Sign-off takes SRAM power from the kit's Liberty, which charges
   2.85 mW per SRAM access against the specification's 2.0 mW, so the drops and the
-  sign-off's storm power (148.6 mW in release 1.0, 147.7 mW with the ECO'd top)
+  sign-off's storm power (148.6 mW in release 1.0, 144.7 mW in release 1.1)
   overstate the SRAM share. The activity comes from a simulation without cell
   delays, so glitch power is left out. The bumps are ideal sources.
 - SRAM timing. The kit's ``fakeram7_128x64`` has one typical view (0.70 V, 25 C). It is
@@ -577,12 +591,9 @@ The figures below rest on estimates or models, or leave something unchecked.
   slice's routed layout at each corner. Flat timing across the hierarchy (F3 in the
   release run C1) rechecks the crossings with each slice linked from its netlist
   and parasitics, and its worst slack is +47.0 ps setup at SS and +9.8 ps hold at FF.
-  With the ECO'd top (F7) it reads -11.1 ps of setup at SS on one path, from the
-  core reset through the isolation enable and slice 6's clamp of its scan chain
-  output to ``scan_out[25]``, while the top's own sign-off passes that port. The
-  scan outputs carry no functional data, but treat that port's budget in
-  functional mode as unmet in release 1.1. The ECO as the build now runs it
-  (E6) keeps those repeaters and passes flat timing at +13.0 ps (F8).
+  With release 1.1's top (F10) it reads +13.2 ps setup at SS and +8.2 ps hold
+  at FF, and every crossing between top and slices keeps at least +23.4 ps of
+  setup at SS and +25.7 ps of hold at FF.
 - Clock insertion delay. ASAP7 has one set of extraction rules, so the same
   parasitics serve all three corners, and the delay inside each slice comes from its
   timing view, not from its netlist.

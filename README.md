@@ -9,7 +9,7 @@ sequencer, and a neighbor's pass-through bus. Eight hardened slices
 behind isolation clamps in the top. The design is built in ASAP7 for a 943 ps
 core clock.
 
-![Routed top: eight slices in two rows around the spine, the neighbor bus crossing at the centre](doc/images/top_routed.png)
+![Routed top of release 1.1, after the power recovery ECO: eight slices in two rows around the spine, the neighbor bus crossing at the centre](doc/images/top_eco_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 interface [doc/interface.rst](doc/interface.rst), the review table
@@ -18,53 +18,46 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-Release 1.1 is commit b998aed, and it is **not signed off**. Release 1.0
-(commit f5f17c7) stays the release in which both levels are signed off (runs
-S11 and T14, see [runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.1 is commit b1e312c, and **both levels are signed off** with the
+release bars: `SIGNOFF PASS lmu_slice` (S15) and `SIGNOFF PASS lmu_top_eco`
+(T22). Release 1.0 (commit f5f17c7, runs S11 and T14, see
+[runs/release_1_0.rst](runs/release_1_0.rst)) stays signed off. The first
+candidate of release 1.1, commit b998aed, whose top missed the power goal, is
+superseded. The pending list is empty.
 
 Release 1.1 keeps release 1.0's slice and replaces the top with a power
-recovery ECO of its routed database: 8,481 SLVT cells swapped to LVT of the
-same footprint, with no wire changed. All of it was made in one fresh clone
-(see [runs/release_1_1.rst](runs/release_1_1.rst)):
+recovery ECO of its routed database (E11): 8,364 SLVT cells swapped to LVT,
+buffers sized down in three rounds (17,246 cells end on another size), 38,087
+LVT cells swapped to RVT in slack bands, the nets it touched routed again, and
+7 repeaters for pins that routing left over the slew limit. Logic, pins,
+outline and clock tree are release 1.0's. All of it was built in one build
+linked to an empty folder (see [runs/release_1_1.rst](runs/release_1_1.rst)),
+on 2026-12-22:
 
-- `make signoff` at commit 7e1704f from an empty build (run C3, 1 h 56 min)
-  rebuilt both levels and ended SIGNOFF PASS for `lmu_slice` (S12) and
-  `lmu_top` (T15), with every final check passing. Its netlists and DEFs are
-  byte-identical to release 1.0's, and its layouts equal them apart from their
-  dates (`make base-checksums`).
-- At the release commit, which adds the ECO to `make signoff`, the base rebuilt
-  nothing, and the ECO part ran (`make signoff-eco`). The ECO'd top ended
-  `SIGNOFF OPEN lmu_top_eco: 29 passed; open: goals` (T16). Its unit power is
-  147.72 mW against the goal of 144.97 mW, which swaps alone cannot reach, and
-  its leakage 0.133 mW against at most 0.195 mW.
-- The final checks on the ECO's netlists (F7) passed but for flat timing, which
-  reads -11.1 ps of setup at SS on one path from the core reset through slice
-  6's scan output clamp to `scan_out[25]`. The top's own sign-off passes it.
-- `signoff run --release` passed for the slice (S13). For the ECO'd top it
-  failed on the open power goal alone, which the release bars refuse, and
-  caught both release faults on the ECO's netlist (T17).
-- `make handoff` wrote the views from the ECO'd top and release 1.0's slice
-  (H2).
+- At commit a251120, `make slice-final top-gds` rebuilt both levels (C4), and
+  `make base-checksums` found their netlists and DEFs byte-identical to release
+  1.0's and their layouts equal to its date-free digests. The slice's release
+  run passed (S15), and so did the base top's sign-off (T20), with release
+  1.0's figures. `make top-eco-gds` then built the ECO (E11).
+- At commit b1e312c, which only empties the pending list, `make signoff-eco
+  SIGNOFF_ARGS=--record` ended `SIGNOFF PASS lmu_top_eco: 30 passed` (T21) and
+  `final-checks: failed: none` (F10, flat timing +13.2 ps at SS and +8.2 ps at
+  FF). The release run of the ECO'd top passed 32 checks, both release faults
+  caught (T22). `make handoff` wrote the views from the ECO'd top with every
+  view check passing (H3), and `make power-states` gave the table below (P3).
+- The unit's storm power is 144.74 mW against the goal of at most 144.97 mW
+  (release 1.0: 148.61 mW): the top's own power fell from 36.28 to 32.41 mW,
+  and its leakage at TT from 0.390 to 0.072 mW against at most 0.195 mW. The
+  ECO cost setup slack at SS (+47.2 to +10.9 ps) and 1.7 ps of hold at FF.
 
-Since the release, the ECO keeps the repeaters into the scan outputs out of
-its swaps (E6 at commit 1b9b4db). Its sign-off is again OPEN on the power goal
-alone (T18, 147.73 mW), and every final check passes, flat timing at +13.0 ps
-(F8). No release run or hand-off has used E6, and only the power goal stands in
-`signoff/pending`. Figures come from the
-runs named in the table, and [runs/README.rst](runs/README.rst) lists every run
-with its commit.
+The steps of `make signoff` were run one by one rather than as the one target,
+so that the release runs and the hand-off could run beside them. Later commits
+add records and documents and change no input of the layouts. Figures come
+from the runs named in the tables, and [runs/README.rst](runs/README.rst) lists
+every run with its commit. The chip team needs the kit's RVT views beside the
+LVT and SLVT ones to read the top (see the integration notes).
 
-Three further attempts (E7 to E9, see
-[runs/eco_power.rst](runs/eco_power.rst)) sized the top's buffers down and
-swapped cells with slack to RVT. A power trial on E8 read 144.73 mW for the
-unit, within the goal, but the routed databases of E7 to E9 missed the 5 ps
-setup margin or left pins over the slew limit, so none was signed off. `make
-signoff` now builds E10, which adds a stage that mends those pins on the routed
-database. E10 ended with setup +6.6 ps at SS and hold +10.1 ps at FF on the
-layout tool's extraction and no new pin over a limit; its sign-off had not
-ended when these figures were written, so the power goal stays pending.
-
-These items also remain open:
+These items remain open:
 
 - Sign-off's mutant check counts three survivors at the top (29 of 30 mutants
   caught, and 18 of 20 in control logic). The testbench stays at the unit's ports
@@ -76,58 +69,63 @@ These items also remain open:
 - The IR figures are estimates, because the kit's SRAM Liberty charges 2.85 mW
   per access against the requirements' 2.0 mW. With the neighbor bus streaming
   during a storm, which the requirements' storm leaves out, the top's drop is
-  estimated at 1.99% on VDD and 1.97% on VSS, over its 1.8% share (run P2).
+  estimated at 1.61% on VDD and 1.64% on VSS, within its 1.8% share at storm
+  power (run P3; release 1.0: 2.13% and 2.10%, over it).
 - DRC is judged on sampled windows: release 1.0's run and two further seeds drew
-  553 of the top's 1,653 windows (33.5%), with no judged marker.
+  553 of the top's 1,653 windows (33.5%), with no judged marker. The ECO'd top
+  was judged on the 331 windows of the default draw alone (T21, T22).
+- The ECO removed no buffer, and left the slice as it is (see
+  [runs/eco_power.rst](runs/eco_power.rst)).
 
 ### Power by state
 
 At TT on the routed netlists with their parasitics (runs P1 on release 1.0 and
-P2 on release 1.1, `make power-states`), in mW. The SRAM share rests on the
+P3 on release 1.1, `make power-states`), in mW. The SRAM share rests on the
 kit's Liberty, so the VDD_SW figures are estimates. The integration notes give
 the states by class and the leakage at SS and FF.
 
 | State | VDD 1.0 | VDD 1.1 | VDD_SW (both) | Unit 1.0 | Unit 1.1 |
 |---|---|---|---|---|---|
-| RUN storm | 37.98 | 37.10 | 121.43 | 159.41 | 158.53 |
-| RUN idle | 4.03 | 3.72 | 73.44 | 77.48 | 77.16 |
-| SLICES_OFF | 4.32 | 4.00 | 0 | 4.32 | 4.00 |
-| Neighbor stream | 10.99 | 10.61 | 73.44 | 84.43 | 84.05 |
-| Neighbor stream in the storm | 45.01 | 44.06 | 121.46 | 166.47 | 165.52 |
-| Leakage at SS (no activity) | 2.691 | 1.202 | 10.612 | 13.303 | 11.814 |
+| RUN storm | 37.98 | 33.85 | 121.43 | 159.41 | 155.28 |
+| RUN idle | 4.03 | 3.61 | 73.44 | 77.48 | 77.06 |
+| SLICES_OFF | 4.32 | 3.87 | 0 | 4.32 | 3.87 |
+| Neighbor stream | 10.99 | 9.89 | 73.44 | 84.43 | 83.33 |
+| Neighbor stream in the storm | 45.01 | 40.17 | 121.46 | 166.47 | 161.63 |
+| Leakage at SS (no activity) | 2.691 | 0.580 | 10.612 | 13.303 | 11.192 |
 
-Sign-off's storm figure (148.61 mW for 1.0, 147.72 mW for 1.1) is lower,
+Sign-off's storm figure (148.61 mW for 1.0, 144.74 mW for 1.1) is lower,
 because it counts slice 0 eight times while the storm's stores fall on slices
-1, 4 and 6.
+1, 4 and 6, and its top reads 4 to 5% under these runs (see
+[runs/power_states.rst](runs/power_states.rst)).
 
 ### Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +12.3 ps (release 1.0: +47.2 ps); flat across the hierarchy -11.1 ps on one path, missed (release 1.0: +47.0 ps) | S13, T16, F7 |
-| Hold at FF | met | slice +11.4 ps; top +9.8 ps; flat +9.8 ps | S13, T16, F7 |
-| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +637.1 ps at SS; register clock paths timed in every corner | S13, T16 |
-| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 12.5 ps) | T16 |
-| SLVT share | at most 25% of cells | 0.21% of the unit (slice 0%, top 557 of 58,097 cells; release 1.0: 3.36%) | `make check-vt-unit` in F7 |
-| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S13 |
-| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S13 |
-| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` in F7 |
-| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T16 |
-| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33%; top VDD 1.04%, VDD_SW 1.57%, VSS 1.63%; VDD_SW through both levels 1.90% and VSS 1.94% of the 2.4% (estimates, see below) | S13, T16 |
-| Storm power, ECO goal | unit at most 144.97 mW (a tenth of the top's own power recovered), never above release 1.0's 148.61 mW | 147.72 mW, missed (pending) | T16 |
-| Top leakage, ECO goal | at most 0.1948 mW at TT (half of release 1.0's) | 0.133 mW; 1.20 mW at SS against release 1.0's 2.69 mW | T16, P2 |
-| Load-hit latency | at most 8 cycles | 7 | `test=load_hit` in S13 and T16 |
-| Peak bandwidth | 64 bytes per cycle (goal at least 63.5) | 64.00 | `test=storm` in S13 and T16 |
-| Cells | about 219,000 | 182,411 logic cells at synthesis (slice 19,349 x 8, top 27,619); 268,785 placed cells with buffers, tree and hold cells | T16, `make check-vt-unit` in F7 |
-| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations, 0 cells before a clamp | `make check-isolation` in F7 |
-| Power-cycle simulation | outputs known while off, workload finishes | routed netlists with the slice state lost while off: 3 off windows, 10,095 checks while off, 0 unknown, 6,712 clamps watched, BENCH PASS | `make power-cycle-netlist` in F7 |
-| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S13, T16 |
-| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` in F7 |
-| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` in F7 |
-| Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S13, T16 |
-| Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S13, T16 |
-| Hand-off views | true of the layout | top abstract equal to the ECO's routed DEF (3,141 signal pins); top and slice timing views within 5 ps of one-corner timing of the routed levels at SS, TT and FF (worst difference 3.95 ps, top setup at FF) | H2 |
-| Release faults | caught | a buffer between a slice output and its clamp (isolation audit) and a clamp held open (power-cycle simulation), both caught on the ECO's netlist | T17 |
+| Core clock at SS (setup) | 943 ps, 28 ps uncertainty, 5% OCV | slice +24.6 ps; top +10.9 ps (release 1.0: +47.2 ps); flat across the hierarchy +13.2 ps (release 1.0: +47.0 ps) | S15, T21, F10 |
+| Hold at FF | met | slice +11.4 ps; top +8.1 ps (release 1.0: +9.8 ps); flat +8.2 ps | S15, T21, F10 |
+| Register clock, scan shift | 5 ns, 10 ns | shift setup: slice +9.08 ns, top +545.9 ps at SS; register clock paths timed in every corner | S15, T21 |
+| Port budgets | request 330, return 380, L2 510, pass-through 425, register port 2,500 ps | met at both levels (sign-off slack and port skew pass; top port skew 11.9 ps) | T21 |
+| SLVT share | at most 25% of cells | 0.31% of the unit (slice 0%, top 834 of 58,104 cells; release 1.0: 3.36%) | `make check-vt-unit` in F10 |
+| Slice utilization | 53% | core sized for 53%; 55.5% placed, 58.8% routed | S15 |
+| Slice layers | M1 to M6 | signals and grid on M1 to M6 | S15 |
+| Top channels | at most 12 um | 10.0 um between slices and at the edges | `make top-rules` in F10 |
+| Top signal layers | up to M7, M8 and M9 shared by both rails | signals up to M7, grid on M8 and M9 | T21 |
+| Static IR per rail | 3% at 1.25 x storm power (2.4% at storm power), 0.6% slice and 1.8% top | slice 0.33% on VDD_SW, 0.31% on VSS; top VDD 1.00%, VDD_SW 1.57%, VSS 1.62%; VDD_SW through both levels 1.90% and VSS 1.93% of the 2.4% (estimates, see below) | S15, T21 |
+| Storm power, ECO goal | unit at most 144.97 mW (a tenth of the top's own power recovered), never above release 1.0's 148.61 mW | 144.74 mW, met; the top's own 32.41 mW against 36.28 mW | T21 |
+| Top leakage, ECO goal | at most 0.1948 mW at TT (half of release 1.0's) | 0.072 mW; 0.580 mW at SS against release 1.0's 2.69 mW | T21, P3 |
+| Load-hit latency | at most 8 cycles | 7 | `test=load_hit` in S15 and T21 |
+| Peak bandwidth | 64 bytes per cycle (goal at least 63.5) | 64.00 | `test=storm` in S15 and T21 |
+| Cells | about 219,000 | 182,411 logic cells at synthesis (slice 19,349 x 8, top 27,619); 268,792 placed cells with buffers, tree and hold cells | T21, `make check-vt-unit` in F10 |
+| Isolation audit | no net from a slice reaches any cell before its clamp | routed top: 6,712 pins, 6,712 clamps, 0 violations, 0 cells before a clamp | `make check-isolation` in F10 |
+| Power-cycle simulation | outputs known while off, workload finishes | routed netlists with the slice state lost while off: 3 off windows, 10,095 checks while off, 0 unknown, 6,712 clamps watched, BENCH PASS | `make power-cycle-netlist` in F10 |
+| Memory BIST | passes on the final netlist | gate-level runs of `test=bist` pass in sign-off at both levels, on the synthesized and the final netlists | S15, T21 |
+| Scan shift | every chain | all 41 chains of the routed netlists, 256 bits each, 0 wrong | `make scan-shift` in F10 |
+| Four-state reset | no control output unknown after reset | routed netlists: 1,452 checks, 0 unknown | `make reset-xcheck-netlist` in F10 |
+| Die area | slice at most 11,900 um2, top at most 161,500 um2 | slice 11,812.9 um2 (129.06 x 91.53 um); top 160,744.4 um2 (566.46 x 283.77 um) | S15, T21 |
+| Mutants caught | sign-off's bars | slice 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see above) | S15, T21 |
+| Hand-off views | true of the layout | top abstract equal to the ECO's routed DEF (3,141 signal pins); top and slice timing views within 5 ps of one-corner timing of the routed levels at SS, TT and FF (worst difference 3.95 ps, top setup at FF) | H3 |
+| Release faults | caught | a buffer between a slice output and its clamp (isolation audit) and a clamp held open (power-cycle simulation), both caught on the ECO's netlist | T22 |
 
 The IR figures are estimates. Sign-off takes SRAM power from the kit's
 Liberty, which charges 2.85 mW per SRAM access, against the requirements' 2.0 mW,
@@ -151,6 +149,7 @@ ends with a line `N passed, N failed`.
 | `make slice-final`, `make top-gds` | each level from synthesis to GDS and views, stage by stage |
 | `make signoff` | both levels rebuilt to GDS and signed off (slice first), the rebuilt files compared with release 1.0's, then the top's power recovery ECO, its sign-off and `make final-checks` on its netlist |
 | `make signoff-eco` | the ECO part of `make signoff` alone |
+| `make top-eco-routed-picture` | the picture of the ECO'd top above |
 | `make power-states` | power by power state on the routed netlists, with the top's static drop (`POWER_TOP_DIR=build/flow_top_eco` for the ECO'd top) |
 | `make view-checks` | the abstract and timing views of both levels held to their routed layouts at every corner, with bad-input cases |
 | `make final-checks` | flat timing, isolation audit, SLVT share, reset check, power-cycle and scan shift simulations, floorplan rules, on the final netlists |
