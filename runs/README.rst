@@ -782,3 +782,25 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release_1_1.rst
+   * - D4
+     - top
+     - 7bbada8
+     - E11's GDS, sign-off --only drc --seed 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - release_1_1.rst
+   * - D5
+     - top
+     - 7bbada8
+     - E11's GDS, sign-off --only drc --seed 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - release_1_1.rst

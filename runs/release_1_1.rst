@@ -264,6 +264,50 @@ same in both releases. The estimated drop of the top with the neighbor stream
 in the storm fell from 2.13% to 1.61% on VDD and from 2.10% to 1.64% on VSS,
 within the top's 1.8% share.
 
+DRC with further seeds D4 and D5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO routed 46,197 nets again, so the top's DRC also ran on E11's GDS with
+seeds 2 and 3, as D2 and D3 did on release 1.0: ``signoff run
+signoff/lmu_top_eco.toml --only drc --seed 2 -j 6 --out build/drc_eco_seed2``
+(D4) and the same with ``--seed 3`` and ``build/drc_eco_seed3`` (D5), side by
+side from 22:37 to 23:07, at commit 7bbada8, whose layout inputs are
+b1e312c's. Each ended ``SIGNOFF PARTIAL`` with ``PASS drc 3 of 3 items
+passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Not drawn before
+     - Judged markers
+     - Stock markers
+     - Rules with stock markers
+   * - T21 (default draw)
+     - 331
+     - 331
+     - 0
+     - 299,065
+     - 15
+   * - D4 (seed 2)
+     - 331
+     - 132
+     - 0
+     - 296,231
+     - 16
+   * - D5 (seed 3)
+     - 331
+     - 94
+     - 0
+     - 290,641
+     - 15
+
+Together the three draws covered 557 of the 1,653 windows (33.7%), counted by
+``scripts/drc_windows.py``. D5's 15 rules are the default draw's, and D4 adds
+``V1.S.4`` (2 markers), as D2 did on release 1.0; sign-off counts it among the
+rules that stock blocks break too. No run found a judged marker.
+
 First candidate (b998aed)
 -------------------------
 

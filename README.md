@@ -72,8 +72,9 @@ These items remain open:
   estimated at 1.61% on VDD and 1.64% on VSS, within its 1.8% share at storm
   power (run P3; release 1.0: 2.13% and 2.10%, over it).
 - DRC is judged on sampled windows: release 1.0's run and two further seeds drew
-  553 of the top's 1,653 windows (33.5%), with no judged marker. The ECO'd top
-  was judged on the 331 windows of the default draw alone (T21, T22).
+  553 of the top's 1,653 windows (33.5%), with no judged marker. On the ECO'd
+  top, T21's default draw and two further seeds (D4, D5) drew 557 windows
+  (33.7%), with no judged marker.
 - The ECO removed no buffer, and left the slice as it is (see
   [runs/eco_power.rst](runs/eco_power.rst)).
 
