@@ -1124,6 +1124,7 @@ The derivative's RTL is frozen at commit f804945, which holds the storm patch an
 the testbench patch. The first full pass called for no further RTL patch: every
 timing, layout, power and drop check passed, and the ``h mod 6`` cone met timing.
 After the freeze, a patch needs a reason from a report, a review or a failing test.
-The outline goals join the derivative's sign-off configurations from the pass on
-the frozen RTL: the slice's die at most 12,050 um² (11,972 um² in DS3) and the
-top's at most 123,300 um² (122,563 um² in DT3).
+The outline goals stand in the derivative's limits, set from the pass on the
+frozen RTL: the slice's die at most 12,050 um² (11,972 um² in DS3) and the top's
+at most 123,300 um² (122,563 um² in DT3). The sign-off configurations carry no
+outline goal of their own.

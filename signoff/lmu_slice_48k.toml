@@ -70,7 +70,3 @@ top = "store_waves_tb"
 files = ["build/48k/rtl/lmu_pkg.sv", "build/48k/rtl/lmu_csr.sv", "build/48k/rtl/lmu_distribute.sv", "build/48k/rtl/lmu_iso_clamp.sv", "build/48k/rtl/lmu_issue.sv", "build/48k/rtl/lmu_l2_port.sv", "build/48k/rtl/lmu_nbr_pipe.sv", "build/48k/rtl/lmu_request.sv", "build/48k/rtl/lmu_reset_sync.sv", "build/48k/rtl/lmu_return.sv", "build/48k/rtl/lmu_round_robin.sv", "build/48k/rtl/lmu_sequencer.sv", "build/48k/rtl/lmu_sync.sv", "build/48k/rtl/lmu_top.sv", "tb/lmu_ref_pkg.sv", "tests/store_waves_tb.sv"]
 plusargs = ["+test=turn", "+test=storm_turns"]
 
-# Outline of the frozen derivative slice, from its first full pass (DS3: 130.032 x 92.070 um)
-[[goal]]
-figure = "die_area_um2"
-max = 12050

@@ -63,3 +63,7 @@ min = 63.5
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 123300

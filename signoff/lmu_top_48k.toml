@@ -108,7 +108,3 @@ top = "store_waves_tb"
 files = ["tb/lmu_ref_pkg.sv", "tests/store_waves_tb.sv"]
 plusargs = ["+test=turn", "+test=storm_turns"]
 
-# Outline of the frozen derivative top, from its first full pass (DT3: 430.272 x 284.850 um)
-[[goal]]
-figure = "die_area_um2"
-max = 123300
