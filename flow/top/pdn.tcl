@@ -47,6 +47,13 @@ if {[info exists slice_row_pitch]} {
 
 pdngen
 
+# Lift the edge channels' blockages again, which only steered the grid
+if {[info exists pdn_edge_obstructions]} {
+  foreach obstruction $pdn_edge_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Check every supply net
 foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net

@@ -75,3 +75,22 @@ add_pdn_stripe -grid top -layer M9 -width $grid_strap_width -spacing $grid_strap
   -offset $best_offset -nets {VSS VDD_SW VDD}
 puts [format "pdn: M9 lattice at offset %.3f um, VSS and VDD_SW in each of %d channels with %.3f um to spare" \
   $best_offset [llength $channels] $best_room]
+
+# Keep the spine's straps on M5 to M7 out of the edge channels, which hold no rows. M7 stubs cut
+# off there would make the grid tool join them with VDD straps on M8, which the rows' bands do not carry.
+set edge_low [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  expr {double([[$inst getBBox] yMin]) / $dbu}
+}]]
+set edge_high [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  expr {double([[$inst getBBox] yMax]) / $dbu}
+}]]
+set pdn_edge_obstructions {}
+foreach {low high} [list 0.0 [expr {$edge_low - 0.5}] [expr {$edge_high + 0.5}] $die_top] {
+  foreach layer {M5 M6 M7} {
+    lappend pdn_edge_obstructions [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+      0 [expr {round($low * $dbu)}] [expr {round($die_right * $dbu)}] [expr {round($high * $dbu)}]]
+  }
+  puts [format "pdn: no straps on M5 to M7 in the edge channel from y %.3f to %.3f um" $low $high]
+}

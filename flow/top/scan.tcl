@@ -154,6 +154,7 @@ switch $step {
     # Swap each flop for its scan twin; the reset synchronizers have no twin and stay plain
     set swapped 0
     set kept {}
+    set regroup {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master getType] ne "CORE" || ![string match DFF* [$master getName]]} {
@@ -167,10 +168,37 @@ switch $step {
       if {$twin eq "NULL"} {
         error "no scan twin for [$inst getName]"
       }
+      set group [$inst getGroup]
+      set name [$inst getName]
       replace_master $block $inst $twin
+      if {$group ne "NULL"} {
+        dict lappend regroup [$group getName] $name
+      }
       incr swapped
     }
     puts "scan: $swapped flops swapped, [llength $kept] kept plain: $kept"
+
+    # Put the swapped flops back into their fences and zones, since a rebuilt flop joins no group
+    if {[info exists scan_keep_groups] && $scan_keep_groups} {
+      dict for {group_name names} $regroup {
+        set group [$block findGroup $group_name]
+        if {$group eq "NULL"} {
+          error "group $group_name is gone after the swap"
+        }
+        foreach name $names {
+          $group addInst [$block findInst $name]
+        }
+      }
+      foreach group [$block getGroups] {
+        set flops 0
+        foreach inst [$group getInsts] {
+          if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr flops
+          }
+        }
+        puts "scan: group [$group getName] holds [llength [$group getInsts]] cells, $flops scan flops"
+      }
+    }
     global_connect
 
     # Tie SE to scan_en, and SI to the flop's own output until the chains are stitched.
