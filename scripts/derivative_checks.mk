@@ -32,7 +32,7 @@ D48_SIM_SOURCES = $(patsubst tb/lmu_tb.sv,$(D48_DIR)/tb/lmu_tb.sv,$(patsubst rtl
 
 .PHONY: check-isolation-48k check-isolation-rtl-48k check-vt-unit-48k reset-xcheck-48k reset-xcheck-netlist-48k \
   power-cycle-48k power-cycle-netlist-48k scan-shift-48k scan-shift-slice-48k scan-shift-top-48k \
-  slice-floorplan-check-48k top-rules-48k flat-timing-48k ir-sum-48k bist-48k final-checks-48k \
+  slice-floorplan-check-48k top-members-placed-48k top-rules-48k flat-timing-48k ir-sum-48k bist-48k final-checks-48k \
   slice-routed-check-48k check-selftest-48k power-cycle-selftest-48k power-cycle-netlist-selftest-48k \
   scan-shift-selftest-48k scan-shift-slice-selftest-48k scan-shift-top-selftest-48k \
   floorplan-selftest-48k floorplan-slice-selftest-48k floorplan-top-selftest-48k flat-timing-selftest-48k ir-sum-selftest-48k bist-selftest-48k final-checks-48k-selftest
@@ -105,7 +105,7 @@ d48_top_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(
   TOP_SDC=$(abspath constraints/lmu_top.func.sdc) SLICE_LEF=$(abspath $(D48_SLICE_VIEWS)/lmu_slice.lef) \
   SLICE_LIB=$(abspath $(D48_SLICE_VIEWS)/lmu_slice_slow.lib) TOP_OUT_DIR=$(abspath $(D48_DIR)/flow_top) \
   TOP_EXTRA_SETTINGS=$(abspath $(D48_TOP_SETTINGS))
-d48_top_rules_env = TOP_RULES_SLICES_PER_ROW=$(D48_SLICES_PER_ROW) TOP_RULES_NEIGHBOR=channel TOP_RULES_ROUTED=1
+d48_top_rules_env = TOP_RULES_SLICES_PER_ROW=$(D48_SLICES_PER_ROW) TOP_RULES_NEIGHBOR=channel TOP_RULES_ROUTED=1 TOP_RULES_MEMBERS=1
 
 # Run the slice rules RULES on DEF into LOG: $(call d48_slice_rules,RULES,DEF,LOG)
 define d48_slice_rules
@@ -119,6 +119,18 @@ slice-floorplan-check-48k:
 
 slice-routed-check-48k:
 	$(call d48_slice_rules,scripts/floorplan_slice_routed_rules.tcl,$(D48_SLICE_ROUTED_DEF),$(D48_FLOORPLAN_DIR)/slice_routed.log)
+
+# Fence and zone members on the placed top, where they first hold their places
+D48_TOP_PLACED_DEF ?= $(D48_DIR)/flow_top/placed.def
+
+top-members-placed-48k: SHELL := /bin/bash
+top-members-placed-48k:
+	@mkdir -p $(D48_FLOORPLAN_DIR)
+	$(d48_top_env) TOP_RULES_SLICES_PER_ROW=$(D48_SLICES_PER_ROW) TOP_RULES_NEIGHBOR=channel TOP_RULES_MEMBERS=1 \
+	  TOP_RULES_DEF=$(abspath $(D48_TOP_PLACED_DEF)) $(TOP_CHECK) scripts/floorplan_top_rules.tcl \
+	  > $(D48_FLOORPLAN_DIR)/top_placed.log 2>&1; status=$$?; \
+	  grep "^floorplan_top:" $(D48_FLOORPLAN_DIR)/top_placed.log | grep -v "PASS orientation" || echo "top-members-placed-48k: no result"; \
+	  exit $$status
 
 top-rules-48k: SHELL := /bin/bash
 top-rules-48k:
@@ -174,6 +186,7 @@ final-checks-48k:
 	check scan-shift $(MAKE) -s scan-shift-48k $(D48_FINAL_VARS); \
 	check slice-floorplan $(MAKE) -s slice-floorplan-check-48k $(D48_FINAL_VARS); \
 	check slice-routed $(MAKE) -s slice-routed-check-48k $(D48_FINAL_VARS); \
+	check top-members-placed $(MAKE) -s top-members-placed-48k; \
 	check top-rules $(MAKE) -s top-rules-48k $(D48_FINAL_VARS); \
 	check ir-sum $(MAKE) -s ir-sum-48k $(D48_FINAL_VARS); \
 	check bist $(MAKE) -s bist-48k $(D48_FINAL_VARS); \
@@ -275,7 +288,7 @@ floorplan-top-selftest-48k:
 	$(call d48_expect_failure,top_48k_floorplan_bad,$(d48_top_env) $(d48_top_rules_env) TOP_RULES_DEF=$(abspath $(D48_SELFTEST_DIR))/top_48k_bad.def \
 	  $(TOP_CHECK) scripts/floorplan_top_rules.tcl,FAIL (neighbor|routed))
 	@for rule in "slice rows" "channels" "pin layers" "neighbor bus over a channel" "neighbor fences" \
-	  "neighbor stages below the crossing" "routed signal layers"; do \
+	  "neighbor stages below the crossing" "routed signal layers" "fence and zone members"; do \
 	  grep -q "FAIL $$rule" $(D48_SELFTEST_DIR)/top_48k_floorplan_bad.log || { echo "floorplan-selftest-48k: $$rule did not fail"; exit 1; }; \
 	done
 	$(call d48_expect_failure,top_48k_settings_bad,$(d48_top_env) TOP_EXTRA_SETTINGS=$(abspath tests/cases/top_48k_settings_bad.tcl) \

@@ -16,8 +16,9 @@ proc floorplan_top_report {rule ok detail} {
 }
 
 # Options of a derivative floorplan: slices_per_row (the count each row must hold), neighbor
-# (centre, or channel for a crossing over the channel between two columns) and routed (1 to hold
-# every routed signal wire to the top signal layer).
+# (centre, or channel for a crossing over the channel between two columns), routed (1 to hold
+# every routed signal wire to the top signal layer) and members (1 to hold the neighbor stages and
+# the column registers to their fences and zones by group membership).
 proc floorplan_top_rules {block max_channel max_layer {options {}}} {
   set dbu [$block getDefUnits]
   set die [$block getDieArea]
@@ -171,6 +172,104 @@ proc floorplan_top_rules {block max_channel max_layer {options {}}} {
   if {[dict exists $options routed] && [dict get $options routed]} {
     floorplan_top_wires $block $max_layer
   }
+  if {[dict exists $options members] && [dict get $options members]} {
+    floorplan_top_members $block
+  }
+}
+
+# Group members: each neighbor stage register in its fence, and each register that drives a
+# slice's access or grant pin through buffers in the zone of that slice's column
+proc floorplan_top_members {block} {
+  set group_of [dict create]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      dict set group_of [$inst getName] [$group getName]
+    }
+  }
+  set problems {}
+  set checked 0
+  foreach {fence direction} {nbr_stage_in nbr_in nbr_stage_out nbr_out} {
+    set stages [floorplan_top_stage_registers $block $direction]
+    if {[llength $stages] == 0} {
+      lappend problems "no $direction stage registers"
+    }
+    set missing {}
+    foreach inst $stages {
+      incr checked
+      set name [$inst getName]
+      if {![dict exists $group_of $name] || [dict get $group_of $name] ne $fence} {
+        lappend missing $name
+      }
+    }
+    if {[llength $missing]} {
+      lappend problems "[llength $missing] of [llength $stages] $direction stage registers outside $fence ([lrange $missing 0 1])"
+    }
+  }
+
+  set per_column [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![regexp $::slice_regex [$inst getName] -> index]} {
+      lappend problems "slice [$inst getName] has no index"
+      continue
+    }
+    set zone column_[expr {$index / 2}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(acc_.*|rsp_grant)} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [floorplan_top_driving_register [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      incr checked
+      dict incr per_column $zone
+      set name [$driver getName]
+      if {![dict exists $group_of $name] || ![string match column_* [dict get $group_of $name]]} {
+        lappend problems "$name drives [$inst getName]/[[$iterm getMTerm] getName] outside every column zone"
+      }
+    }
+  }
+  foreach group [$block getGroups] {
+    set name [$group getName]
+    if {[string match column_* $name] && ![dict exists $per_column $name]} {
+      lappend problems "$name holds no register that drives its slices"
+    }
+  }
+  if {[dict size $per_column] == 0} {
+    lappend problems "no registers drive the slices' access or grant pins through buffers"
+  }
+  floorplan_top_report "fence and zone members" [expr {[llength $problems] == 0}] \
+    "$checked registers checked, [dict size $per_column] column zones[expr {[llength $problems] ?\
+ ": [join [lrange $problems 0 3] {, }][expr {[llength $problems] > 4 ? " and [expr {[llength $problems] - 4}] more" : ""}]" : ""}]"
+}
+
+# Register that drives a net through buffers and inverters, or NULL
+proc floorplan_top_driving_register {net} {
+  for {set steps 0} {$steps < 8 && $net ne "NULL"} {incr steps} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            set next [$other getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return "NULL"
 }
 
 # Neighbor bus over the channel between two columns, with its stage fences in the spine below it
@@ -276,11 +375,11 @@ proc floorplan_top_crossing {block north south max_channel} {
 }
 
 # Registers that the neighbor pins reach through buffers and inverters
-proc floorplan_top_stage_registers {block} {
+proc floorplan_top_stage_registers {block {direction nbr}} {
   set found [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![string match nbr_*_data* $name] && ![string match nbr_*_valid $name]} {
+    if {![string match ${direction}_*data* $name] && ![string match ${direction}_*valid $name]} {
       continue
     }
     set net [$bterm getNet]
@@ -350,7 +449,8 @@ if {[info exists ::env(TOP_RULES_DEF)]} {
   read_lef $slice_lef
   read_def $::env(TOP_RULES_DEF)
   set rules_options {}
-  foreach {key variable} {slices_per_row TOP_RULES_SLICES_PER_ROW neighbor TOP_RULES_NEIGHBOR routed TOP_RULES_ROUTED} {
+  foreach {key variable} {slices_per_row TOP_RULES_SLICES_PER_ROW neighbor TOP_RULES_NEIGHBOR routed TOP_RULES_ROUTED
+      members TOP_RULES_MEMBERS} {
     if {[info exists ::env($variable)]} {
       dict set rules_options $key $::env($variable)
     }

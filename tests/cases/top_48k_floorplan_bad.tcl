@@ -100,6 +100,19 @@ $stage setPlacementStatus PLACED
 $stage setLocation [expr {$x + 100000}] $y
 puts "bad case: [$stage getName] moved 100 um east"
 
+# Take every register out of the second stage's fence and the middle column's zone, as the scan swap did
+foreach name {nbr_stage_out column_1} {
+  set group [$block findGroup $name]
+  set removed 0
+  foreach inst [$group getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      $group removeInst $inst
+      incr removed
+    }
+  }
+  puts "bad case: $removed registers taken out of $name"
+}
+
 # Move the easternmost south slice 15 um east, out of its column
 set east {}
 foreach inst [$block getInsts] {
