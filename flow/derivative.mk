@@ -122,7 +122,7 @@ top-signoff-48k:
 layout-48k: top-gds-48k top-48k-grid-ir
 signoff-48k:
 	@failed=""; \
-	step() { echo "signoff-48k: $$1"; shift; "$$@" || failed="$$failed $$1"; }; \
+	step() { local name=$$1; shift; echo "signoff-48k: $$name"; "$$@" || failed="$$failed $$name"; }; \
 	step layout $(MAKE) -s layout-48k; \
 	step slice-signoff $(MAKE) -s slice-signoff-48k; \
 	step top-signoff $(MAKE) -s top-signoff-48k; \

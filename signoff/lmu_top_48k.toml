@@ -70,6 +70,22 @@ gds = "$slice_views/final.gds"
 report = "build/signoff/lmu_slice_48k/report.json"
 lib = { slow = "$slice_views/lmu_slice_slow.lib", typical = "$slice_views/lmu_slice_typ.lib", fast = "$slice_views/lmu_slice_fast.lib" }
 
+# Release faults, as the released top has: a buffer between a slice output and its clamp in the
+# final netlist, and a clamp held open in the power-cycle simulation of the RTL copy
+[[fault]]
+name = "buffer_before_clamp"
+build = "python3 tests/faults/buffer_before_clamp.py build/48k/flow_top/final.v"
+needs = ["build/48k/flow_top/final.v"]
+command = "make -s check-isolation-48k D48_TOP_NETLIST=build/48k/flow_top/final.v"
+says = "reaches fault_buffer/A (BUFx2_ASAP7_75t_L), not a clamp"
+release = true
+
+[[fault]]
+patch = "tests/faults/open_clamp.patch"
+command = "make -s power-cycle-48k || { grep -m 1 'clamp outputs not all zero' build/48k/sims/power_cycle/rtl.log; exit 1; }"
+says = "clamp outputs not all zero while the slices are off"
+release = true
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
