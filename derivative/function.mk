@@ -107,6 +107,73 @@ store-waves-selftest-48k:
 	  echo "store-waves-selftest-48k: PASS, the bench failed on the RTL without the read-ahead"; \
 	fi
 
+# Storm at a stride of lines: a bench of its own that reads which slice and set each access reaches.
+# It reads the slices' ports inside the unit, which sign-off's bench rules forbid, so sign-off does not run it.
+STRIDE_TOP = stride_tb
+STRIDE_BENCH = tests/stride_tb.sv
+STRIDE_RUNS = stride_storm,stride=128 stride_storm,stride=1
+STRIDE_DIR = $(D48_DIR)/bench_stride
+STRIDE_OUT ?= $(STRIDE_DIR)
+
+.PHONY: bench-stride-48k stride-four-state-48k stride-verilator-48k stride-selftest-48k
+
+# List the derivative's RTL with the reference model
+$(STRIDE_DIR)/files.f: $(D48_RTL_DIR)/files.sum $(BENCH_FILES)
+	mkdir -p $(STRIDE_DIR)
+	grep -v '^tb/lmu_tb.sv$$' $(BENCH_FILES) | sed 's#^rtl/#$(D48_RTL_DIR)/#' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Rebuild in Verilator only when a source changed its content
+$(STRIDE_DIR)/sources.sum: $(STRIDE_DIR)/files.f FORCE
+	{ xargs md5sum < $(STRIDE_DIR)/files.f; md5sum $(STRIDE_BENCH); } > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STRIDE_DIR)/verilator/V$(STRIDE_TOP): $(STRIDE_DIR)/sources.sum
+	mkdir -p $(STRIDE_DIR)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_THREADS) \
+	  --top-module $(STRIDE_TOP) -Mdir $(STRIDE_DIR)/verilator -f $(STRIDE_DIR)/files.f $(STRIDE_BENCH) \
+	  > $(STRIDE_DIR)/verilator.log 2>&1 || { tail -n 20 $(STRIDE_DIR)/verilator.log; exit 1; }
+
+stride-four-state-48k: BENCH_DIR = $(STRIDE_OUT)
+stride-four-state-48k: BENCH_RUNS = $(STRIDE_RUNS)
+stride-four-state-48k: $(STRIDE_DIR)/files.f
+	mkdir -p $(STRIDE_OUT)/four_state
+	$(call bench_runs,four_state,$(D48_RUN_LIMIT) $(call four_state_run,$(STRIDE_DIR)/files.f,$(STRIDE_BENCH),$(STRIDE_TOP)))
+
+stride-verilator-48k: BENCH_DIR = $(STRIDE_OUT)
+stride-verilator-48k: BENCH_RUNS = $(STRIDE_RUNS)
+stride-verilator-48k: $(STRIDE_DIR)/verilator/V$(STRIDE_TOP)
+	mkdir -p $(STRIDE_OUT)/verilator
+	$(call bench_runs,verilator,$(D48_RUN_LIMIT) $< +verilator+quiet)
+
+# Run the stride of 2^7 lines and the baseline of one line in both simulators
+bench-stride-48k:
+	$(MAKE) -s -k stride-four-state-48k stride-verilator-48k
+
+# Run the bench on two bad inputs, where it must fail with the message given after the bar:
+# the map of eight slices as its expectation, and an L2 that gives no credit, so that nothing drains
+STRIDE_SELFTEST_DIR = $(STRIDE_DIR)/selftest
+STRIDE_BAD_RUNS = "stride_storm,stride=128,expect_slices=8|accesses, the map gives" \
+  "stride_storm,stride=128,l2_credits=0|traffic did not drain"
+
+stride-selftest-48k: $(STRIDE_DIR)/files.f
+	@failed=0; \
+	for bad_run in $(STRIDE_BAD_RUNS); do \
+	  run=$${bad_run%%|*}; \
+	  message=$${bad_run#*|}; \
+	  log=$(STRIDE_SELFTEST_DIR)/four_state/$$(echo $$run | tr ',=' '__').log; \
+	  if $(MAKE) -s stride-four-state-48k STRIDE_RUNS=$$run STRIDE_OUT=$(STRIDE_SELFTEST_DIR); then \
+	    echo "stride-selftest-48k: $$run passed, where it must fail"; \
+	    failed=1; \
+	  elif ! grep -q "$$message" $$log; then \
+	    echo "stride-selftest-48k: $$run failed without the line '$$message'"; \
+	    failed=1; \
+	  else \
+	    echo "stride-selftest-48k: $$run failed as it must: $$(grep -m 1 "$$message" $$log)"; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "stride-selftest-48k: PASS"; else echo "stride-selftest-48k: FAIL"; exit 1; fi
+
 # Run the function group of both derivative levels, each into its own folder
 signoff-function-48k: rtl-48k
 	@failed=""; \

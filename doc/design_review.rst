@@ -285,11 +285,14 @@ table of the run records.
        (430.272 x 284.850 um)
    * - R24
      - Lines at a stride of ``2^7`` fold to ``129k``, a multiple of 3, and reach only
-       slices 0 and 3. A storm of that shape could run at about three quarters of the
-       peak (about 49 bytes per cycle).
+       slices 0 and 3. A storm of that shape was estimated at about three quarters of
+       the peak (about 49 bytes per cycle). Run B4 measured 32.98 bytes per cycle,
+       about half the peak, since two slices serve every access.
      - minor
      - None. The map is the specification's, and the testbench aims its set-conflict
        and victim cases with it, so another fold would aim them at the wrong sets.
-       The weakness stays listed with this figure.
+       The weakness stays listed with the figure of B4.
      - ``test=directed`` in B1 (2 of 6 slices and 32 of 96 sets at a stride of
-       ``2^7``). No run measures a storm at that stride.
+       ``2^7``). The stride bench in B4 (``make bench-stride-48k``): 32.98 bytes per
+       cycle at ``2^7`` lines with 2 slices and 32 sets reached, against 63.02 at one
+       line with all 6 slices and 96 sets.

@@ -934,9 +934,9 @@ DT1, and +68.7 ps in the top's sign-off run DT2.
 A stride of ``2^7`` lines is poorly spread. Line ``k`` of such a stride (``o =
 128k``, ``k`` below 128) has the folded index ``129k``, and 129 is a multiple of 3,
 so the lines reach only slices 0 and 3 and 32 of the 96 sets, as ``test=directed``
-reports (B1). By the review's hand estimate (finding R24) a storm of that shape runs
-at about three quarters of the peak, about 49 bytes per cycle. No run has measured
-it. The map stays, because the testbench aims its set-conflict and victim cases with
+reports (B1). The review's hand estimate (finding R24) put a storm of that shape at
+about 49 bytes per cycle. Run B4 measured 32.98 bytes per cycle, about half the peak,
+against 63.02 at a stride of one line. The map stays, because the testbench aims its set-conflict and victim cases with
 it and another fold would aim them at the wrong sets.
 
 Neighbor bus
