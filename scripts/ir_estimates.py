@@ -2,6 +2,7 @@
 """Static drop estimates of the storm as measured, against sign-off's basis."""
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -18,6 +19,19 @@ def read_report(path):
             return json.load(stream)
     except (OSError, ValueError) as error:
         fail(f"unreadable report {path}: {error}")
+
+
+def check_layout(report, path, layout):
+    recorded = report.get("inputs", {}).get(layout)
+    if recorded is None:
+        fail(f"{path} names no input {layout}")
+    try:
+        with open(layout, "rb") as stream:
+            digest = hashlib.sha256(stream.read()).hexdigest()
+    except OSError as error:
+        fail(f"unreadable layout: {error}")
+    if recorded != digest:
+        fail(f"sign-off's {path} read another {layout} than the one now built")
 
 
 def drop_pct(report, path, net):
@@ -64,11 +78,17 @@ def main():
     parser.add_argument("--switched-log")
     parser.add_argument("--basis-log")
     parser.add_argument("--write-basis", help="write sign-off's slice power for every slice, and stop")
+    parser.add_argument("--top-layout", help="the top's DEF, which the top's report must have read")
+    parser.add_argument("--slice-layout", help="the slice's DEF, which the slice's report must have read")
     args = parser.parse_args()
 
     # Read sign-off's drops and the slice power it charges
     top = read_report(args.top_report)
     slice_report = read_report(args.slice_report)
+    if args.top_layout:
+        check_layout(top, args.top_report, args.top_layout)
+    if args.slice_layout:
+        check_layout(slice_report, args.slice_report, args.slice_layout)
     top_switched = drop_pct(top, args.top_report, "VDD_SW")
     slice_pct = {net: drop_pct(slice_report, args.slice_report, net) for net in ("VDD_SW", "VSS")}
     slice_basis_mw = power_mw(slice_report, args.slice_report)

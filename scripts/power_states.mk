@@ -14,6 +14,8 @@ POWER_BUMPS ?= signoff/lmu_top.bumps.toml
 # The top's sign-off run that the storm is compared with
 POWER_SIGNOFF_RUN ?= build/signoff/lmu_top
 POWER_SIGNOFF_INSTANCES ?= $(POWER_SIGNOFF_RUN)/power/instances.tsv
+# The top's DEF that sign-off must have read; left empty, the report is taken as it is
+POWER_SIGNOFF_LAYOUT ?=
 
 POWER_DIR ?= build/power_states
 POWER_SIM_DIR ?= build/sims/power_states
@@ -21,6 +23,10 @@ POWER_MIN_ANNOTATED ?= 0.95
 POWER_SEED ?= 1
 POWER_STATES = storm idle slices_off neighbor storm_neighbor
 POWER_SLICES = 0 1 2 3 4 5 6 7
+
+# Make target and title that the power table names
+POWER_TARGET ?= power-states
+POWER_TITLE ?= Power by state
 
 POWER_RUN_storm = storm
 POWER_RUN_storm_neighbor = storm
@@ -30,8 +36,11 @@ POWER_RUN_slices_off = power_cycle
 
 POWER_TOP_SCOPE = power_states_top/lmu_tb/dut
 POWER_SLICE_SCOPES = $(foreach slice,$(POWER_SLICES),slice$(slice)=$(POWER_TOP_SCOPE)/g_slice[$(slice)].u_slice)
-POWER_SIM_FILES = rtl/lmu_pkg.sv $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(SIMS_DIR)/models/asap7_cells.v \
-  tb/models/fakeram7_128x64.sv tb/lmu_ref_pkg.sv tb/lmu_tb.sv tests/power_states_top.sv
+POWER_PACKAGE ?= rtl/lmu_pkg.sv
+POWER_BENCH ?= tb/lmu_tb.sv
+POWER_WRAPPER ?= tests/power_states_top.sv
+POWER_SIM_FILES = $(POWER_PACKAGE) $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(SIMS_DIR)/models/asap7_cells.v \
+  tb/models/fakeram7_128x64.sv tb/lmu_ref_pkg.sv $(POWER_BENCH) $(POWER_WRAPPER)
 POWER_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) \
   POWER_SLICE_VIEWS=$(POWER_SLICE_VIEWS)
 POWER_TOP_ENV = $(POWER_ENV) POWER_LEVEL=lmu_top POWER_DB=$(POWER_TOP_DB) POWER_SPEF=$(POWER_TOP_SPEF) \
@@ -62,7 +71,9 @@ power-states: $(SIMS_DIR)/models/asap7_cells.v
 	$(PYTHON) scripts/power_states.py --power $(POWER_DIR) --sims $(POWER_SIM_DIR) \
 	  --top-db $(POWER_TOP_DB) --slice-db $(POWER_SLICE_DB) --top-spef $(POWER_TOP_SPEF) --slice-spef $(POWER_SLICE_SPEF) \
 	  --min-annotated $(POWER_MIN_ANNOTATED) --signoff-instances $(POWER_SIGNOFF_INSTANCES) \
-	  --signoff-report $(POWER_SIGNOFF_RUN)/report.json || status=1; \
+	  --signoff-report $(POWER_SIGNOFF_RUN)/report.json --slices $(words $(POWER_SLICES)) \
+	  --target $(POWER_TARGET) --title "$(POWER_TITLE)" \
+	  $(if $(POWER_SIGNOFF_LAYOUT),--signoff-layout $(POWER_SIGNOFF_LAYOUT)) || status=1; \
 	echo "power-states: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -163,6 +174,9 @@ power-table: $(POWER_DIR)/power_states.rst
 # the estimates that compare the storm as measured with sign-off's basis
 IR_ESTIMATES_DIR = $(POWER_DIR)/grid/storm_switched
 IR_SLICE_SIGNOFF_RUN ?= build/signoff/lmu_slice
+IR_SLICE_LAYOUT ?=
+IR_LAYOUT_FLAGS = $(if $(POWER_SIGNOFF_LAYOUT),--top-layout $(POWER_SIGNOFF_LAYOUT)) \
+  $(if $(IR_SLICE_LAYOUT),--slice-layout $(IR_SLICE_LAYOUT))
 
 .PHONY: power-grid-switched ir-estimates ir-estimates-selftest
 
@@ -170,7 +184,7 @@ power-grid-switched:
 	@mkdir -p $(IR_ESTIMATES_DIR) $(IR_ESTIMATES_DIR)_basis
 	@test -s $(POWER_DIR)/grid/storm/slice_power.txt || { echo "ir-estimates: no slice powers, run make power-states first"; exit 1; }
 	$(PYTHON) scripts/ir_estimates.py --top-report $(POWER_SIGNOFF_RUN)/report.json --slice-report $(IR_SLICE_SIGNOFF_RUN)/report.json \
-	  --slice-power $(POWER_DIR)/grid/storm/slice_power.txt --write-basis $(IR_ESTIMATES_DIR)_basis/slice_power.txt
+	  --slice-power $(POWER_DIR)/grid/storm/slice_power.txt --write-basis $(IR_ESTIMATES_DIR)_basis/slice_power.txt $(IR_LAYOUT_FLAGS)
 	@status=0; \
 	for kind in measured basis; do \
 	  out=$(IR_ESTIMATES_DIR)$$( [ $$kind = basis ] && echo _basis); \
@@ -189,7 +203,9 @@ power-grid-switched:
 ir-estimates: power-grid-switched
 	$(PYTHON) scripts/ir_estimates.py --top-report $(POWER_SIGNOFF_RUN)/report.json \
 	  --slice-report $(IR_SLICE_SIGNOFF_RUN)/report.json --slice-power $(POWER_DIR)/grid/storm/slice_power.txt \
-	  --switched-log $(IR_ESTIMATES_DIR)/grid.log --basis-log $(IR_ESTIMATES_DIR)_basis/grid.log | tee $(IR_ESTIMATES_DIR)/estimates.txt
+	  --switched-log $(IR_ESTIMATES_DIR)/grid.log --basis-log $(IR_ESTIMATES_DIR)_basis/grid.log $(IR_LAYOUT_FLAGS) \
+	  | tee $(IR_ESTIMATES_DIR)/estimates.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # A sign-off report without the switched rail's drop must stop the estimates
 ir-estimates-selftest:
