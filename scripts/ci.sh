@@ -63,12 +63,17 @@ step isolation-synth make -s check-isolation
 step checks-selftest make -s check-selftest
 step views-selftest make -s check-views-small
 
-# Run the derivative's isolation audit, reset check and power-cycle simulations on its RTL and netlist
+# Synthesize the derivative, hold its constraints to its limits, and run its isolation audit, reset
+# check and power-cycle simulations on its RTL and netlist
 step synth-48k make -s synth-48k
+step early-slice-48k $SIGNOFF_CMD run signoff/lmu_slice_48k.toml -j "$threads" --early build/48k/synth/lmu_slice/synth.v --out build/ci/signoff_early_slice_48k
+step early-top-48k $SIGNOFF_CMD run signoff/lmu_top_48k.toml -j "$threads" --early build/48k/synth/lmu_top/synth.v --out build/ci/signoff_early_top_48k
 step isolation-synth-48k make -s check-isolation-48k
 step reset-xcheck-48k make -s reset-xcheck-48k
 step power-cycle-48k make -s power-cycle-48k
 step power-cycle-netlist-48k make -s power-cycle-netlist-48k
+step bench-stride-48k make -s bench-stride-48k
+step stride-selftest-48k make -s stride-selftest-48k
 
 # Power the slices off with their outputs unknown, and shift through the slice chains
 step power-cycle make -s power-cycle
