@@ -130,6 +130,20 @@ signoff-48k:
 	echo "signoff-48k: failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 
+# Release runs of both derivative levels: the slice's into the folder that the top's levels check
+# reads, the top's into a folder of its own. Both run even if the first fails.
+.PHONY: release-48k
+release-48k:
+	@failed=""; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_slice_48k.toml -j 4 --release $(SIGNOFF_ARGS) | tee $(D48_SLICE_DIR)/release.out; \
+	test $${PIPESTATUS[0]} -eq 0 || failed="$$failed lmu_slice_48k"; \
+	mkdir -p build/signoff_release; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top_48k.toml -j 4 --release $(SIGNOFF_ARGS) \
+	  --out build/signoff_release/lmu_top_48k | tee $(D48_TOP_DIR)/release.out; \
+	test $${PIPESTATUS[0]} -eq 0 || failed="$$failed lmu_top_48k"; \
+	echo "release-48k: failed:$${failed:- none}"; \
+	test -z "$$failed"
+
 # Picture of the derivative's routed top for the documents
 .PHONY: top-48k-routed-picture
 top-48k-routed-picture:
