@@ -59,6 +59,7 @@ help:
 	@echo "make signoff-48k     the derivative rebuilt to GDS at both levels, signed off, and its final-checks-48k"
 	@echo "make final-checks-48k  the project's own checks on the derivative's final netlists"
 	@echo "make release-48k     release runs of both derivative levels, after make signoff-48k"
+	@echo "make handoff-48k     views of both derivative levels for chip integration, with their manifest"
 	@echo "make bench-stride-48k  the derivative's storm at a stride of 2^7 lines and of one line"
 	@echo "make power-states-48k  power by state of the 48 KB derivative on its routed netlists"
 	@echo "make power-table-48k   the derivative's power table into the documents"

@@ -8,12 +8,13 @@ import os
 import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+WORDS = {6: "six", 8: "eight"}
 
 # What each file is, by its path under the hand-off folder
 WHAT = [
     ("source.txt", "Commit and state of the working tree that every file here was made from."),
-    ("gds/lmu_top.gds", "Layout of the top with its eight slices and their 64 SRAMs merged. The kit has no SRAM "
-     "layout, so each SRAM is drawn from its LEF (pins and outline)."),
+    ("gds/lmu_top.gds", "Layout of the top with its {slices} slices and their {srams} SRAMs merged. The kit has no "
+     "SRAM layout, so each SRAM is drawn from its LEF (pins and outline)."),
     ("gds/lmu_slice.gds", "Layout of the slice alone, with its eight SRAMs drawn from their LEF."),
     ("lef/lmu_top.lef", "Abstract of the top: outline, signal pins on their layers and edges, obstructions on M1 to "
      "M7, and the VDD, VDD_SW and VSS pins over every M8 and M9 strap of the routed grid (the layout tool writes "
@@ -60,6 +61,11 @@ WHAT = [
     ("reports/gds_*.txt", "Check of the GDS: top cell, and each slice and SRAM placed with its geometry."),
     ("reports/abstract_*.txt", "Check of the abstract: pins by edge and layer against the netlist's ports, supply "
      "pins and obstructions."),
+    ("reports/upf_*.txt", "Check of the level's power intent on the netlist that the project's UPF check builds "
+     "from the RTL, with the slice as its ports: supplies, domains, every slice instance in PD_SLICE, the isolation "
+     "strategy and the power states."),
+    ("inputs/*.md5", "Checksum of a layout file or sign-off report that the hand-off read. A step is made again only "
+     "when one of its inputs' checksums changes."),
     ("logs/*", "Log of the layout tool's session that wrote the views named in its file name."),
     ("sims/power_cycle/netlist.log", "Log of the power-cycle simulation on the routed netlists."),
     ("sims/power_cycle/clamp_checks.svh", "Clamp outputs that the power-cycle simulation watches, listed from the "
@@ -68,11 +74,12 @@ WHAT = [
 ]
 
 
-def describe(path):
+def describe(path, slices):
     for pattern, text in WHAT:
         if fnmatch.fnmatch(path, pattern):
             corner = next((name for name in CORNERS if f"_{name}." in path), "")
-            return text.format(corner=corner, tag=CORNERS.get(corner, ""))
+            return text.format(corner=corner, tag=CORNERS.get(corner, ""), slices=WORDS.get(slices, slices),
+                               srams=8 * slices)
     return None
 
 
@@ -91,6 +98,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top-db", default="build/flow_top", help="folder of the top's final database")
     parser.add_argument("--slice-db", default="build/flow_slice", help="folder of the slice's final database")
+    parser.add_argument("--target", default="handoff", help="make target that wrote the hand-off")
+    parser.add_argument("--unit", help="unit other than the released one, for the title and a note on libraries")
+    parser.add_argument("--slices", type=int, default=8, help="slices of the unit")
     arguments = parser.parse_args()
 
     with open(os.path.join(arguments.folder, "source.txt"), encoding="utf-8") as handle:
@@ -107,7 +117,7 @@ def main():
             path = os.path.relpath(full, arguments.folder)
             if full == arguments.out:
                 continue
-            what = describe(path)
+            what = describe(path, arguments.slices)
             record = os.path.join(arguments.records, path.replace("/", "_") + ".cmd")
             if what is None:
                 failures.append(f"{path}: no description")
@@ -125,11 +135,17 @@ def main():
             print(f"manifest: FAIL {line}")
         return 1
 
-    lines = [
-        "Tolosa-LMU hand-off manifest",
-        "============================",
-        "",
-        f"Every file below was made by ``make handoff`` from commit {commit}, with the working tree {tree}. "
+    title = f"Tolosa-LMU {arguments.unit} hand-off manifest" if arguments.unit else "Tolosa-LMU hand-off manifest"
+    lines = [title, "=" * len(title), ""]
+    if arguments.unit:
+        lines += [
+            f"These are the views of the {arguments.unit}, which has {WORDS.get(arguments.slices, arguments.slices)} "
+            "slices. Its cells keep the released unit's names, lmu_top and lmu_slice, with other pins, so never read "
+            "these views into one library with the released unit's.",
+            "",
+        ]
+    lines += [
+        f"Every file below was made by ``make {arguments.target}`` from commit {commit}, with the working tree {tree}. "
         f"The views come from the final databases of both levels (``{arguments.top_db}/final.*`` and "
         f"``{arguments.slice_db}/final.*``). Sizes are in bytes.",
         "",

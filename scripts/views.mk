@@ -6,17 +6,18 @@ VIEW_CORNERS = slow typical fast
 VIEWCHECK_DIR = build/viewcheck
 HANDOFF_DIR ?= build/handoff
 HANDOFF_TOP_DIR ?= build/flow_top
+VIEW_SLICE_DIR ?= build/flow_slice
 PYTHON ?= python3
 
 # Files of each level, with CORNER standing for the corner's name
 view_kit_corner = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
 
-view_lef_lmu_slice = build/flow_slice/lmu_slice.lef
-view_def_lmu_slice = build/flow_slice/final.def
-view_db_lmu_slice = build/flow_slice/final.odb
+view_lef_lmu_slice = $(VIEW_SLICE_DIR)/lmu_slice.lef
+view_def_lmu_slice = $(VIEW_SLICE_DIR)/final.def
+view_db_lmu_slice = $(VIEW_SLICE_DIR)/final.odb
 view_sdc_lmu_slice = constraints/lmu_slice.func.sdc
-view_lib_lmu_slice = build/flow_slice/lmu_slice_CORNER.lib
-view_spef_lmu_slice = build/flow_slice/view_CORNER.spef
+view_lib_lmu_slice = $(VIEW_SLICE_DIR)/lmu_slice_CORNER.lib
+view_spef_lmu_slice = $(VIEW_SLICE_DIR)/view_CORNER.spef
 view_extra_lmu_slice = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 view_interfaces_lmu_slice = acc_,rsp_,miss_,wb_,fill_,flush_,bist_,idle,rst_n,scan_
 view_move_lmu_slice = acc_data[0]
@@ -29,7 +30,7 @@ view_db_lmu_top = $(HANDOFF_TOP_DIR)/final.odb
 view_sdc_lmu_top = constraints/lmu_top.func.sdc
 view_lib_lmu_top = $(HANDOFF_DIR)/lib/lmu_top_CORNER.lib
 view_spef_lmu_top = $(HANDOFF_DIR)/spef/lmu_top_CORNER.spef
-view_extra_lmu_top = build/flow_slice/lmu_slice_CORNER.lib
+view_extra_lmu_top = $(VIEW_SLICE_DIR)/lmu_slice_CORNER.lib
 view_interfaces_lmu_top = req_,rsp_,l2_req,l2_fill,l2_credit,nbr_in,nbr_out,csr_,scan_in,scan_out
 view_supply_lmu_top = --supply-layers M8,M9
 view_move_lmu_top = req_valid
