@@ -708,3 +708,194 @@ passes the real abstract and FF view first and then breaks copies of them, and
      - the arc named
    * - A layout port that the view lacks (small block only)
      - the port named
+
+The 48 KB derivative
+--------------------
+
+The 48 KB derivative is Tolosa-LMU with six slices (``NUM_SLICES`` at 6) for a
+smaller shader core. It holds 48 KB in 48 SRAMs at the released unit's peak of 64
+bytes per cycle, and it has the released unit's clocks, modes, port budgets and
+edges, supplies and power domains, power sequencing, isolation and register map.
+Its slices stand in two rows of three around the spine. Its levels are signed off
+as ``lmu_slice_48k`` and ``lmu_top_48k`` (runs DS4 and DT4 on the layouts of DS3
+and DT3). The Tolosa-LMU specification, section Derivative: the 48 KB unit with
+six slices, derives its sizes, and the Tolosa-LMU interface, section The 48 KB
+derivative, specifies what you see at its ports and registers. The rules of the
+sections above hold for the derivative, and the figures below replace theirs.
+
+Take the derivative's outline, pin positions and supply pins from the abstract
+``lef/lmu_top.lef`` of its hand-off, which the view checks hold to its routed
+layout. In DT3 the top is 430.272 um by 284.850 um and each slice 130.032 um by
+92.070 um. The derivative has its own grid over two rows of slices and its own bump
+feed points, so the figures under Supplies and bumps are the released unit's alone.
+The Tolosa-LMU specification gives the derivative's grid and drops in its section
+Derivative: the 48 KB unit with six slices, under Power grid and IR.
+
+Ports and registers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Apart from the scan ports, the derivative's top has the released top's ports with
+the same names, widths, directions and budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released unit
+     - Derivative
+   * - Slices, SRAMs and capacity
+     - 8 slices, 64 SRAMs, 64 KB
+     - 6 slices, 48 SRAMs, 48 KB
+   * - ``scan_in``, ``scan_out``
+     - 41 bits
+     - 33 bits
+   * - Signal pins of ``lmu_top``
+     - 3,141
+     - 3,125
+   * - Signal pins of ``lmu_slice``
+     - 1,663
+     - 1,669, with ``acc_tag``, ``miss_tag`` and ``wb_tag`` of 15 bits
+   * - Isolation clamps, one per slice output
+     - 6,712
+     - 5,058 (6 x 843)
+   * - ``STATUS[15:8]``, the slice count
+     - 8
+     - 6
+   * - ``BIST_RESULT[7:0]``
+     - Fail bits of slices 0 to 7
+     - Fail bits of slices 0 to 5 in ``[5:0]``, and ``[7:6]`` read 0
+
+The commands, their acknowledge times and the power-up and power-down sequences
+are those under Power sequencing and Memory BIST.
+
+Scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's chains follow the rule of the released unit, with the top's chains
+after the 24 slice bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chains
+     - Clock
+     - Flops per chain
+     - Output
+   * - ``[4s+3:4s]`` for slice ``s`` from 0 to 5
+     - four chains in each slice
+     - ``clk``
+     - 1,265, 1,266, 1,265, 1,266
+     - inverted, true, inverted, true
+   * - ``[31:24]``
+     - eight chains of the top
+     - ``clk``
+     - 824, 824, 824, 824, 827, 825, 824, 825
+     - true at bits 24 to 27 and 30, inverted at bits 28, 29 and 31
+   * - ``[32]``
+     - one chain of the top
+     - ``clk_csr``
+     - 70
+     - true
+
+There are 33 chains, and the longest holds 1,266 flops, so a full load takes 1,266
+shift cycles. The lengths and outputs are those of the final netlists of DS3 and
+DT3, whose scan shift simulation in the derivative's final checks (DF1) moved 256
+bits through each chain with none wrong.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's timing views give the insertion delay from each clock pin to the
+earliest and the latest register, the slices' own trees included. The figures
+below come from the timing runs of its view checks on DT3's routed top, before the
+fence fix of release 1.2, with its
+extracted parasitics, one corner per session, at an ideal transition on the clock
+pin and without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS earliest, latest (ps)
+     - TT earliest, latest (ps)
+     - FF earliest, latest (ps)
+   * - ``clk``
+     - 356.5, 414.3
+     - 270.9, 313.7
+     - 222.2, 261.3
+   * - ``clk_csr``
+     - 124.8, 132.5
+     - 97.3, 103.4
+     - 81.3, 87.0
+
+The port budgets count from the mean clock arrival at the port registers, as for the
+released unit. In the derivative's sign-off (DT4) that mean is 407.8 ps at SS,
+310.2 ps at TT and 254.5 ps at FF over its 3,842 port registers on ``clk``, all
+within 11.0 ps of it at SS, and 159.1 ps, 119.3 ps and 97.1 ps over the 41 port
+registers on ``clk_csr``, each with its derates.
+
+Isolation in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 843 outputs of each slice passes through one clamp in the top, 5,058
+clamps in all. The isolation audit of the hand-off below found every one of the
+5,058 slice output pins with its clamp and no cell before it, and the power-cycle
+simulation of its routed netlists counted 10,020 output checks while the slices
+were off, none unknown, over 3 off windows, and finished the workload correctly.
+
+Hand-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-48k`` writes the derivative's views into ``build/48k/handoff`` with
+the steps of ``make handoff`` and the same file names, from the final files of
+``build/48k/flow_top`` and ``build/48k/flow_slice`` and from the sign-off reports of
+``lmu_top_48k`` and ``lmu_slice_48k``. It builds no layout. It reads each of these
+files by content and keeps its checksum under ``inputs/``. A view is made again when
+a file that it comes from has changed, and every view is made again when the commit
+or the state of the working tree changes, as in the released hand-off.
+``MANIFEST.rst`` names the unit in its title. The target fails if the manifest is
+older than any file that it lists.
+
+The derivative's views carry the released cell names, ``lmu_top`` and
+``lmu_slice``, with other pins. Never read the released and the derivative's views
+into one library, and never mix their netlists, abstracts or timing views in one
+chip. A chip holds one unit or the other.
+
+These files differ from the released hand-off's:
+
+- ``upf/lmu_top.upf`` is the released top's power intent with PD_SLICE over the six
+  slice instances ``g_slice[0].u_slice`` to ``g_slice[5].u_slice``. The released
+  file names eight and fails the UPF check on the derivative's netlist.
+- ``reports/upf_lmu_top.txt`` and ``reports/upf_lmu_slice.txt`` hold the UPF check
+  of each level on the netlist that the check builds from the RTL copy.
+- ``reports/bist.txt`` reads the sign-off reports of ``lmu_slice_48k`` and
+  ``lmu_top_48k``, and it fails when a report was made on another final DEF than
+  the one handed off. After the top is laid out again, sign it off again before you
+  take its views.
+
+Note that the UPF names the isolation enable ``isolation_pass``, a net of the RTL.
+Synthesis renames it, so the routed netlists of both units have no net of that name.
+In both, the clamps' enable is the tree that ``u_isolation_gate`` drives, as the
+isolation audit reports it.
+
+``make handoff-48k`` on the release 1.2 build (run DH2) listed 64 files in its
+manifest, with every view check passing at SS, TT and FF. On the layouts of DS3 and
+DT3 (run DH1) it also listed 64 files in its manifest,
+17 of them checksums of its inputs. Both levels' views passed their checks at SS, TT
+and FF, with every bad input failing as it must. The abstracts equal the routed
+DEFs in outline and in all 1,671 pins of the slice and 3,128 pins of the top, and
+every compared arc of the timing views lies within 5 ps of a timing run of the
+routed level at the same corner, 1,032 arcs of the slice and 1,224 of the top at
+each corner. The view checks of the derivative write their timing runs into
+``build/48k/views``.
+
+Power model of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Use the tables below as the derivative's power model. They come from run DP2
+(``make power-table-48k``) on the routed netlists of the release 1.2 build (DS5
+and DT5).
+
+.. include:: power_states_48k.rst
+   :start-line: 5

@@ -730,5 +730,6 @@ with other pins. Its ``lmu_top`` has 33-bit scan ports, and its ``lmu_slice`` ha
 15-bit ``acc_tag``, ``miss_tag`` and ``wb_tag`` (1,669 pins against 1,663). The two
 sets of views must never meet in one library. A chip holds one unit or the other.
 The hand-off (``make handoff``) holds the released unit's views alone. The
-derivative has no hand-off of its own yet, and its views stand in
-``build/48k/flow_slice`` and ``build/48k/flow_top``.
+derivative's views are handed off apart from them by ``make handoff-48k``, into
+``build/48k/handoff``, which the Tolosa-LMU integration notes describe in their
+section The 48 KB derivative.

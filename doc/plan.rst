@@ -950,7 +950,11 @@ derivative's centre (x = 215.0 um) lies over the middle column, where a centred 
 would cover about 80 um of slices 2 and 3 and most of the M7 stubs that feed their
 M6 supply pins. The bus therefore crosses over the channel between the second and
 third columns (x = 284.958 um in DT1), as in the released top, with its two fenced
-stages in the spine below it, and shadows slices 2 to 5 by about 35 um each. The
+stages in the spine below it, and shadows slices 2 to 5 by about 35 um each. The scan
+swap rebuilds every flop, and a rebuilt flop belongs to no group, so the swap puts
+each one back into the fence or column zone of the flop it replaces. Without that,
+the fences hold only their clock gates and the zones nothing, and the stages stay
+below the crossing by placement alone, as in the released top. The
 die is as tall as the released one to within 1.1 um, and the stages stay about
 140 um from each edge. In the first grid's IR map (run G1) the slices beside the
 band show no more drop than the west column's (VDD_SW 6.47 to 8.08 mV against 8.33
@@ -1061,8 +1065,16 @@ M8 runs at a pitch of 7.2 um instead of 10.8 um, with VSS and VDD_SW alone over 
 slice row and VDD and VSS alone over the spine, which gives each net 1.5 times the
 released M8 metal where it has load. Over the slices, M9 belongs to each slice's own
 grid and carries VSS and VDD_SW at the same pitch. The top's M9 lattice of three
-nets stays over the spine and the channels, offset to 2.64 um so that every channel
-holds a whole VSS and VDD_SW strap, which joins both rows to the spine.
+nets stays over the spine and the channels, offset so that every channel holds a
+whole VSS and VDD_SW strap, which joins both rows to the spine (2.64 um in DT1, 2.72
+um on the frozen floorplan).
+
+The spine's straps on M5 to M7 stop short of the edge channels, which hold no rows.
+Cut off there by the slices, the M7 stubs of VDD would have no VDD strap above them
+on M8, and the grid tool joins such stubs by drawing VDD pieces on M8 of its own.
+The first pass had four of them along the north and south edges (one 0.05 um wide),
+which DRC passed but which the grid does not call for. Blockages on M5 to M7 over
+both edge channels steer the grid tool while it runs and are removed after it.
 
 Run G1 checked this grid after the power grid stage and before placement went on, at
 sign-off's basis of 17.7 mW for each slice and with the top's own load spread over

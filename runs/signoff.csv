@@ -52,19 +52,19 @@ lmu_top_48k,bench_bytes_per_cycle,64
 lmu_top_48k,bench_load_hit_cycles,7
 lmu_top_48k,bench_storm_end_ns,1561
 lmu_top_48k,bench_storm_start_ns,837
-lmu_top_48k,cell_area_um2,6833.15
+lmu_top_48k,cell_area_um2,6733.48
 lmu_top_48k,core_area_um2,34038.8
 lmu_top_48k,die_area_um2,122563
 lmu_top_48k,excepted_endpoints,84
 lmu_top_48k,exceptions,8
-lmu_top_48k,hold_slack_ns,0.009969
+lmu_top_48k,hold_slack_ns,0.004413
 lmu_top_48k,max_delays_ns,0.943
 lmu_top_48k,period_ns,0.943
-lmu_top_48k,power_mw,133.952
-lmu_top_48k,setup_slack_ns,0.059084
+lmu_top_48k,power_mw,136.88
+lmu_top_48k,setup_slack_ns,0.066793
 lmu_top_48k,synth_cells,25116
 lmu_top_48k,timed_endpoints,39332
-lmu_top_48k,wire_length_um,1.68161e+06
+lmu_top_48k,wire_length_um,1.81163e+06
 lmu_top_eco,bench_bytes_per_cycle,64
 lmu_top_eco,bench_load_hit_cycles,7
 lmu_top_eco,bench_storm_end_ns,1802.7
