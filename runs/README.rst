@@ -980,3 +980,212 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - derivative_storm.rst
+   * - B4
+     - 48k unit
+     - 9aa9867
+     - stride bench: 32.98 bytes per cycle at 2^7 lines on 2 slices and 32 sets, 63.02 at one line
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - derivative_stride.rst
+   * - DP1
+     - 48k unit
+     - 9aa9867
+     - power by state on DS3/DT3: storm 133.07 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - derivative_power.rst
+   * - DI1
+     - 48k unit
+     - 9aa9867
+     - VDD_SW drop at the measured storm: top 1.15 to 1.17%, both levels 1.47%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - derivative_power.rst
+   * - DH1
+     - 48k unit
+     - fac5769
+     - make handoff-48k on DS3/DT3: 64 files, every view check passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - L1
+     - 48k top
+     - 9aa9867
+     - fence and grid fix in a working clone, sign-off --only slack,electrical,clocks,ir,grid,routing,placement: PARTIAL, 7 passed
+     - +66.8
+     - 0
+     - +4.4
+     - 0
+     - n/a
+     - 122,563 (die)
+     - release_1_2.rst
+   * - G2
+     - 48k top
+     - f938a0e
+     - grid drop before placement, edge channels without straps: VDD 1.051%, VDD_SW 1.214%, VSS 1.521%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - DS5
+     - 48k slice
+     - f938a0e
+     - make signoff-48k --record: SIGNOFF PASS, 28 checks
+     - +21.3
+     - 0
+     - +6.4
+     - n/a
+     - 0 judged
+     - 11,972 (die)
+     - release_1_2.rst
+   * - DT5
+     - 48k top
+     - f938a0e
+     - make signoff-48k --record: SIGNOFF PASS, 29 checks
+     - +66.8
+     - 0
+     - +4.4
+     - n/a
+     - 0 judged
+     - 122,563 (die)
+     - release_1_2.rst
+   * - DF2
+     - 48k unit
+     - f938a0e
+     - final-checks-48k: failed none; flat +65.9 / +4.3
+     - +65.9
+     - 0
+     - +4.3
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - DS6
+     - 48k slice
+     - f938a0e
+     - sign-off --release: SIGNOFF PASS, 29 checks
+     - +21.3
+     - 0
+     - +6.4
+     - n/a
+     - 0 judged
+     - 11,972 (die)
+     - release_1_2.rst
+   * - DT6
+     - 48k top
+     - f938a0e
+     - sign-off --release: SIGNOFF PASS, 31 checks, both release faults caught
+     - +66.8
+     - 0
+     - +4.4
+     - n/a
+     - 0 judged
+     - 122,563 (die)
+     - release_1_2.rst
+   * - DD1
+     - 48k slice
+     - f938a0e
+     - sign-off --only drc --seed 2: 36 windows, 0 judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged
+     - n/a
+     - release_1_2.rst
+   * - DD2
+     - 48k slice
+     - f938a0e
+     - sign-off --only drc --seed 3: 36 windows, 0 judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged
+     - n/a
+     - release_1_2.rst
+   * - DD3
+     - 48k top
+     - f938a0e
+     - sign-off --only drc --seed 2: 256 windows, 0 judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged
+     - n/a
+     - release_1_2.rst
+   * - DD4
+     - 48k top
+     - f938a0e
+     - sign-off --only drc --seed 3: 256 windows, 0 judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged
+     - n/a
+     - release_1_2.rst
+   * - C6
+     - both
+     - f938a0e
+     - clean clone: make base-checksums and make eco-checksums OK
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - DP2
+     - 48k unit
+     - f938a0e
+     - power by state on the release build: storm 136.14 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - derivative_power.rst
+   * - DI2
+     - 48k unit
+     - f938a0e
+     - VDD_SW drop at the measured storm: top 1.15 to 1.17%, both levels 1.47%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - DH2
+     - 48k unit
+     - de5f980
+     - make handoff-48k on the release build: 64 files, every view check passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst

@@ -201,3 +201,17 @@ Not checked
   zero.
 - The idle and neighbor windows are short (239 cycles), and SLICES_OFF is 286
   cycles.
+
+Release build (DP2, DI2)
+------------------------
+
+The same targets ran again on the release 1.2 build (commit f938a0e, after the
+fence and grid fix of the top), against the sign-off reports of DS5 and DT5. The
+storm drew 136.14 mW (sign-off 136.88 mW): 33.41 mW on VDD and 102.73 mW on
+VDD_SW. Idle drew 59.85 mW, the slices off 4.07 mW, the neighbor stream alone
+66.39 mW and in the storm 142.61 mW. Leakage with no activity read is 9.805 mW at
+SS, 6.617 at TT and 6.434 at FF. The layout tool's solve of the top in the storm
+reads 1.50% on VDD and 1.33% on VSS (sign-off 1.24% and 1.50%), and with the
+neighbor stream 1.77% and 1.71%. The VDD_SW estimates equal DI1's, since the
+slices did not change: 1.20% at sign-off's basis, 1.15% to 1.17% at the measured
+power, 1.47% through both levels. ``doc/power_states_48k.rst`` holds DP2's table.
