@@ -18,12 +18,20 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-Release 1.1 is commit b1e312c, and **both levels are signed off** with the
-release bars: `SIGNOFF PASS lmu_slice` (S15) and `SIGNOFF PASS lmu_top_eco`
-(T22). Release 1.0 (commit f5f17c7, runs S11 and T14, see
-[runs/release_1_0.rst](runs/release_1_0.rst)) stays signed off. The first
-candidate of release 1.1, commit b998aed, whose top missed the power goal, is
-superseded. The pending list is empty.
+Release 1.2 is commit f938a0e. It releases the **48 KB derivative** with six
+slices, **signed off at both levels with the release bars**: `SIGNOFF PASS
+lmu_slice_48k` (DS6) and `SIGNOFF PASS lmu_top_48k` (DT6), after one clean
+`make signoff-48k` (DS5, DT5, and `final-checks-48k: failed: none`, DF2). The
+eight-slice unit stays at release 1.1, commit b1e312c, signed off with the
+release bars as `SIGNOFF PASS lmu_slice` (S15) and `SIGNOFF PASS lmu_top_eco`
+(T22), and the release 1.2 build rebuilt it byte for byte (C6). Release 1.0
+(commit f5f17c7, runs S11 and T14, see [runs/release_1_0.rst](runs/release_1_0.rst))
+stays signed off. The pending list is empty. The derivative is described in its
+own section below, and its release in [runs/release_1_2.rst](runs/release_1_2.rst).
+Later commits add records and documents, the hand-off and power records of the
+release build, and change no input of the layouts.
+
+### The eight-slice unit (release 1.1)
 
 Release 1.1 keeps release 1.0's slice and replaces the top with a power
 recovery ECO of its routed database (E11): 8,364 SLVT cells swapped to LVT,
@@ -90,8 +98,16 @@ These items remain open:
   (33.7%), with no judged marker.
 - The ECO removed no buffer, and left the slice as it is (see
   [runs/eco_power.rst](runs/eco_power.rst)).
+- The scan swap rebuilds every flop outside its group, so the top's neighbor
+  fences keep only their clock gates and its column zones lose their registers.
+  The stages stay below the crossing by placement alone, which the floorplan
+  rule checks. The derivative's top is fixed (release 1.2); the released top
+  stays as released.
+- The UPF names the isolation enable `isolation_pass`, a net of the RTL that
+  synthesis renames, so the routed netlists of both units have no net of that
+  name. The clamps' enable is the tree that `u_isolation_gate` drives.
 
-### Power by state
+#### Power by state
 
 At TT on the routed netlists with their parasitics (runs P1 on release 1.0 and
 P3 on release 1.1, `make power-states`), in mW. The SRAM share rests on the
@@ -112,7 +128,7 @@ because it counts slice 0 eight times while the storm's stores fall on slices
 1, 4 and 6, and its top reads 4 to 5% under these runs (see
 [runs/power_states.rst](runs/power_states.rst)).
 
-### Targets
+#### Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -154,44 +170,75 @@ which it leaves as released. Its RTL is the released RTL with the patches in
 lifts the storm from 63.10 to 64.00 bytes per cycle), and its testbench the
 released one with the patch in `derivative/tb/`, since the released directed run
 never ends with six slices. Its RTL is frozen at commit f804945. The specification
-gives its sizes in the chapter on the derivative of [doc/plan.rst](doc/plan.rst).
+gives its sizes in the chapter on the derivative of [doc/plan.rst](doc/plan.rst),
+and the integration notes its ports, views and power model.
 
-![Routed derivative top: six slices in two rows of three, the neighbor bus crossing over the channel east of the middle column](doc/images/top_48k_routed.png)
+![Routed derivative top of release 1.2: six slices in two rows of three, the neighbor bus crossing over the channel east of the middle column, its two fences and the three column zones in the spine](doc/images/top_48k_routed.png)
 
-Both levels were rebuilt on the frozen RTL from a clean clone of commit c5a6b5a
-and signed off (runs DS3, DT3, DS4, DT4, then DF1 at 0fe00a2, see
-[runs/derivative_freeze.rst](runs/derivative_freeze.rst)):
+A clean clone of commit f938a0e, in a folder where sign-off's lock check finds
+the locked files, built it from an empty build on 2026-12-23 with `make
+signoff-48k SIGNOFF_ARGS=--record` and then `make release-48k` (see
+[runs/release_1_2.rst](runs/release_1_2.rst)):
 
 | Figure | lmu_slice_48k | lmu_top_48k | Run |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 28 checks | DS4, DT4 |
-| Die | 130.032 x 92.070 um (goal at most 12,050 um2) | 430.272 x 284.850 um, aspect 1.51 (goal at most 123,300 um2) | DS3, DT3 |
-| Logic cells at synthesis | 19,755 | 25,105, with 5,058 clamps | DS3, DT3 |
-| Setup at SS / hold at FF | +21.3 / +6.4 ps | +59.1 / +10.0 ps; flat +55.9 / +10.0 ps | DS4, DT4, DF1 |
-| Storm power at TT | 17.48 mW | 133.95 mW for the unit | DS4, DT4 |
-| Static drop (estimates) | VDD_SW 0.29%, VSS 0.31% | VDD 1.16%, VDD_SW 1.20%, VSS 1.50%; through both levels 1.49% and 1.81% | DS4, DT4, DF1 |
-| Storm, load hit | 64.00 bytes per cycle, 7 cycles | 64.00 bytes per cycle, 7 cycles | DS4, DT4 |
-| Mutants caught | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 (the released top's three survivors) | DS4, DT4 |
+| Verdict | SIGNOFF PASS, 28 checks; release run 29 | SIGNOFF PASS, 29 checks; release run 31, both release faults caught | DS5, DS6, DT5, DT6 |
+| Die | 130.032 x 92.070 um, 11,972 um2 (limit at most 12,050) | 430.272 x 284.850 um, 122,563 um2 (limit at most 123,300) | DS5, DT5 |
+| Utilization | 55.4% placed, core sized at 53% | cells on 19.8% of the spine's rows | DS5, DT5 |
+| Cells at synthesis, final | 19,764; 25,885 | 25,116; 47,751 | DS5, DT5, DF2 |
+| Setup at SS / hold at FF | +21.3 / +6.4 ps | +66.8 / +4.4 ps; flat +65.9 / +4.3 ps | DS5, DT5, DF2 |
+| Storm power at TT | 17.48 mW | 136.88 mW for the unit (136.14 mW by state) | DT5, DP2 |
+| Static drop at sign-off's basis (estimates) | VDD_SW 0.29%, VSS 0.31% | VDD 1.24%, VDD_SW 1.20%, VSS 1.50%; both levels 1.24%, 1.49%, 1.81% | DS5, DT5, DF2 |
+| VDD_SW at the measured storm (estimate) | 0.30% | 1.15 to 1.17%; both levels 1.47% | DI2 |
+| Storm, load hit | 64.00 bytes per cycle, 7 cycles | 64.00 bytes per cycle, 7 cycles | DS5, DT5 |
+| Mutants caught | all | 96.7% of all, 90.0% of control (the released top's three survivors) | DS5, DT5 |
+| DRC windows over three draws | 67 of 140, no judged marker | 410 of 1,276, no judged marker | DS5, DT5, DD1 to DD4 |
 
-`make final-checks-48k` passed every project check on the final netlists (DF1):
-isolation audit of 5,058 clamps with 0 cells before a clamp, power-cycle and
-four-state reset simulations, scan shift through all 33 chains, SLVT share
-(3.10% of the unit), floorplan rules of both levels, flat timing, the sum of
-both levels' drops and gate-level BIST at both levels. Open for the derivative:
-no release run with `--release` and no release faults in its configuration, no
-hand-off of its views, DRC judged on sampled windows, the outline goals judged
-by partial runs only, and the stride weakness of its address map (lines at a
-stride of 2^7 reach two of the six slices, estimated at about 49 bytes per
-cycle, not measured). CI runs the derivative's lock, design and bench groups,
-its synthesis, isolation audit, reset check and power-cycle simulations; it
-leaves out the derivative's coverage, mutants, placement and early checks,
-which `make signoff-48k` runs.
+`make final-checks-48k` (DF2) passed every project check on the final
+netlists: isolation audit of 5,058 clamps with 0 cells before a clamp,
+power-cycle and four-state reset simulations, scan shift through all 33 chains,
+SLVT share (2.79% of the unit), floorplan rules of both levels with fence and
+zone membership on the placed and the final top, flat timing, the sum of both
+levels' drops and gate-level BIST at both levels. `make handoff-48k` wrote 64
+files with every view check passing at SS, TT and FF (DH2).
+
+Release 1.2 changed the top's layout in two places. The scan swap now puts each
+rebuilt flop back into its neighbor fence or column zone (1,026 stage registers
+inside a fence box, none before), and the spine's straps on M5 to M7 stay out of
+the edge channels, where their VDD stubs had made the grid tool draw four VDD
+pieces on M8 that the grid does not call for (7 of the first pass's 256 DRC
+windows held them, with no marker). The fences cost about 8% of wire and 2.2% of
+the unit's storm power, and moved the worst hold path to the neighbor inputs.
+
+Open for the derivative:
+
+- DRC is judged on sampled windows (47.9% of the slice's, 32.1% of the top's).
+- The stride weakness of the address map (finding R24): a storm at a stride of
+  2^7 lines measured 32.98 bytes per cycle on 2 of the 6 slices and 32 of the 96
+  sets, against 63.02 at one line (run B4, see
+  [runs/derivative_stride.rst](runs/derivative_stride.rst)). The map is the
+  specification's and stays.
+- The top's three mutant survivors are the released top's.
+- The testbench copy carries one patch (see above).
+- The hold slack at the neighbor inputs is +4.4 ps (DT4: +10.0 ps).
+- The UPF's isolation enable, as for the released unit. The hand-off rewrites the
+  released UPF for six slices, and its UPF check runs on the netlist of the RTL copy.
+- The integration notes' clock insertion and scan chain figures of the
+  derivative are DT3's, before the fence fix.
+- IR figures are estimates.
+
+CI runs the derivative's RTL copy, its lock, design and bench groups at both
+levels, its synthesis, early sign-off of both levels on the synthesized
+netlists, the isolation audit, reset check, power-cycle simulations and the
+stride bench. It leaves out the derivative's coverage, mutants, layouts and
+sign-off's layout checks, which `make signoff-48k` runs.
 
 ## Use
 
 The test command is `make ci`, which CI runs through `.ci/run`. It judges the
 RTL and the testbench of both levels with the sign-off command (lock, design,
-bench, mutants, coverage) and the derivative's (lock, design, bench),
+bench, mutants, coverage) and the derivative's (lock, design, bench, and the
+early checks of both its levels),
 synthesizes both levels of both units, places the slice through global
 placement, proves the placed slice equal to its RTL, runs the early constraint
 checks of both levels, holds the placed slice to its floorplan and scan targets,
@@ -214,7 +261,10 @@ line `N passed, N failed`.
 | `make eco-checksums` | the rebuilt ECO'd top against release 1.1's files |
 | `make ir-estimates` | static drop of the storm as measured against sign-off's basis (run I1) |
 | `make signoff-48k` | the 48 KB derivative rebuilt to GDS at both levels, signed off, then `make final-checks-48k` |
-| `make bench-48k`, `make bench-store-waves-48k` | the derivative's testbench runs, and its store-wave bench |
+| `make bench-48k`, `make bench-store-waves-48k`, `make bench-stride-48k` | the derivative's testbench runs, its store-wave bench and its stride bench |
+| `make release-48k` | release runs of both derivative levels, after `make signoff-48k` |
+| `make handoff-48k` | the derivative's views for chip integration in `build/48k/handoff`, with their manifest |
+| `make power-states-48k`, `make power-table-48k`, `make ir-estimates-48k` | the derivative's power by state, its table, and its drop at the measured storm |
 
 `make handoff` writes the views for chip integration into `build/handoff`: GDS,
 LEF, Liberty and SPEF per corner, netlists with and without supply pins, SDC and
