@@ -83,7 +83,8 @@ signoff``. Every bench run named here passes on the current RTL in both simulato
        link.
      - serious
      - ``rst_n`` is the link reset. L2 drops unfinished requests and announces its
-       credits again at least 4 cycles after release. The port keeps each slice's
+       credits again, its first pulse sampled at edge 4 or later, counting the first
+       edge with ``rst_n`` high as edge 1. The port keeps each slice's
        fill address and drops unmatched beats.
      - ``test=reset_core``, L2 link model (traces of a half-sent write-back and of
        early credits)
@@ -121,7 +122,8 @@ signoff``. Every bench run named here passes on the current RTL in both simulato
      - A load with no active lane was promised a return that no slice can make, while
        the completion rule called it complete.
      - minor
-     - Such a request is taken and produces no access and no return.
+     - Such a request is taken, leaves ``req_ready`` high and produces no access
+       and no return.
      - ``test=directed``
    * - R13
      - A write-back needs two credits. With one credit it never starts and its slice

@@ -271,9 +271,9 @@ moment ``rst_n`` is asserted, and ``csr_ack`` the moment ``rst_csr_n`` is.
 After ``rst_n`` the unit is off, with the slices isolated and held in reset, whether or
 not VDD_SW is up. It takes no request until you run the power-up sequence below.
 ``rst_n`` is also the link reset, so L2 must see the same ``rst_n`` and keep the link
-rules of the Tolosa-LMU interface, section L2 link. In particular L2 announces its
-initial credits no earlier than the fourth ``clk`` edge after ``rst_n`` is first
-sampled high. After ``rst_csr_n``, the register port takes a request from the sixth
+rules of the Tolosa-LMU interface, section L2 link. In particular, counting the first
+edge at which ``rst_n`` is sampled high as edge 1, the port counts credit pulses from
+edge 3 on, and L2's first pulse may be sampled at edge 4 or later. After ``rst_csr_n``, the register port takes a request from the sixth
 ``clk_csr`` edge after the reset is first sampled high, and a request raised earlier is
 held until then. The neighbor bus has no reset and runs through both.
 

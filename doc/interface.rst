@@ -323,9 +323,9 @@ A store writes the data of its active lanes and no other word. A store of all 16
 lanes to one offset allocates the half-line without reading L2. A store produces no
 return.
 
-A request with no active lane is taken and produces no access and no return. A load
-with no active lane is therefore complete when it is taken, and its tag is free at
-once.
+A request with no active lane is taken, leaves ``req_ready`` high and produces no
+access and no return. A load with no active lane is therefore complete when it is
+taken, and its tag is free at once.
 
 Returns
 -------
@@ -335,7 +335,9 @@ Each group of a load returns one beat. The beat carries the load's ``req_tag`` i
 ``rsp_data``. Words of lanes outside ``rsp_lanes`` belong to the same half-line and
 you must ignore them. Every active lane of a load is returned exactly once.
 
-Beats leave one per cycle. Beats of different loads, and the beats of one load with
+Beats leave one per cycle. One slice returns at most one beat every two cycles, so
+loads that all go to one slice run at half the rate of converged requests. Beats of
+different loads, and the beats of one load with
 several groups, may come back in any order. A load is complete when the union of its
 beats' ``rsp_lanes`` equals its ``req_active``. You must not reuse a ``req_tag``
 until every lane of the load that carries it has returned, and this holds for the
@@ -391,11 +393,10 @@ the fill data leaves, not after. L2 must give at least 2 credits and at most 15.
 port keeps its credits across power-down, power-up and BIST.
 
 The port holds no credit after reset. L2 announces its initial credits as pulses on
-``l2_credit`` only after the port's reset has ended. The first pulse may be sampled
-no earlier than the fourth ``clk`` edge after the first edge at which ``rst_n`` is
-sampled high. The port's reset ends two edges after that first edge, so the port
-counts pulses from the third edge on, and the rule leaves one edge of margin. A
-credit announced while the port is in reset would be lost for good.
+``l2_credit`` only after the port's reset has ended. Counting the first edge at which
+``rst_n`` is sampled high as edge 1, the port counts credit pulses from edge 3 on,
+and L2's first pulse may be sampled at edge 4 or later. A credit announced while the
+port is in reset would be lost for good.
 
 Fills
 ~~~~~
@@ -457,9 +458,14 @@ measured by the testbench, which prints the count of every command.
    * - Power-up
      - 11
    * - Power-down
-     - 35 to 400, growing with the dirty data to write back
+     - 33 to 400, growing with the dirty data to write back
    * - BIST
      - about 2,000
+
+The figures hold once both sides have left reset. A command that the register port
+takes within 12 ``clk_csr`` cycles after ``rst_n`` rises is acknowledged up to 4
+cycles later, and a command that arrives while ``rst_n`` is low waits until the core
+reset has ended.
 
 After ``rst_csr_n``, the register port takes a request no earlier than the sixth
 edge at which ``rst_csr_n`` is sampled high. A request raised before then is held and
@@ -533,13 +539,16 @@ A legal command sets the state to busy while it runs and clears ``STATUS.error``
 ``STATUS.aborted``. An illegal command is acknowledged at once, sets
 ``STATUS.error``, clears ``STATUS.aborted`` and changes nothing else. A write of 0
 changes nothing, the error bits included. ``csr_rdata`` in the acknowledge cycle of a
-``COMMAND`` write is the value of ``STATUS`` after the command.
+``COMMAND`` write is the value of ``STATUS`` after the command. If ``rst_n`` is
+asserted as the command completes, it may already show the state off, with error and
+aborted clear.
 
 One handshake carries one command, so you can meet the busy state only after
 ``rst_csr_n`` has ended a handshake while the core was still carrying out its
 command. A command that reaches the register side while the state that it has
 synchronized is busy is illegal. It is acknowledged at once with ``STATUS.error`` set
-and never reaches the core. When the core has finished that command but its side of
+and never reaches the core. Its read data shows the state at the acknowledge, which
+may already be the state in which the earlier command ended. When the core has finished that command but its side of
 the handshake has not yet returned to idle, which takes a few ``clk_csr`` cycles, a
 new command waits without acknowledge until it is idle and is then judged against
 the new state.
@@ -666,7 +675,9 @@ First access after a reset
 
 After ``rst_n``, you may raise ``csr_req`` for the power-up command in the first
 ``clk_csr`` cycle after ``rst_n`` rises. The command waits until the core side is
-idle and then runs. ``req_valid`` may be high in the first ``clk`` cycle after the
+idle and then runs. A command that the register port takes within 8 ``clk_csr``
+cycles after ``rst_n`` is asserted may instead be ended with ``STATUS.error`` and
+``STATUS.aborted`` set. You then write it again. ``req_valid`` may be high in the first ``clk`` cycle after the
 reset, and the request is taken in the first cycle in which ``req_ready`` is high
 after power-up. After ``rst_csr_n``, you may raise ``csr_req`` in the first
 ``clk_csr`` cycle after the reset rises. The request is held and taken when the
