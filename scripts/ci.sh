@@ -83,6 +83,9 @@ step power-cycle-netlist-selftest make -s power-cycle-netlist-selftest
 step scan-shift-slice make -s scan-shift-slice
 step scan-shift-selftest make -s scan-shift-selftest
 
+# Cut a BIST write with rst_csr_n at the edge that raises its request, with the code flops cleared
+step reset-csr-edge make -s reset-csr-edge
+
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -104,6 +104,24 @@ power-cycle-netlist-selftest: $(SIMS_DIR)/models/asap7_cells.v
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_open_clamp.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +open_clamp,$(POWER_CYCLE_BIT_LINE))
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_power_up_reset.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
 
+.PHONY: reset-csr-edge
+
+# Register reset at the edge that raises a command request: the bench's reset_csr_edge run inside
+# a wrapper that clears the command code at that edge, as flops that part on the reset can
+RESET_CSR_EDGE_RUN = +test=reset_csr_edge +seed=1 +period_ns=$(SIMS_PERIOD_NS)
+RESET_CSR_EDGE_FILES ?= $(shell cat tb/files.f)
+RESET_CSR_EDGE_LOG = $(SIMS_DIR)/reset_csr_edge/rtl.log
+
+reset-csr-edge:
+	@mkdir -p $(dir $(RESET_CSR_EDGE_LOG))
+	@echo "reset-csr-edge: running $(RESET_CSR_EDGE_LOG)"
+	@status=0; \
+	$(call sims_sim,reset_csr_edge_top,$(RESET_CSR_EDGE_FILES) tests/reset_csr_edge_top.sv,$(RESET_CSR_EDGE_RUN)) \
+	  > $(RESET_CSR_EDGE_LOG) 2>&1 || status=$$?; \
+	grep -E '^(reset_csr_edge:|ERROR|BENCH|RESET CSR EDGE)|register reset at edge' $(RESET_CSR_EDGE_LOG); \
+	echo "reset-csr-edge: exit $$status"; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(RESET_CSR_EDGE_LOG) && grep -qx 'RESET CSR EDGE PASS' $(RESET_CSR_EDGE_LOG)
+
 .PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
 
 # Stitched netlists: routed when they exist, else placed. A top without its own chains

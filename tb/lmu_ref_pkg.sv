@@ -238,6 +238,7 @@ package lmu_ref_pkg;
   int load_group_count [TAGS];
   half_line_t load_expected [TAGS];
   longint load_accepted_at [TAGS];
+  bit load_dropped [TAGS];
   int loads_outstanding = 0;
 
   function automatic void loads_clear();
@@ -245,8 +246,15 @@ package lmu_ref_pkg;
     loads_outstanding = 0;
   endfunction
 
+  // Drop every outstanding load at a core reset, and refuse a beat of one until its tag is reused.
+  function automatic void loads_drop();
+    for (int tag = 0; tag < TAGS; tag++) if (load_busy[tag]) load_dropped[tag] = 1;
+    loads_clear();
+  endfunction
+
   function automatic void load_accept(int tag, request_t request, longint cycle);
     load_busy[tag] = 1;
+    load_dropped[tag] = 0;
     load_left[tag] = request.active;
     load_group_count[tag] = lane_groups(request, load_groups[tag]);
     load_expected[tag] = expected_load(request);
@@ -258,6 +266,7 @@ package lmu_ref_pkg;
   function automatic string load_return(int tag, logic [LANES-1:0] lanes, half_line_t data, output bit complete);
     bit group_found = 0;
     complete = 0;
+    if (load_dropped[tag]) return $sformatf("return with tag %0d, a load that a core reset dropped", tag);
     if (!load_busy[tag]) return $sformatf("return with tag %0d, which has no load outstanding", tag);
     if ((lanes & ~load_left[tag]) != 0)
       return $sformatf("return with tag %0d has lanes %04h, but only %04h are outstanding", tag, lanes, load_left[tag]);

@@ -29,6 +29,9 @@ module lmu_tb;
   localparam int BIST_CYCLES = 10 * SRAM_WORDS * SRAMS;
   localparam int BIST_OVERHEAD_LIMIT = 240;
 
+  // Delay from a register edge to a rst_csr_n assertion that no clk edge may sample in between
+  localparam real CSR_CUT_DELAY_NS = 0.002;
+
   // ports
   logic clk = 0;
   logic rst_n = 1;
@@ -219,6 +222,7 @@ module lmu_tb;
 
   l2_entry_t l2_queue [$];
   fill_entry_t fill_list [$];
+  int l2_buffer_used = 0;
   int l2_initial_credits = 8;
   int l2_process_percent = 100;
   int fill_latency_min = 4;
@@ -262,6 +266,11 @@ module lmu_tb;
   bit csr_busy = 0;
   bit csr_abandon = 0;
   bit csr_checks_armed = 0;
+  real clk_edge_ns = 0.0;
+
+  // Register edges counted by a command write that rst_csr_n cuts, and the edge after which it falls
+  int csr_cut_edge = 0;
+  int csr_cut_count = 0;
 
   // address helpers
 
@@ -355,13 +364,18 @@ module lmu_tb;
 
   // sample at the rising edge
 
-  function automatic void l2_reset();
+  function automatic void l2_drop();
     l2_queue.delete();
     fill_list.delete();
+    l2_buffer_used = 0;
     credits_available = 0;
     credit_pending = 0;
     writeback_open = 0;
     credit_owed = 0;
+  endfunction
+
+  function automatic void l2_reset();
+    l2_drop();
     announce_delay = random_range(4, 7);
   endfunction
 
@@ -374,7 +388,6 @@ module lmu_tb;
         loads_clear();
         l2_reset();
         unit_off = 1;
-        core_resets++;
       end
       if (reset_edges == 3) checks_armed = 1;
     end else begin
@@ -383,12 +396,25 @@ module lmu_tb;
     end
   endfunction
 
+  // Drop the loads, the L2 link and the power state at the assertion itself, since a pulse between two edges reaches
+  // no edge of the bench yet resets the unit.
+  always @(negedge rst_n) begin
+    private_discard();
+    loads_drop();
+    l2_drop();
+    l2_credit = 0;
+    l2_fill_valid = 0;
+    fill_stray = 0;
+    release_edges = 0;
+    unit_off = 1;
+    core_resets++;
+  end
+
   function automatic void check_known();
     if (!checks_armed) return;
-    // Skip scan_out, which is defined in shift mode only: a stitched chain's last flop stays unknown from an unknown start.
-    if ($isunknown({req_ready, rsp_valid, l2_req_valid, nbr_out_valid}))
-      fail($sformatf("unknown output: req_ready %b, rsp_valid %b, l2_req_valid %b, nbr_out_valid %b",
-                     req_ready, rsp_valid, l2_req_valid, nbr_out_valid));
+    if ($isunknown({req_ready, rsp_valid, l2_req_valid, nbr_out_valid, scan_out}))
+      fail($sformatf("unknown output: req_ready %b, rsp_valid %b, l2_req_valid %b, nbr_out_valid %b, scan_out %b",
+                     req_ready, rsp_valid, l2_req_valid, nbr_out_valid, scan_out));
     if (rsp_valid === 1'b1 && $isunknown({rsp_tag, rsp_lanes, rsp_data}))
       fail("rsp_tag, rsp_lanes or rsp_data unknown while rsp_valid");
     if (l2_req_valid === 1'b1 && $isunknown({l2_req_write, l2_req_beat, l2_req_addr, l2_req_data}))
@@ -448,10 +474,19 @@ module lmu_tb;
     current_valid = 0;
   endfunction
 
+  // Take every beat at an edge with rst_n high, as a core built to the interface does.
   function automatic void check_return();
     string message;
     bit complete;
     if (rsp_valid !== 1'b1 || reset_edges > 0) return;
+    if (load_dropped[rsp_tag]) begin
+      fail($sformatf("return with tag %0d at an edge with rst_n high, of a load that a core reset dropped", rsp_tag));
+      return;
+    end
+    if (checks_armed && unit_off) begin
+      fail("rsp_valid while the unit is off");
+      return;
+    end
     message = load_return(int'(rsp_tag), rsp_lanes, rsp_data, complete);
     if (message != "") begin
       fail(message);
@@ -491,6 +526,10 @@ module lmu_tb;
 
     if (credits_available == 0) fail("L2 request beat sent with no credit");
     else credits_available--;
+    l2_buffer_used++;
+    if (l2_buffer_used > l2_initial_credits)
+      fail($sformatf("L2 request beyond its buffer space: %0d requests in a buffer of %0d", l2_buffer_used,
+                     l2_initial_credits));
 
     if (l2_req_write && !l2_req_beat) begin
       if (credits_available < 1) fail("write-back started with fewer than two credits");
@@ -525,8 +564,10 @@ module lmu_tb;
     if (l2_queue.size() == 0 || l2_queue[0].arrived >= cycle || !chance(l2_process_percent)) return;
     entry = l2_queue.pop_front();
     if (entry.write) begin
+      l2_buffer_used -= 2;
       credit_pending += 2;
     end else begin
+      l2_buffer_used -= 1;
       fill_list.push_back('{entry.address, entry.line, cycle + random_range(fill_latency_min, fill_latency_max), 0});
       credit_pending += 1;
     end
@@ -564,12 +605,12 @@ module lmu_tb;
 
   always @(posedge clk) begin
     cycle++;
+    clk_edge_ns = $realtime;
     track_reset();
     check_known();
     check_neighbor();
     check_request();
-    if (checks_armed && unit_off && reset_edges == 0 && rsp_valid === 1'b1) fail("rsp_valid while the unit is off");
-    else check_return();
+    check_return();
     sample_l2();
     track_closing();
     -> cycle_done;
@@ -1105,6 +1146,143 @@ module lmu_tb;
     end
   endtask
 
+  // Pulse rst_n between two edges over a beat that the last edge loaded, so that no edge samples it low.
+  // The beat is a load's return (kind 0), a fill request (kind 1) or write-back beat 0 (kind 2).
+  task automatic pulse_over_beat(int kind, real width_ns);
+    string beat;
+    int waited = 0;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.05);
+      if (kind == 0 && rsp_valid === 1'b1 && load_busy[rsp_tag]) break;
+      if (kind == 1 && l2_req_valid === 1'b1 && l2_req_write === 1'b0) break;
+      if (kind == 2 && l2_req_valid === 1'b1 && l2_req_write === 1'b1 && l2_req_beat === 1'b0) break;
+      if (++waited > 5000) begin
+        fail($sformatf("no beat of kind %0d to pulse rst_n over in %0d cycles", kind, waited));
+        end_run();
+      end
+    end
+    case (kind)
+      0: beat = $sformatf("return beat of tag %0d", rsp_tag);
+      1: beat = $sformatf("fill request of 0x%06h", l2_req_addr);
+      default: beat = $sformatf("write-back beat 0 of 0x%06h", l2_req_addr);
+    endcase
+    rst_n = 0;
+    #(width_ns);
+    rst_n = 1;
+    $display("run %s: rst_n low for %0.0f ps between two edges, over the %s loaded at cycle %0d", test_name,
+             width_ns * 1000.0, beat, cycle);
+  endtask
+
+  // Count the port's credits once L2 has taken every request from its buffer: they must be the ones L2 announced.
+  task automatic check_l2_credits(string what);
+    int waited = 0;
+    while (l2_queue.size() != 0 || credit_pending != 0) begin
+      @(cycle_done);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: L2 kept requests in its buffer for %0d cycles", what, waited));
+        return;
+      end
+    end
+    wait_cycles(2);
+    if (credits_available != l2_initial_credits || l2_buffer_used != 0)
+      fail($sformatf("%s: L2 counts %0d credits at the port and %0d requests in its buffer of %0d", what,
+                     credits_available, l2_buffer_used, l2_initial_credits));
+    else
+      $display("run %s: %s: the port holds the %0d credits that L2 announced", test_name, what, l2_initial_credits);
+  endtask
+
+  // Pulse rst_n over a return beat, twice, and over each kind of L2 request beat that starts a request.
+  // Each pulse leaves the unit off, and the power-up after it must bring back traffic and the full credit count.
+  task automatic pulses_between_edges();
+    int kinds [4] = '{0, 0, 1, 2};
+    real widths [4];
+    widths = '{0.001, period_ns * 0.85, period_ns * 0.6, period_ns * 0.3};
+
+    // Keep L2 quiet while rst_n is low, since the next edge samples what it drives with rst_n high again.
+    l2_reset_noise = 0;
+    foreach (kinds[pulse]) begin
+      run_traffic(60, "traffic before a reset pulse");
+      pulse_over_beat(kinds[pulse], widths[pulse]);
+
+      // Read STATUS, which shows off within 8 register cycles.
+      repeat (10) @(posedge clk_csr);
+      read_register(STATUS, status_word(STATE_OFF, 0, 0), "status after a reset pulse");
+      command(POWER_UP, STATE_ON, 0, 0, "power-up after a reset pulse");
+
+      // Slow L2 down, so that the port spends its credits and one extra credit would overfill L2.
+      l2_process_percent = 35;
+      run_traffic(100, "traffic after a reset pulse");
+      traffic_random = 0;
+      wait_idle("traffic after a reset pulse");
+      command(POWER_DOWN, STATE_OFF, 0, 0, "power-down after a reset pulse");
+      check_flush("power-down after a reset pulse");
+      check_l2_credits("power-down after a reset pulse");
+      l2_process_percent = 100;
+      command(POWER_UP, STATE_ON, 0, 0, "power-up");
+    end
+  endtask
+
+  // Assert rst_csr_n a few ps after the first and the second edge that sample a BIST write.
+  // Whichever edge it follows, the BIST runs to its end or is never sent, and the unit stays on.
+  task automatic csr_resets_after_edges();
+    logic [31:0] rdata;
+    int result;
+    int waited;
+    real edge_ns;
+    int reads;
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      run_traffic(60, "traffic before a register reset");
+      csr_cut_edge = edge_number;
+      csr_cut_count = 0;
+      fork
+        command(RUN_BIST, STATE_ON, 0, 0, "BIST cut by rst_csr_n");
+      join_none
+      wait (csr_req === 1'b1);
+      while (csr_cut_count < edge_number) begin
+        @(posedge clk_csr);
+        csr_cut_count++;
+      end
+      edge_ns = $realtime;
+      #(CSR_CUT_DELAY_NS);
+      if (clk_edge_ns > edge_ns)
+        fail($sformatf("a clk edge fell %0.0f ps after register edge %0d, before its rst_csr_n",
+                       (clk_edge_ns - edge_ns) * 1000.0, edge_number));
+      rst_csr_n = 0;
+      csr_abandon = 1;
+      csr_req = 0;
+      wait (!csr_busy);
+      csr_cut_edge = 0;
+      repeat (2) @(posedge clk_csr);
+      #0.5;
+      rst_csr_n = 1;
+      csr_abandon = 0;
+      $display("run %s: rst_csr_n asserted %0.0f ps after register edge %0d of a BIST write", test_name,
+               CSR_CUT_DELAY_NS * 1000.0, edge_number);
+
+      // Poll STATUS from the first register cycle after the reset.
+      reads = 0;
+      do begin
+        csr_access(0, STATUS, '0, READ_LIMIT, rdata, result, waited);
+        if (result != 1) begin
+          fail("STATUS read after rst_csr_n not acknowledged");
+          end_run();
+        end
+        reads++;
+        if (reads > 5000) begin
+          fail("STATUS still busy after a register reset over a BIST write");
+          end_run();
+        end
+      end while (rdata[1:0] == STATE_BUSY);
+      check_status(rdata, STATE_ON, 0, 0, $sformatf("register reset after edge %0d of a BIST write", edge_number));
+      if (reads > 1) $display("run %s: the core ran a command after the register reset at edge %0d, STATUS %08h",
+                              test_name, edge_number, rdata);
+      else $display("run %s: the core ran no command after the register reset at edge %0d, STATUS %08h", test_name,
+                    edge_number, rdata);
+      run_traffic(100, "traffic after a register reset over a BIST write");
+    end
+  endtask
+
   task automatic run_reset_core();
     int waited = 0;
     longint asserted_at;
@@ -1162,6 +1340,16 @@ module lmu_tb;
     run_traffic(200, "traffic after the short core reset");
     command_while_reset_learnt();
     run_traffic(200, "traffic after a command ended by rst_n");
+    pulses_between_edges();
+    finish_run();
+  endtask
+
+  task automatic run_reset_pulse();
+    start_run();
+    build_pool();
+    idle_percent = 10;
+    load_percent = 45;
+    pulses_between_edges();
     finish_run();
   endtask
 
@@ -1203,6 +1391,14 @@ module lmu_tb;
     read_register(STATUS, status_word(STATE_OFF, 0, 0), "status after rst_csr_n");
     command(POWER_UP, STATE_ON, 0, 0, "power-up");
     run_traffic(150, "traffic after the BIST");
+    csr_resets_after_edges();
+    finish_run();
+  endtask
+
+  task automatic run_reset_csr_edge();
+    start_run();
+    build_pool();
+    csr_resets_after_edges();
     finish_run();
   endtask
 
@@ -1489,7 +1685,8 @@ module lmu_tb;
     // Set the watchdog at about three times the run's length in clk cycles.
     case (test_name)
       "storm", "load_hit", "neighbor": watchdog_ns = 16000 * period_ns;
-      "bist", "commands", "reset_csr": watchdog_ns = 64000 * period_ns;
+      "bist", "commands", "reset_csr", "reset_csr_edge": watchdog_ns = 64000 * period_ns;
+      "reset_core": watchdog_ns = 150000 * period_ns;
       default: watchdog_ns = 40000 * period_ns;
     endcase
     case (test_name)
@@ -1499,6 +1696,8 @@ module lmu_tb;
       "backpressure": run_backpressure();
       "reset_core": run_reset_core();
       "reset_csr": run_reset_csr();
+      "reset_pulse": run_reset_pulse();
+      "reset_csr_edge": run_reset_csr_edge();
       "commands": run_commands();
       "power_cycle": run_power_cycle();
       "bist": run_bist();

@@ -205,7 +205,7 @@ module reset_xcheck_tb;
       expect_known("l2_req_valid", l2_req_valid);
       expect_known("csr_ack", csr_ack);
       expect_known("nbr_out_valid", nbr_out_valid);
-      // Skip scan_out, which is defined in shift mode only: the last flop of a top chain has no reset.
+      expect_known("scan_out", scan_out);
       if (csr_ack === 1'b1) begin
         expect_known("csr_rdata", csr_rdata);
       end
