@@ -61,6 +61,7 @@ module lmu_csr
   logic [CSR_DATA_BITS-1:0]  bist_word;
   logic [CSR_DATA_BITS-1:0]  read_word;
   logic                      command_write;
+  logic                      command_request_q;
 
   // synchronize the core-side levels
   lmu_sync #(
@@ -101,7 +102,7 @@ module lmu_csr
   assign command_write = csr_write & (csr_addr == ADDR_COMMAND) & (csr_wdata[1:0] != 2'd0);
 
   // the register side learns of a core reset when it raises reset_seen
-  assign learn_reset = settled & flag_sync & ~reset_seen & ~command_request;
+  assign learn_reset = settled & flag_sync & ~reset_seen & ~command_request_q;
   assign core_idle = settled & ~flag_sync & ~reset_seen & ~active_sync & ~done_sync;
 
   always_ff @(posedge clk_csr) begin
@@ -119,7 +120,7 @@ module lmu_csr
       port <= PORT_IDLE;
       ack_q <= 1'b0;
       csr_rdata <= '0;
-      command_request <= 1'b0;
+      command_request_q <= 1'b0;
       command_code <= '0;
       error <= 1'b0;
       aborted <= 1'b0;
@@ -154,7 +155,7 @@ module lmu_csr
             aborted <= 1'b0;
             port <= PORT_RESULT;
           end else if (core_idle) begin
-            command_request <= 1'b1;
+            command_request_q <= 1'b1;
             port <= PORT_COMMAND;
           end
         end
@@ -162,12 +163,12 @@ module lmu_csr
         // drop the request first, so that the core sees it low before reset_seen
         PORT_COMMAND: begin
           if (flag_sync && !reset_seen) begin
-            command_request <= 1'b0;
+            command_request_q <= 1'b0;
             error <= 1'b1;
             aborted <= 1'b1;
             port <= PORT_RESULT;
           end else if (done_sync) begin
-            command_request <= 1'b0;
+            command_request_q <= 1'b0;
             error <= illegal_sync;
             aborted <= 1'b0;
             port <= PORT_RESULT;
@@ -192,7 +193,10 @@ module lmu_csr
     end
   end
 
-  // low from the moment the register reset asserts
+  // Low from the moment the register reset asserts. The request must fall before
+  // the code flops clear, since each flop can see the reset at another edge and
+  // the core would read a raised request with a cleared code.
   assign csr_ack = ack_q & rst_n;
+  assign command_request = command_request_q & rst_n;
 
 endmodule

@@ -82,6 +82,7 @@ module lmu_l2_port
   logic                        granted_beat;
   logic [BEAT_BITS-1:0]        granted_data;
   logic [L2_ADDR_BITS-1:0]     request_addr;
+  logic                        request_valid;
 
   logic                        fill_in_valid;
   logic                        fill_in_beat;
@@ -181,11 +182,16 @@ module lmu_l2_port
   // load the request register every cycle so that it reads zero when idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      l2_req_valid <= |granted;
+      request_valid <= |granted;
     end
   end
+
+  // L2 takes a beat at any edge with rst_n high, and the register clears only at
+  // the next edge after a reset pulse. Drop the beat from the assertion on, since
+  // the port forgets its credit and L2 its buffer.
+  assign l2_req_valid = request_valid & rst_n;
 
   always_ff @(posedge clk) begin
     l2_req_write <= |wb_grant;
@@ -194,7 +200,7 @@ module lmu_l2_port
     l2_req_data <= granted_data;
   end
 
-  assign idle = ~wb_first & ~(|granted) & ~l2_req_valid;
+  assign idle = ~wb_first & ~(|granted) & ~request_valid;
 
   // register the fill beat at the port
   always_ff @(posedge clk) begin

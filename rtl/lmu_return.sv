@@ -22,6 +22,7 @@ module lmu_return
   logic [NUM_SLICES-1:0] request;
   logic [NUM_SLICES-1:0] pick;
   logic [NUM_SLICES-1:0] last;
+  logic                  beat_valid;
 
   // a slice still sees its grant in the cycle it is high, so skip it then
   assign request = slice_valid & ~slice_grant;
@@ -50,11 +51,15 @@ module lmu_return
   // load the return register every cycle so that it reads zero between beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      rsp_valid <= |slice_grant;
+      beat_valid <= |slice_grant;
     end
   end
+
+  // The register clears only at the next edge, so a reset pulse between two
+  // edges would leave its beat on the port. Drop it from the assertion on.
+  assign rsp_valid = beat_valid & rst_n;
 
   always_ff @(posedge clk) begin
     logic [ID_BITS-1:0]        tag;
@@ -73,6 +78,6 @@ module lmu_return
     rsp_data <= data;
   end
 
-  assign empty = ~|slice_grant & ~rsp_valid;
+  assign empty = ~|slice_grant & ~beat_valid;
 
 endmodule

@@ -45,6 +45,7 @@ module lmu_sequencer
   localparam logic [1:0] STATE_ON = 2'b11;
 
   localparam logic [1:0] COMMAND_UP = 2'd1;
+  localparam logic [1:0] COMMAND_DOWN = 2'd2;
   localparam logic [1:0] COMMAND_BIST = 2'd3;
 
   typedef enum logic [3:0] {
@@ -62,6 +63,13 @@ module lmu_sequencer
   } step_t;
 
   step_t                 step;
+  logic                  core_active_q;
+  logic                  command_done_q;
+  logic                  command_illegal_q;
+  logic [1:0]            state_code_q;
+  logic                  core_reset_flag_q;
+  logic [NUM_SLICES-1:0] bist_fail_record_q;
+  logic                  bist_completed_q;
   logic [4:0]            wait_count;
   logic                  bist_command;
   logic [1:0]            settle_count;
@@ -104,15 +112,15 @@ module lmu_sequencer
   // register side has seen it, so a reset pulse of any width ends its command.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_reset_flag <= 1'b1;
+      core_reset_flag_q <= 1'b1;
     end else if (settled && reset_seen_sync) begin
-      core_reset_flag <= 1'b0;
+      core_reset_flag_q <= 1'b0;
     end
   end
 
   // Take only a request raised after this side saw the request line low, so a
   // request left over from before a core reset is never carried out.
-  assign accept = settled & armed & request_sync & ~core_reset_flag & ~core_active;
+  assign accept = settled & armed & request_sync & ~core_reset_flag_q & ~core_active_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +132,9 @@ module lmu_sequencer
     end
   end
 
-  assign legal = (code_sync == COMMAND_UP) ? (step == STEP_OFF) : (step == STEP_ON);
+  // only power-down and BIST leave the on state, and any other code is illegal
+  assign legal = ((code_sync == COMMAND_UP) & (step == STEP_OFF))
+               | (((code_sync == COMMAND_DOWN) | (code_sync == COMMAND_BIST)) & (step == STEP_ON));
 
   // register the clamped slice status where it arrives
   always_ff @(posedge clk) begin
@@ -158,12 +168,12 @@ module lmu_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= STEP_OFF;
-      state_code <= STATE_OFF;
+      state_code_q <= STATE_OFF;
       wait_count <= '0;
       bist_command <= 1'b0;
-      core_active <= 1'b0;
-      command_done <= 1'b0;
-      command_illegal <= 1'b0;
+      core_active_q <= 1'b0;
+      command_done_q <= 1'b0;
+      command_illegal_q <= 1'b0;
       slice_rst_n <= '0;
       slices_released <= 1'b0;
       credit_load <= 1'b0;
@@ -171,8 +181,8 @@ module lmu_sequencer
       flush_request <= 1'b0;
       bist_start <= 1'b0;
       request_open <= 1'b0;
-      bist_fail_record <= '0;
-      bist_completed <= 1'b0;
+      bist_fail_record_q <= '0;
+      bist_completed_q <= 1'b0;
     end else begin
       credit_load <= 1'b0;
       bist_start <= 1'b0;
@@ -185,25 +195,25 @@ module lmu_sequencer
       end
 
       // finish the handshake once the register side drops its request
-      if (command_done && !request_sync) begin
-        command_done <= 1'b0;
-        core_active <= 1'b0;
+      if (command_done_q && !request_sync) begin
+        command_done_q <= 1'b0;
+        core_active_q <= 1'b0;
       end
 
       case (step)
         STEP_OFF, STEP_ON: begin
           if (accept) begin
-            core_active <= 1'b1;
+            core_active_q <= 1'b1;
             bist_command <= (code_sync == COMMAND_BIST);
-            command_illegal <= ~legal;
+            command_illegal_q <= ~legal;
             wait_count <= '0;
             if (!legal) begin
               step <= STEP_FINISH;
             end else if (code_sync == COMMAND_UP) begin
-              state_code <= STATE_BUSY;
+              state_code_q <= STATE_BUSY;
               step <= STEP_RESET;
             end else begin
-              state_code <= STATE_BUSY;
+              state_code_q <= STATE_BUSY;
               request_open <= 1'b0;
               step <= STEP_DRAIN;
             end
@@ -230,7 +240,7 @@ module lmu_sequencer
         STEP_WAKE: begin
           if (quiet_done) begin
             request_open <= 1'b1;
-            state_code <= STATE_ON;
+            state_code_q <= STATE_ON;
             step <= STEP_FINISH;
           end
         end
@@ -262,7 +272,7 @@ module lmu_sequencer
         STEP_POWER_OFF: begin
           slice_rst_n <= '0;
           slices_released <= 1'b0;
-          state_code <= STATE_OFF;
+          state_code_q <= STATE_OFF;
           step <= STEP_FINISH;
         end
 
@@ -274,8 +284,8 @@ module lmu_sequencer
         // record the result, then reset the slices as on power-up
         STEP_BIST_WAIT: begin
           if (&bist_done_q) begin
-            bist_fail_record <= bist_fail_q;
-            bist_completed <= 1'b1;
+            bist_fail_record_q <= bist_fail_q;
+            bist_completed_q <= 1'b1;
             slice_rst_n <= '0;
             slices_released <= 1'b0;
             wait_count <= '0;
@@ -285,12 +295,23 @@ module lmu_sequencer
 
         // raise done a cycle after the state so that the state crosses first
         default: begin
-          command_done <= 1'b1;
-          step <= (state_code == STATE_ON) ? STEP_ON : STEP_OFF;
+          command_done_q <= 1'b1;
+          step <= (state_code_q == STATE_ON) ? STEP_ON : STEP_OFF;
         end
 
       endcase
     end
   end
+
+  // The register side reads these levels together, and a core reset can clear
+  // their flops at different edges. Take them all to their reset values from the
+  // assertion on, so that it never sees one half-cleared set.
+  assign core_active = core_active_q & rst_n;
+  assign command_done = command_done_q & rst_n;
+  assign command_illegal = command_illegal_q & rst_n;
+  assign state_code = state_code_q & {2{rst_n}};
+  assign core_reset_flag = core_reset_flag_q | ~rst_n;
+  assign bist_fail_record = bist_fail_record_q & {NUM_SLICES{rst_n}};
+  assign bist_completed = bist_completed_q & rst_n;
 
 endmodule

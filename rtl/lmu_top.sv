@@ -121,6 +121,7 @@ module lmu_top
   logic [NUM_SLICES-1:0]                slice_bist_fail;
   logic [NUM_SLICES-1:0]                slice_idle;
   logic [NUM_SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_out;
+  logic [SCAN_CHAINS-1:0]               chain_end;
 
   // slice inputs from the top
   logic [NUM_SLICES-1:0]                rsp_grant;
@@ -346,11 +347,21 @@ module lmu_top
                  slice_scan_out[s]})
     );
 
-    assign scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = slice_scan_out[s];
+    assign chain_end[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = slice_scan_out[s];
   end
 
-  // top chains are stitched in the layout, so their RTL outputs are tied low
-  assign scan_out[SCAN_CHAINS-1:SLICE_SCAN_BITS] = '0;
+  // top chains are stitched in the layout, so their RTL ends are tied low
+  assign chain_end[SCAN_CHAINS-1:SLICE_SCAN_BITS] = '0;
+
+  // The last flop of a chain has no reset, so each scan output is held low outside
+  // shift. One kit gate a chain, so that synthesis keeps it and the stitch finds it.
+  for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
+    AND2x2_ASAP7_75t_L u_scan_gate (
+      .A(chain_end[chain]),
+      .B(scan_en),
+      .Y(scan_out[chain])
+    );
+  end
 
   // return mux
   lmu_return u_return (

@@ -156,7 +156,7 @@ class Chain:
 
 
 def trace(netlist, blocks):
-    """Follow every scan_in bit to its scan_out bit through flops, buffers, inverters, clamps and blocks."""
+    """Follow every scan_in bit to its scan_out bit through flops, buffers, inverters, clamps, output gates and blocks."""
     inputs = netlist.port_bits("scan_in")
     outputs = netlist.port_bits("scan_out")
     output_index = {net: index for index, net in enumerate(reversed(outputs))}
@@ -227,7 +227,7 @@ def reach(netlist, net, inverters, output_index, blocks, ends, seen):
             ends.append(("block", name, int(pin[8:-1]), inverters))
         elif pin != "A":
             continue
-        elif BUFFER.match(cell) or cell == "assign" or (CLAMP.match(cell) and "u_clamp" in name):
+        elif BUFFER.match(cell) or cell == "assign" or (CLAMP.match(cell) and ("u_clamp" in name or "u_scan_gate" in name)):
             reach(netlist, netlist.pins.get((name, "Y")), inverters, output_index, blocks, ends, seen)
         elif INVERTER.match(cell):
             reach(netlist, netlist.pins.get((name, "Y")), inverters + 1, output_index, blocks, ends, seen)

@@ -80,14 +80,21 @@ from = ["rst_n", "rst_csr_n"]
 reason = "Each reset pin enters a two-flop reset synchronizer in its own clock domain."
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_out_n", "u_csr_reset.rst_out_n"]
+reason = "Each synchronized reset also gates its own domain's crossing levels ahead of the other domain's two-flop synchronizers, so that a reset's assertion takes them all to their reset values at once. It reaches nothing else in the other domain."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_sequencer.core_active*", "u_sequencer.command_done*", "u_sequencer.command_illegal*", "u_sequencer.state_code*", "u_sequencer.core_reset_flag*", "u_sequencer.bist_fail_record*", "u_sequencer.bist_completed*"]
-reason = "Levels of the sequencer that the register port reads through two-flop synchronizers; each is held until the other side has answered."
+gated_by = ["u_core_reset.rst_out_n*"]
+reason = "Levels of the sequencer that the register port reads through two-flop synchronizers. Each is held until the other side has answered, and a gate on the synchronized core reset takes them all to their reset values at its assertion, so that no set is read half cleared."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.command_request*", "u_csr.command_code*", "u_csr.reset_seen*"]
-reason = "Levels of the register port that the sequencer reads through two-flop synchronizers; the command code is set before the request rises and held until it falls."
+gated_by = ["u_csr_reset.rst_out_n*"]
+reason = "Levels of the register port that the sequencer reads through two-flop synchronizers. The command code is set before the request rises and held until it falls, and a gate on the synchronized register reset drops the request at its assertion, before the code flops can clear."
 
 [[allow]]
 what = "unread_input"
@@ -98,7 +105,7 @@ reason = "The register map defines write data in COMMAND[1:0] alone; csr_wdata[3
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The chains are stitched after placement, and the RTL ties each top chain's scan_out low."
+reason = "The chains are stitched after placement, and the RTL ties each top chain's end low at the gate that holds its scan_out low outside shift."
 
 # Storm activity over the measured window; the bump feed points come from signoff/lmu_top.bumps.toml
 [power]

@@ -98,6 +98,56 @@ proc ports_through_buffers {net direction} {
   return {}
 }
 
+# The net behind a chain of buffers, back from a load
+proc back_through_buffers {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# The gate that holds a scan output low outside shift: a two-input AND on scan_en, found back from the port
+proc scan_gate {block bit} {
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan_out\[$bit\] has no net"
+  }
+  set net [$port getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan_out\[$bit\] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match AND2* $master]} {
+      set enable [[$driver findITerm B] getNet]
+      if {$enable eq "NULL" || [ports_through_buffers $enable back] ne [list scan_en]} {
+        error "scan_out\[$bit\] gate [$driver getName] is not enabled by scan_en"
+      }
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      error "scan_out\[$bit\] is driven by [$driver getName] ($master), not by its scan output gate"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "scan_out\[$bit\] gate not found"
+}
+
 proc scan_flops {block} {
   set flops {}
   foreach inst [$block getInsts] {
@@ -239,9 +289,10 @@ switch $step {
         if {[llength $clamps] != 1 || ![string match AND2* [[[lindex $clamps 0] getMaster] getName]]} {
           error "slice $index scan_out\[$chain\] does not go to exactly one clamp"
         }
-        set out_ports [ports_through_buffers [[[lindex $clamps 0] findITerm Y] getNet] on]
-        if {$out_ports ne [list "scan_out\[$bit\]"]} {
-          error "slice $index scan_out\[$chain\] clamp drives ports {$out_ports}, not scan_out\[$bit\]"
+        set gate [scan_gate $block $bit]
+        set clamp_net [[[lindex $clamps 0] findITerm Y] getNet]
+        if {[back_through_buffers [[$gate findITerm A] getNet]] ne $clamp_net} {
+          error "slice $index scan_out\[$chain\] clamp does not drive the scan output gate [$gate getName]"
         }
         incr slice_bits
       }
@@ -338,13 +389,13 @@ switch $step {
       if {[regexp $sync_first_stage $last_name]} {
         error "chain $bit ends on synchronizer stage $last_name"
       }
-      set out_port [$block findBTerm "scan_out\[$bit\]"]
-      set tied_net [$out_port getNet]
+      set gate_input [[scan_gate $block $bit] findITerm A]
+      set tied_net [$gate_input getNet]
       if {$tied_net ne "NULL"} {
-        $out_port disconnect
+        $gate_input disconnect
         remove_tie $tied_net
       }
-      $out_port connect $previous
+      $gate_input connect $previous
       puts $list_file "chain $bit $clock [llength $order]"
       foreach inst $order {
         puts $list_file "  [plain_name [$inst getName]]"
