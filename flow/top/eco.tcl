@@ -19,6 +19,7 @@ proc extract_wires {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::out_dir/$name.spef
   read_spef $::out_dir/$name.spef
+  time_ports_on_wires
 }
 extract_wires eco_start
 report_corners eco_start
@@ -129,6 +130,19 @@ if {$setup_misses || $hold_misses || [llength $unbuffered] > 0 || [llength $slow
   puts "eco: $rerouted nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+  # Route again from the wires left while markers remain, since one call stops once its count
+  # no longer falls, and hold buffers packed into the spine can leave a few hundred
+  for {set round 1} {$round <= 3} {incr round} {
+    set handle [open $out_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    if {$markers == 0} {
+      break
+    }
+    puts "eco: $markers markers left, routing again, round $round"
+    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+  }
   filler_placement $filler_cells
   global_connect
   check_placement -verbose

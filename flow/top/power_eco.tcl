@@ -36,6 +36,7 @@ proc extract_wires {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::out_dir/$name.spef
   read_spef $::out_dir/$name.spef
+  time_ports_on_wires
 }
 extract_wires power_eco_start
 report_corners power_eco_start

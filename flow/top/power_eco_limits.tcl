@@ -28,6 +28,7 @@ puts "power_eco_limits: [keep_clamp_nets] slice output nets kept as synthesized"
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 read_spef $out_dir/eco_routed.spef
+time_ports_on_wires
 
 set eco_setup_margin 5
 set eco_hold_margin 8
@@ -154,6 +155,7 @@ for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/final.spef
   read_spef $out_dir/final.spef
+  time_ports_on_wires
 }
 report_corners power_eco_final
 set final_limits [new_limit_pins]

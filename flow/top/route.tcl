@@ -24,6 +24,7 @@ switch $step {
     # Route globally and time on the routes
     global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
     estimate_parasitics -global_routing
+    time_ports_on_wires
     report_corners grt
 
     report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -38,6 +39,7 @@ switch $step {
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repaired.rpt
     estimate_parasitics -global_routing
+    time_ports_on_wires
     report_corners grt_repaired
     report_clock_skew
     report_clock_skew -hold
@@ -64,6 +66,7 @@ switch $step {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out_dir/routed.spef
     read_spef $out_dir/routed.spef
+    time_ports_on_wires
     report_corners routed
     report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1

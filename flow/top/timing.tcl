@@ -11,10 +11,31 @@ proc load_corners {} {
   }
 }
 
+# Read the constraints again once wires carry parasitics, so that the port reference is picked
+# from the arrivals that sign-off sees
+proc time_ports_on_wires {} {
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Read the functional constraints with scan_en left free, so that shift paths get hold repair too
 proc read_flow_constraints {} {
   read_sdc $::sdc_file
+
+  # The port budgets count from the register nearest the clock's mean arrival, which the SDC
+  # picks as it is read. Once the tree is built, read it again with the arrivals propagated, as
+  # sign-off does. Read once, and before the wires' parasitics, it picks from ideal arrivals, and
+  # hold at the neighbor inputs then read up to 20 ps better in the layout than at sign-off.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    read_sdc $::sdc_file
+  }
   unset_case_analysis [get_ports scan_en]
+
+  # Freeing scan_en joins two modes that never meet. With scan_en low every scan_out gate
+  # holds its output low, and with it high the isolation gate's output is high, so no path
+  # through that gate reaches a scan output in either mode, as sign-off's two modes show.
+  set_false_path -through [get_pins u_isolation_gate/Y] -to [get_ports scan_out*]
   set_timing_derate -early [expr {1.0 - $::setup_derate}]
   set_timing_derate -late [expr {1.0 + $::setup_derate}]
 }
