@@ -298,3 +298,37 @@ table of the run records.
        ``2^7``). The stride bench in B4 (``make bench-stride-48k``): 32.98 bytes per
        cycle at ``2^7`` lines with 2 slices and 32 sets reached, against 63.02 at one
        line with all 6 slices and 96 sets.
+   * - R25
+     - A ``rst_n`` pulse between two ``clk`` edges, which no edge samples low, over a
+       return beat or an L2 request beat. The return and request registers clear only
+       at the next edge, which still shows the old beat. The core takes a return of a
+       dropped load, and L2 takes a request that the port has forgotten, so the port
+       later holds one credit more than L2 has room for (8 requests on 7 credits).
+     - serious
+     - ``rsp_valid`` and ``l2_req_valid`` are gated with the core reset
+       synchronizer's output, as ``req_ready`` is, and fall at the assertion.
+     - ``test=reset_core`` (its last part alone as ``test=reset_pulse``), in which
+       L2's model drops its state on the pulse itself
+   * - R26
+     - ``rst_csr_n`` asserted just before the ``clk_csr`` edge that raises a BIST
+       command's request. In silicon the code flops can clear at that edge while the
+       request flop is set, so the core reads a raised request with code 0 or 2 for a
+       whole ``clk_csr`` cycle, and the sequencer, which took every code but 1 and 3 as
+       a power-down, turns the unit off. A core reset can part the sequencer's levels
+       that the register port reads together in the same way.
+     - serious
+     - The command request is gated with the register reset synchronizer's output and
+       falls at the assertion, before the code can clear. The sequencer's crossing
+       levels are gated with the core reset synchronizer's output. Only code 2 powers
+       the unit down, and the sequencer takes any code but 1, 2 and 3 as illegal.
+     - ``make reset-csr-edge``, which clears the code at the edge that raises the
+       request with ``rst_csr_n`` asserted just after it; crossing check of sign-off
+   * - R27
+     - The last flop of a stitched chain has no reset, so on the netlists ``scan_out``
+       stayed unknown in functional mode until traffic loaded it, while the interface
+       promises every output but ``nbr_out_data`` known after reset and while off.
+     - minor
+     - Every ``scan_out`` leaves through a kit AND gate on ``scan_en`` and is low
+       outside shift.
+     - Unknown-output check of the testbench (power-cycle simulations) and four-state
+       reset check, with ``scan_out``, on the RTL and the final netlists

@@ -265,8 +265,9 @@ Resets
 ``rst_n`` resets the core domain and ``rst_csr_n`` the register domain. Each is
 asynchronous at its pin, may be a pulse of any width and enters a two-flop synchronizer
 in its domain. Both clocks must run while their reset is asserted and after it is
-released, because the other flops have a synchronous reset. ``req_ready`` drops the
-moment ``rst_n`` is asserted, and ``csr_ack`` the moment ``rst_csr_n`` is.
+released, because the other flops have a synchronous reset. ``req_ready``,
+``rsp_valid`` and ``l2_req_valid`` drop the moment ``rst_n`` is asserted, and
+``csr_ack`` the moment ``rst_csr_n`` is, however short the pulse.
 
 After ``rst_n`` the unit is off, with the slices isolated and held in reset, whether or
 not VDD_SW is up. It takes no request until you run the power-up sequence below.
@@ -366,7 +367,7 @@ Scan is mux-D and shifts with ``scan_en`` at 1 and both clocks at 10 ns. Each ch
 a ``scan_in`` and a ``scan_out`` pin on the west edge. No chain crosses a power
 domain or a clock domain, and the reset synchronizer flops are on no chain. Isolation
 is released in shift, so VDD_SW must be up whenever you shift. ``scan_en`` must be 0 in
-functional mode.
+functional mode, and every ``scan_out`` is then low.
 
 .. list-table::
    :header-rows: 1

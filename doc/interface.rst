@@ -297,7 +297,7 @@ Bit ranges of wide ports are given per lane (``i`` from 0 to 15) or per word.
      - out
      - 
      - 
-     - Scan chain outputs, shift mode only.
+     - Scan chain outputs, low while ``scan_en`` is low.
 
 The request, return, scan, clock and reset ports are on the west edge. The L2 and
 register ports are on the east edge.
@@ -625,7 +625,8 @@ follows.
      - One chain of the top on ``clk_csr``
 
 The isolation is released while ``scan_en`` is high, so the slice chains reach the
-scan outputs, and the slice rail must be up for scan. The reset synchronizer flops
+scan outputs, and the slice rail must be up for scan. Every ``scan_out`` bit is low
+while ``scan_en`` is low. The reset synchronizer flops
 are not on any chain. ``scan_en`` must be low in functional mode.
 
 Resets
@@ -642,9 +643,9 @@ Core reset alone
 
 ``rst_n`` discards the cache contents, dirty data included, resets the L2 link and
 its credits, and leaves the unit off with the slices isolated and in reset.
-``req_ready`` is low from the moment ``rst_n`` is asserted. Loads that are
-outstanding are never returned, and you must ignore a return beat at an edge at which
-``rst_n`` is low. All tags are free after the reset. The neighbor stages are not
+``req_ready``, ``rsp_valid`` and ``l2_req_valid`` are low from the moment ``rst_n``
+is asserted, so loads that are outstanding are never returned, and no request that
+the port has dropped reaches L2. All tags are free after the reset. The neighbor stages are not
 reset.
 
 The register side keeps working. A command that is pending when the register side

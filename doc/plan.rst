@@ -62,6 +62,17 @@ scanned. Every other flop takes a synchronous reset from a synchronizer output,
 because the kit has no scan flop with an asynchronous reset. The slices take a
 synchronous reset from a flop of the sequencer.
 
+A flop with a synchronous reset clears only at the next edge, so a reset pulse between
+two edges would leave its value on a port. Each output that a reset must silence is
+therefore gated with its domain's synchronizer output, which falls at the assertion:
+``req_ready``, ``rsp_valid`` and ``l2_req_valid`` by the core reset, ``csr_ack`` by
+the register reset. The levels that cross between the domains are gated the same way,
+because each flop can see an asynchronously asserted reset at another edge. The
+register port's command request falls at the assertion of ``rst_csr_n``, before its
+code can clear, and the sequencer's state, done, illegal, reset flag and BIST result
+take their reset values at the assertion of ``rst_n``, so neither side reads a
+half-cleared set.
+
 Modes
 ~~~~~
 
@@ -244,6 +255,12 @@ sequencer flop in PD_TOP, ORed with the core reset synchronizer's output so that
 isolation holds from the moment ``rst_n`` asserts. It is forced inactive while
 ``scan_en`` is 1, so that the slice chains shift, and scan therefore runs with the
 slices powered. A clamp holds valids low and data at zero.
+
+Every ``scan_out`` bit, of a slice chain or of the top's own, leaves through a second
+kit AND gate on ``scan_en`` (``g_scan_out``), because the last flop of a chain has no
+reset. The outputs are therefore low in functional mode. The RTL ties the inputs of the
+top chains' gates low, and the layout's stitch connects each top chain's last flop to
+its gate.
 
 Slice
 -----
@@ -708,10 +725,14 @@ Verilator.
      - Random traffic with L2 at its minimum of two credits.
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic with fills, a write-back and a command in
-       flight, then an access in the first cycle after it.
+       flight, then an access in the first cycle after it. Then pulses of
+       ``rst_n`` between two ``clk`` edges, which no edge samples, over a return
+       beat, a fill request and write-back beat 0, each followed by power-up,
+       traffic and a count of the credits that L2 gave.
    * - ``test=reset_csr``
      - ``rst_csr_n`` alone during a power command and during BIST, then a new
-       command in the first cycle after it.
+       command in the first cycle after it. Then ``rst_csr_n`` a few ps after the
+       first and the second edge that sample a BIST write.
    * - ``test=commands``
      - ``rst_n`` while off, and every command in every state, with traffic.
    * - ``test=power_cycle``
@@ -724,6 +745,11 @@ Verilator.
      - The address map over all 2^20 offsets for 8 and 6 slices, with the stride
        report, then in every slice the cases of review findings R1, R3, R12 and R14
        and of second-review case S1.
+
+The runs ``test=reset_pulse`` and ``test=reset_csr_edge`` repeat the last part of
+``test=reset_core`` and of ``test=reset_csr`` alone. The L2 model drops its buffer,
+its unsent fills and its credits at the assertion of ``rst_n``, and flags a request
+beyond its buffer space.
 
 ``bytes_per_cycle`` counts active-lane bytes accepted per cycle over the measured
 window. ``load_hit_cycles`` is counted as in the pipeline table. All twelve runs pass
@@ -768,6 +794,11 @@ on a bad input of its own (``make check-selftest``, ``power-cycle-selftest``,
      - The ``test=power_cycle`` run with every slice output forced unknown while
        the slices are off, every top output known, and the workload finished
      - CI on the RTL and the synthesized netlists, and on the routed netlists
+   * - ``make reset-csr-edge``
+     - The ``test=reset_csr_edge`` run with the command code cleared at the edge
+       that raises a BIST request, as the code flops can clear when ``rst_csr_n``
+       asserts just before it. The unit must stay on.
+     - CI on the RTL
    * - ``make scan-shift``
      - A pattern shifted through every chain arrives at its ``scan_out`` with the
        chain's inversion parity
@@ -964,9 +995,9 @@ Scan
 ~~~~
 
 The derivative has 6 x 4 + 8 + 1 = 33 chains. The top's RTL connects slice ``s`` to
-``scan_in[4s+3:4s]`` and its clamped ``scan_out`` to the same bits of ``scan_out``,
-and ties the bits above 23 of ``scan_out`` low, because the layout stitches the top's
-own chains after placement and numbers them after the slices' bits.
+``scan_in[4s+3:4s]`` and its clamped ``scan_out``, through its ``scan_en`` gate, to the
+same bits of ``scan_out``. The layout stitches the top's own chains after placement and
+numbers them after the slices' bits.
 
 .. list-table::
    :header-rows: 1
