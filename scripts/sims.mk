@@ -28,8 +28,10 @@ POWER_CYCLE_SEED ?= 1
 POWER_CYCLE_RUN = +test=power_cycle +seed=$(POWER_CYCLE_SEED) +period_ns=$(SIMS_PERIOD_NS)
 POWER_CYCLE_RTL = $(shell cat tb/files.f) tests/power_cycle_top.sv
 SIMS_PACKAGE ?= rtl/lmu_pkg.sv
-POWER_CYCLE_NETLIST = $(SIMS_PACKAGE) $(SIMS_TOP_NETLIST) $(SIMS_SLICE_NETLIST) $(SIMS_DIR)/models/asap7_cells.v \
-  tb/models/fakeram7_128x64.sv tb/lmu_ref_pkg.sv tb/lmu_tb.sv tests/power_cycle_top.sv
+POWER_CYCLE_SLICE_CORE = $(POWER_CYCLE_SHELL_DIR)/lmu_slice_core.v
+POWER_CYCLE_SLICE_SHELL = $(POWER_CYCLE_SHELL_DIR)/lmu_slice.v
+POWER_CYCLE_NETLIST = $(SIMS_PACKAGE) $(SIMS_TOP_NETLIST) $(POWER_CYCLE_SLICE_CORE) $(POWER_CYCLE_SLICE_SHELL) \
+  $(SIMS_DIR)/models/asap7_cells.v tb/models/fakeram7_128x64.sv tb/lmu_ref_pkg.sv tb/lmu_tb.sv tests/power_cycle_top.sv
 
 # Run the wrapper into LOG and pass only on both verdicts: $(call power_cycle,LOG,FILES,ARGUMENTS)
 define power_cycle
@@ -60,10 +62,31 @@ define power_cycle_clamps
 	@test -s $(POWER_CYCLE_CLAMPS)
 endef
 
+# Rename the slice netlist and wrap it in a shell of the slice's name and ports.
+# The shell passes each input but the clock through a net of its own, which keeps
+# the wrapper's forces on slice inputs off the top's nets. The clock goes straight
+# to the slice to add no delta cycle between the flops of the two levels.
+define power_cycle_shell
+	@mkdir -p $(POWER_CYCLE_SHELL_DIR)
+	@sed -E 's/^module lmu_slice([ (])/module lmu_slice_core\1/' $(SIMS_SLICE_NETLIST) > $(POWER_CYCLE_SLICE_CORE)
+	@test "$$(grep -cE '^module lmu_slice_core[ (]' $(POWER_CYCLE_SLICE_CORE))" -eq 1 || \
+	  { echo "power-cycle: no single module lmu_slice in $(SIMS_SLICE_NETLIST)"; exit 1; }
+	@$(PYTHON) tests/slice_shell.py $(SIMS_SLICE_NETLIST) --core lmu_slice_core --straight clk --out $(POWER_CYCLE_SLICE_SHELL)
+endef
+
+# Remove the shell once the runs are judged, because the hand-off keeps this folder
+# and lists every file in it
+define power_cycle_shell_remove
+	@rm -r $(POWER_CYCLE_SHELL_DIR)
+endef
+
+power-cycle-netlist: POWER_CYCLE_SHELL_DIR = $(SIMS_DIR)/power_cycle/shell_netlist
 power-cycle-netlist: $(SIMS_DIR)/models/asap7_cells.v
 	@echo "power-cycle-netlist: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"
 	$(power_cycle_clamps)
+	$(power_cycle_shell)
 	$(call power_cycle,$(SIMS_DIR)/power_cycle/netlist.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS))
+	$(power_cycle_shell_remove)
 
 # Run the wrapper with a fault that must fail it and print LINE: $(call power_cycle_fault,LOG,FILES,ARGUMENTS,LINE)
 define power_cycle_fault
@@ -82,6 +105,8 @@ endef
 # Clamps held open must let unknown slice outputs reach the top's ports, and one
 # clamp gate held open must show at its output.
 # Slices held out of reset over power-up must keep state that the rail lost.
+# In netlist runs, an unknown rst_n forced at the top's net must show at the check of
+# that net.
 # The invariants of the sequencer's core_active and of the miss register's pending
 # halves must fire when their signals are forced.
 POWER_CYCLE_OPEN_LINE = ^power_cycle: .* slices off: rsp_valid is unknown
@@ -89,6 +114,7 @@ POWER_CYCLE_BIT_LINE = ^power_cycle: .* slice 3: clamp output
 POWER_CYCLE_RESET_LINE = ^power_cycle: .* slices on: .* is unknown|^ERROR
 POWER_CYCLE_ACTIVE_LINE = ^power_cycle: .* sequencer: command done while core_active is low
 POWER_CYCLE_PENDING_LINE = ^power_cycle: .* upper half written back with the lower half still pending
+POWER_CYCLE_TOP_RESET_LINE = ^power_cycle: .* slice 0: the rst_n net of the top is unknown
 
 power-cycle-selftest:
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_isolation.log,$(POWER_CYCLE_RTL),+no_isolation,$(POWER_CYCLE_OPEN_LINE))
@@ -97,12 +123,16 @@ power-cycle-selftest:
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/no_core_active.log,$(POWER_CYCLE_RTL),+no_core_active,$(POWER_CYCLE_ACTIVE_LINE))
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/both_halves_pending.log,$(POWER_CYCLE_RTL),+both_halves_pending,$(POWER_CYCLE_PENDING_LINE))
 
+power-cycle-netlist-selftest: POWER_CYCLE_SHELL_DIR = $(SIMS_DIR)/power_cycle/shell_selftest
 power-cycle-netlist-selftest: $(SIMS_DIR)/models/asap7_cells.v
 	@echo "power-cycle-netlist-selftest: top $(SIMS_TOP_NETLIST), slice $(SIMS_SLICE_NETLIST)"
 	$(power_cycle_clamps)
+	$(power_cycle_shell)
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_isolation.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +no_isolation,$(POWER_CYCLE_OPEN_LINE))
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_open_clamp.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +open_clamp,$(POWER_CYCLE_BIT_LINE))
 	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_no_power_up_reset.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +no_power_up_reset,$(POWER_CYCLE_RESET_LINE))
+	$(call power_cycle_fault,$(SIMS_DIR)/power_cycle/netlist_top_reset_forced.log,$(POWER_CYCLE_NETLIST),$(POWER_CYCLE_NETLIST_ARGUMENTS) +top_reset_forced,$(POWER_CYCLE_TOP_RESET_LINE))
+	$(power_cycle_shell_remove)
 
 .PHONY: reset-csr-edge
 

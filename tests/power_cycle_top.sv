@@ -86,11 +86,14 @@ module power_cycle_top;
   // then leave their reset values in RTL and netlists alike, until a store waits
   // for a write-back grant. The unknown inputs that follow make the netlist flops
   // and the SRAM model unknown at the next clock edges.
+  // The simulator merges a port with the net that drives it, so a force on a slice
+  // pin also lands on the top's own net. In netlist runs the input forces therefore
+  // go to the renamed slice inside a shell, which passes each input through a net of
+  // its own. The top netlist's slice reset register reads the net that drives rst_n,
+  // and an unknown forced there stays in that register through its hold loop.
   // The pins clk, scan_en, the three grants, flush_req and bist_start keep their
-  // drivers, because the simulator merges a port with the net that drives it. The
-  // top's clock, isolation gate, return mux and L2 port read those nets too, and in
-  // the netlist the sequencer's flush and BIST registers hold their value through
-  // them, so a force there left req_ready unknown after power-up.
+  // drivers in both runs, because in RTL the top's clock, isolation gate, return mux
+  // and L2 port read those nets too.
   logic [HALF_LINE_BITS-1:0] noise_line = '0;
   logic [31:0] noise_word = '0;
 
@@ -119,7 +122,15 @@ module power_cycle_top;
 
   // Force the slice pins while the slices are off
   // A netlist of the top names each slice with its generate scope in one escaped name.
-`define SLICE_POWER(index, slice, clamp) \
+  // The outputs are forced at the slice, the inputs at core, which is the shell's
+  // renamed slice in netlist runs and the slice itself in RTL runs.
+`ifdef POWER_CYCLE_NETLIST
+  localparam bit SLICE_SHELL = 1'b1;
+`else
+  localparam bit SLICE_SHELL = 1'b0;
+`endif
+
+`define SLICE_POWER(index, slice, core, clamp) \
   always @(slices_off or rail_unknown or power_up_done) begin \
     if (slices_off) begin \
       force slice .acc_credit = 'x; \
@@ -143,33 +154,33 @@ module power_cycle_top;
       force slice .idle = 'x; \
       force slice .scan_out = 'x; \
       if (!rail_unknown) begin \
-        force slice .rst_n = 1'bx; \
-        force slice .acc_valid = noise_word[0]; \
-        force slice .acc_store = 1'b1; \
-        force slice .acc_half = noise_word[2]; \
-        force slice .acc_set = noise_word[3 +: SET_BITS]; \
-        force slice .acc_tag = noise_word[31 -: TAG_BITS]; \
-        force slice .acc_id = noise_word[7 +: ID_BITS]; \
-        force slice .acc_lanes = '1; \
-        force slice .acc_data = noise_line; \
-        force slice .fill_valid = 1'b0; \
-        force slice .fill_beat = noise_word[17]; \
-        force slice .fill_data = noise_line[HALF_LINE_BITS-1 -: BEAT_BITS]; \
-        force slice .scan_in = noise_word[20 +: SLICE_SCAN_CHAINS]; \
+        force core .rst_n = 1'bx; \
+        force core .acc_valid = noise_word[0]; \
+        force core .acc_store = 1'b1; \
+        force core .acc_half = noise_word[2]; \
+        force core .acc_set = noise_word[3 +: SET_BITS]; \
+        force core .acc_tag = noise_word[31 -: TAG_BITS]; \
+        force core .acc_id = noise_word[7 +: ID_BITS]; \
+        force core .acc_lanes = '1; \
+        force core .acc_data = noise_line; \
+        force core .fill_valid = 1'b0; \
+        force core .fill_beat = noise_word[17]; \
+        force core .fill_data = noise_line[HALF_LINE_BITS-1 -: BEAT_BITS]; \
+        force core .scan_in = noise_word[20 +: SLICE_SCAN_CHAINS]; \
       end else begin \
-        force slice .rst_n = 1'bx; \
-        force slice .acc_valid = 'x; \
-        force slice .acc_store = 'x; \
-        force slice .acc_half = 'x; \
-        force slice .acc_set = 'x; \
-        force slice .acc_tag = 'x; \
-        force slice .acc_id = 'x; \
-        force slice .acc_lanes = 'x; \
-        force slice .acc_data = 'x; \
-        force slice .fill_valid = 'x; \
-        force slice .fill_beat = 'x; \
-        force slice .fill_data = 'x; \
-        force slice .scan_in = 'x; \
+        force core .rst_n = 1'bx; \
+        force core .acc_valid = 'x; \
+        force core .acc_store = 'x; \
+        force core .acc_half = 'x; \
+        force core .acc_set = 'x; \
+        force core .acc_tag = 'x; \
+        force core .acc_id = 'x; \
+        force core .acc_lanes = 'x; \
+        force core .acc_data = 'x; \
+        force core .fill_valid = 'x; \
+        force core .fill_beat = 'x; \
+        force core .fill_data = 'x; \
+        force core .scan_in = 'x; \
       end \
       #0.01; \
       if (!$isunknown(slice .rsp_valid) || !$isunknown(slice .wb_data) || clamp .A !== 1'bx) begin \
@@ -196,25 +207,28 @@ module power_cycle_top;
       release slice .bist_fail; \
       release slice .idle; \
       release slice .scan_out; \
-      if (reset_bypassed && !power_up_done) force slice .rst_n = 1'b1; \
-      else release slice .rst_n; \
-      release slice .acc_valid; \
-      release slice .acc_store; \
-      release slice .acc_half; \
-      release slice .acc_set; \
-      release slice .acc_tag; \
-      release slice .acc_id; \
-      release slice .acc_lanes; \
-      release slice .acc_data; \
-      release slice .fill_valid; \
-      release slice .fill_beat; \
-      release slice .fill_data; \
-      release slice .scan_in; \
+      if (reset_bypassed && !power_up_done) force core .rst_n = 1'b1; \
+      else release core .rst_n; \
+      release core .acc_valid; \
+      release core .acc_store; \
+      release core .acc_half; \
+      release core .acc_set; \
+      release core .acc_tag; \
+      release core .acc_id; \
+      release core .acc_lanes; \
+      release core .acc_data; \
+      release core .fill_valid; \
+      release core .fill_beat; \
+      release core .fill_data; \
+      release core .scan_in; \
     end \
   end \
   always @(negedge lmu_tb.clk) begin \
     if (slices_off && !isolation_bypassed && clamp .B !== 1'b0) begin \
       report($sformatf("slice %0d: clamp enable is %b while the slices are off", index, clamp .B)); \
+    end \
+    if (slices_off && SLICE_SHELL && $isunknown(slice .rst_n)) begin \
+      report($sformatf("slice %0d: the rst_n net of the top is unknown while the slices are off", index)); \
     end \
   end
 
@@ -234,15 +248,24 @@ module power_cycle_top;
   end
 
 `ifdef POWER_CYCLE_NETLIST
-  `SLICE_POWER(0, lmu_tb.dut.\g_slice[0].u_slice , lmu_tb.dut.\g_slice[0].u_clamp.g_bit[0].u_and )
-  `SLICE_POWER(1, lmu_tb.dut.\g_slice[1].u_slice , lmu_tb.dut.\g_slice[1].u_clamp.g_bit[0].u_and )
-  `SLICE_POWER(2, lmu_tb.dut.\g_slice[2].u_slice , lmu_tb.dut.\g_slice[2].u_clamp.g_bit[0].u_and )
-  `SLICE_POWER(3, lmu_tb.dut.\g_slice[3].u_slice , lmu_tb.dut.\g_slice[3].u_clamp.g_bit[0].u_and )
-  `SLICE_POWER(4, lmu_tb.dut.\g_slice[4].u_slice , lmu_tb.dut.\g_slice[4].u_clamp.g_bit[0].u_and )
-  `SLICE_POWER(5, lmu_tb.dut.\g_slice[5].u_slice , lmu_tb.dut.\g_slice[5].u_clamp.g_bit[0].u_and )
+  `SLICE_POWER(0, lmu_tb.dut.\g_slice[0].u_slice , lmu_tb.dut.\g_slice[0].u_slice .u_core, lmu_tb.dut.\g_slice[0].u_clamp.g_bit[0].u_and )
+  `SLICE_POWER(1, lmu_tb.dut.\g_slice[1].u_slice , lmu_tb.dut.\g_slice[1].u_slice .u_core, lmu_tb.dut.\g_slice[1].u_clamp.g_bit[0].u_and )
+  `SLICE_POWER(2, lmu_tb.dut.\g_slice[2].u_slice , lmu_tb.dut.\g_slice[2].u_slice .u_core, lmu_tb.dut.\g_slice[2].u_clamp.g_bit[0].u_and )
+  `SLICE_POWER(3, lmu_tb.dut.\g_slice[3].u_slice , lmu_tb.dut.\g_slice[3].u_slice .u_core, lmu_tb.dut.\g_slice[3].u_clamp.g_bit[0].u_and )
+  `SLICE_POWER(4, lmu_tb.dut.\g_slice[4].u_slice , lmu_tb.dut.\g_slice[4].u_slice .u_core, lmu_tb.dut.\g_slice[4].u_clamp.g_bit[0].u_and )
+  `SLICE_POWER(5, lmu_tb.dut.\g_slice[5].u_slice , lmu_tb.dut.\g_slice[5].u_slice .u_core, lmu_tb.dut.\g_slice[5].u_clamp.g_bit[0].u_and )
   if (NUM_SLICES == 8) begin : g_slices_6_7
-    `SLICE_POWER(6, lmu_tb.dut.\g_slice[6].u_slice , lmu_tb.dut.\g_slice[6].u_clamp.g_bit[0].u_and )
-    `SLICE_POWER(7, lmu_tb.dut.\g_slice[7].u_slice , lmu_tb.dut.\g_slice[7].u_clamp.g_bit[0].u_and )
+    `SLICE_POWER(6, lmu_tb.dut.\g_slice[6].u_slice , lmu_tb.dut.\g_slice[6].u_slice .u_core, lmu_tb.dut.\g_slice[6].u_clamp.g_bit[0].u_and )
+    `SLICE_POWER(7, lmu_tb.dut.\g_slice[7].u_slice , lmu_tb.dut.\g_slice[7].u_slice .u_core, lmu_tb.dut.\g_slice[7].u_clamp.g_bit[0].u_and )
+  end
+
+  // Fault for the check of the top's rst_n nets: a force on the shell's own rst_n
+  // pin lands on the top's net.
+  bit top_reset_forced = 1'b0;
+
+  always @(slices_off) begin
+    if (top_reset_forced && slices_off) force lmu_tb.dut.\g_slice[0].u_slice .rst_n = 1'bx;
+    else if (top_reset_forced) release lmu_tb.dut.\g_slice[0].u_slice .rst_n;
   end
 
   // Check every clamp output while off, from the gates that the make target lists
@@ -256,15 +279,15 @@ module power_cycle_top;
     end
   end
 `else
-  `SLICE_POWER(0, lmu_tb.dut.g_slice[0].u_slice, lmu_tb.dut.g_slice[0].u_clamp.g_bit[0].u_and)
-  `SLICE_POWER(1, lmu_tb.dut.g_slice[1].u_slice, lmu_tb.dut.g_slice[1].u_clamp.g_bit[0].u_and)
-  `SLICE_POWER(2, lmu_tb.dut.g_slice[2].u_slice, lmu_tb.dut.g_slice[2].u_clamp.g_bit[0].u_and)
-  `SLICE_POWER(3, lmu_tb.dut.g_slice[3].u_slice, lmu_tb.dut.g_slice[3].u_clamp.g_bit[0].u_and)
-  `SLICE_POWER(4, lmu_tb.dut.g_slice[4].u_slice, lmu_tb.dut.g_slice[4].u_clamp.g_bit[0].u_and)
-  `SLICE_POWER(5, lmu_tb.dut.g_slice[5].u_slice, lmu_tb.dut.g_slice[5].u_clamp.g_bit[0].u_and)
+  `SLICE_POWER(0, lmu_tb.dut.g_slice[0].u_slice, lmu_tb.dut.g_slice[0].u_slice, lmu_tb.dut.g_slice[0].u_clamp.g_bit[0].u_and)
+  `SLICE_POWER(1, lmu_tb.dut.g_slice[1].u_slice, lmu_tb.dut.g_slice[1].u_slice, lmu_tb.dut.g_slice[1].u_clamp.g_bit[0].u_and)
+  `SLICE_POWER(2, lmu_tb.dut.g_slice[2].u_slice, lmu_tb.dut.g_slice[2].u_slice, lmu_tb.dut.g_slice[2].u_clamp.g_bit[0].u_and)
+  `SLICE_POWER(3, lmu_tb.dut.g_slice[3].u_slice, lmu_tb.dut.g_slice[3].u_slice, lmu_tb.dut.g_slice[3].u_clamp.g_bit[0].u_and)
+  `SLICE_POWER(4, lmu_tb.dut.g_slice[4].u_slice, lmu_tb.dut.g_slice[4].u_slice, lmu_tb.dut.g_slice[4].u_clamp.g_bit[0].u_and)
+  `SLICE_POWER(5, lmu_tb.dut.g_slice[5].u_slice, lmu_tb.dut.g_slice[5].u_slice, lmu_tb.dut.g_slice[5].u_clamp.g_bit[0].u_and)
   if (NUM_SLICES == 8) begin : g_slices_6_7
-    `SLICE_POWER(6, lmu_tb.dut.g_slice[6].u_slice, lmu_tb.dut.g_slice[6].u_clamp.g_bit[0].u_and)
-    `SLICE_POWER(7, lmu_tb.dut.g_slice[7].u_slice, lmu_tb.dut.g_slice[7].u_clamp.g_bit[0].u_and)
+    `SLICE_POWER(6, lmu_tb.dut.g_slice[6].u_slice, lmu_tb.dut.g_slice[6].u_slice, lmu_tb.dut.g_slice[6].u_clamp.g_bit[0].u_and)
+    `SLICE_POWER(7, lmu_tb.dut.g_slice[7].u_slice, lmu_tb.dut.g_slice[7].u_slice, lmu_tb.dut.g_slice[7].u_clamp.g_bit[0].u_and)
   end
 
   // Check every clamp output while off, which the RTL names as one vector per slice
@@ -342,6 +365,12 @@ module power_cycle_top;
       $display("power_cycle: slices held out of reset over power-up by +no_power_up_reset");
       reset_bypassed = 1'b1;
     end
+`ifdef POWER_CYCLE_NETLIST
+    if ($test$plusargs("top_reset_forced")) begin
+      $display("power_cycle: rst_n of slice 0 forced unknown at the top's net by +top_reset_forced");
+      top_reset_forced = 1'b1;
+    end
+`endif
   end
 
   initial begin
