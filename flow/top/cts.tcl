@@ -78,7 +78,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-time_ports_on_wires
 report_corners cts_built
 
 # Repair setup at SS and hold at FF, with scan_en free so that shift paths are held too
@@ -89,7 +88,6 @@ puts "cts: released [release_repair_cells $members] repair cells from their regi
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-time_ports_on_wires
 report_corners cts_repaired
 slice_leads cts_repaired
 report_clock_latency

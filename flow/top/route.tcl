@@ -24,7 +24,6 @@ switch $step {
     # Route globally and time on the routes
     global_route -congestion_report_file $out_dir/grt_congestion.rpt -verbose
     estimate_parasitics -global_routing
-    time_ports_on_wires
     report_corners grt
 
     report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -39,7 +38,6 @@ switch $step {
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repaired.rpt
     estimate_parasitics -global_routing
-    time_ports_on_wires
     report_corners grt_repaired
     report_clock_skew
     report_clock_skew -hold

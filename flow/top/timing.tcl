@@ -11,8 +11,9 @@ proc load_corners {} {
   }
 }
 
-# Read the constraints again once wires carry parasitics, so that the port reference is picked
-# from the arrivals that sign-off sees
+# Read the constraints again once the wires are extracted, so that the port reference is picked
+# from the arrivals that sign-off sees. On estimated wires the pick is no better: read there, it
+# made the neighbor inputs miss hold by 51 ps at global route, and repair added 29,000 buffers.
 proc time_ports_on_wires {} {
   read_flow_constraints
   set_propagated_clock [all_clocks]
