@@ -66,6 +66,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $unbuffered] input ports without a buffer"
 
+# Find the output ports driven by logic, which the top chains' scan output gates are: the
+# port buffers go in before the chains are stitched, while those gates still drive a constant
+set unbuffered_out {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    lappend unbuffered_out $bterm
+  }
+}
+puts "eco: [llength $unbuffered_out] output ports without a buffer"
+
 # Find the pins over their slew limit. repair_design is not used here, because on routed wires it
 # also buffers every net that runs over a slice, some 14,000 of them.
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
@@ -73,7 +93,7 @@ set slow_pins [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]
 set slow_pins [lmap {line pin} $slow_pins {set pin}]
 puts "eco: [llength $slow_pins] pins over their slew limit"
 
-if {$setup_misses || $hold_misses || [llength $unbuffered] > 0 || [llength $slow_pins] > 0} {
+if {$setup_misses || $hold_misses || [llength $unbuffered] > 0 || [llength $unbuffered_out] > 0 || [llength $slow_pins] > 0} {
   set before [net_shapes $block]
 
   # Drive each slow pin from a repeater half way along its wire
@@ -95,7 +115,7 @@ if {$setup_misses || $hold_misses || [llength $unbuffered] > 0 || [llength $slow
   }
 
   # Buffer those ports beside their pins
-  foreach bterm $unbuffered {
+  foreach bterm [concat $unbuffered $unbuffered_out] {
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {max(0.5, ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits])}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDefUnits]}]
