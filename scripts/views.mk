@@ -31,7 +31,8 @@ view_sdc_lmu_top = constraints/lmu_top.func.sdc
 view_lib_lmu_top = $(HANDOFF_DIR)/lib/lmu_top_CORNER.lib
 view_spef_lmu_top = $(HANDOFF_DIR)/spef/lmu_top_CORNER.spef
 view_extra_lmu_top = $(VIEW_SLICE_DIR)/lmu_slice_CORNER.lib
-view_interfaces_lmu_top = req_,rsp_,l2_req,l2_fill,l2_credit,nbr_in,nbr_out,csr_,scan_in,scan_out
+# scan_out has no arc in the functional views, since its gate holds it low while scan_en is low
+view_interfaces_lmu_top = req_,rsp_,l2_req,l2_fill,l2_credit,nbr_in,nbr_out,csr_,scan_in
 view_supply_lmu_top = --supply-layers M8,M9
 view_move_lmu_top = req_valid
 view_relayer_lmu_top = rsp_valid
