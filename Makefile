@@ -7,9 +7,11 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS = lmu_slice lmu_top
 
-# The top's database that the hand-off and its checks read: the power recovery ECO's
-HANDOFF_TOP_DIR ?= build/flow_top_eco
-HANDOFF_TOP_RUN ?= lmu_top_eco
+# The top's database that the hand-off and its checks read: the routed top's, since the
+# power recovery ECO has not closed on the top of release 1.3 (make handoff HANDOFF_TOP_DIR=build/flow_top_eco
+# HANDOFF_TOP_RUN=lmu_top_eco hands off the ECO'd top of release 1.1 at commit f938a0e)
+HANDOFF_TOP_DIR ?= build/flow_top
+HANDOFF_TOP_RUN ?= lmu_top
 
 include tools/tools.mk
 include tools/sim.mk
@@ -44,7 +46,7 @@ help:
 	@echo "make pin-table       pin table of the integration notes from the routed top"
 	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
 	@echo "make top-eco-gds     power recovery ECO of the routed top, to GDS"
-	@echo "make signoff         both levels rebuilt to GDS and signed off, then the top's ECO and final-checks"
+	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
 	@echo "make signoff-eco     the top's power recovery ECO, its sign-off and final-checks on its netlist"
 	@echo "make slice-checksums the rebuilt slice against release 1.0's files"
 	@echo "make base-checksums  the rebuilt final files of both levels against release 1.0's (up to commit f938a0e)"
@@ -130,9 +132,10 @@ eco-checksums-record:
 	{ echo "# SHA-256 of release 1.1's top layout without its dates, written by 'make eco-checksums-record' from the release build"; \
 	  $(PYTHON) scripts/gds_digest.py $(ECO_GDS); } > $(ECO_GDS_SUMS)
 
-# Rebuild both levels to GDS and sign each off, the slice first, then the power recovery ECO of the
-# top with its own sign-off, then the project's own checks on the final netlists, which are the ECO's.
-# Every step runs, and the target fails at the end if any step failed. SIGNOFF_ARGS may add --record.
+# Rebuild both levels to GDS and sign each off, the slice first, then the project's own checks on
+# the final netlists. Every step runs, and the target fails at the end if any step failed.
+# SIGNOFF_ARGS may add --record. The power recovery ECO (make signoff-eco) is not part of it, because
+# its route has not closed on the top of release 1.3.
 SIGNOFF_LOCK ?= /tmp/lmu_signoff.lock
 SIGNOFF_ARGS ?=
 FINAL_TOP ?= build/flow_top/final
@@ -148,7 +151,7 @@ signoff:
 	step top-layout $(MAKE) -s top-gds; \
 	step slice-checksums $(MAKE) -s slice-checksums; \
 	step top-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top.toml -j 8 $(SIGNOFF_ARGS); \
-	step eco $(MAKE) -s signoff-eco; \
+	step final-checks $(MAKE) -s final-checks; \
 	echo "signoff: failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 
