@@ -210,8 +210,14 @@ switch $step {
         set driver [get_ports -quiet $name]
         set net [get_nets -quiet $name]
       }
-      if {$driver eq "" || $net eq ""} {
+      if {$driver eq ""} {
         fail "parasitics: cannot find the driver $name in the annotation report"
+      }
+
+      # Count an output pin with no net, such as a full adder's unused carry, as unloaded
+      if {$net eq ""} {
+        incr unloaded
+        continue
       }
 
       # Count a pin on a block boundary as a load, since the net goes on inside or outside the block
