@@ -8,22 +8,46 @@ pass-through bus. Eight slices (``lmu_slice``) run on the switched rail VDD_SW, 
 both share VSS. The chip's regulator switches VDD_SW, and the unit's sequencer,
 driven through the register port, prepares the slices for each change.
 
-These notes describe release 1.1, which is release 1.0's slice with a top that a
-power recovery ECO changed on its routed database. The ECO swapped SLVT cells to
-LVT and LVT cells with slack to RVT, each of the same footprint, sized repair and
-hold buffers down, routed the nets it touched again and added 7 repeaters; it
-left logic, pins, outline, supplies and the clock tree as they were. Outline,
-pins, supplies and the slice are therefore those of release 1.0, whose release
-run C1 gave the figures below unless another run is named. The base rebuild C4
-gave netlists and DEFs byte-identical to C1's. Figures of the ECO'd top come
-from its sign-off (T21), its release run (T22), its final checks (F10), its power
-run (P3) and its hand-off (H3). Both levels of release 1.1 are signed off.
+These notes describe release 1.3, whose layouts come from commit 673bab6. Its slice is release 1.0's,
+and its top is laid out from RTL in which ``rsp_valid`` and ``l2_req_valid`` fall
+at the assertion of ``rst_n``, the crossing levels of both domains fall at their
+reset's assertion, and every ``scan_out`` is low while ``scan_en`` is low. The
+power recovery ECO of release 1.1 is not on this top, so the top holds LVT and
+SLVT cells only (50,906 LVT and 9,331 SLVT of its 60,237 cells), and its outline,
+pin positions and supplies are release 1.0's. The figures of release 1.3's top
+are those of the table below. Figures further on that name release 1.0's or 1.1's
+runs (C1, T21, F10, P3, H3) describe those layouts and were not measured again on
+release 1.3's.
 
-The ECO'd top holds cells of three threshold flavors: 19,327 LVT, 37,943 RVT and
-834 SLVT of its 58,104 logic cells. Reading its netlist, timing it, or merging
-or checking its GDS needs the kit's RVT cell views (Liberty at each corner, LEF
-and GDS) beside the LVT and SLVT ones; the hand-off GDS already holds the cells
-of all three. The behaviour at the ports and registers is specified in the Tolosa-LMU interface.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of release 1.3's top
+     - Value
+     - Run
+   * - Setup at SS, hold at FF (sign-off)
+     - +30.2 ps, +10.1 ps
+     - T24
+   * - Flat timing with eight slices
+     - +29.3 ps setup at SS, +10.1 ps hold at FF
+     - F11
+   * - Storm power of the unit at TT
+     - 149.59 mW
+     - T24
+   * - Static drop of the top VDD, VDD_SW, VSS (estimates)
+     - 1.10%, 1.57%, 1.63%
+     - T24
+   * - Port skew at SS on ``clk``
+     - 14.0 ps over 3,837 port registers
+     - T24
+   * - Scan chains of the top
+     - 902, 903, 902, 907, 902, 903, 902, 903 flops on ``clk``, 74 on ``clk_csr``
+     - T23
+   * - Hand-off
+     - 45 files, every view check passing at SS, TT and FF
+     - H4
+
+The behaviour at the ports and registers is specified in the Tolosa-LMU interface.
 
 Outline
 -------
@@ -718,15 +742,15 @@ smaller shader core. It holds 48 KB in 48 SRAMs at the released unit's peak of 6
 bytes per cycle, and it has the released unit's clocks, modes, port budgets and
 edges, supplies and power domains, power sequencing, isolation and register map.
 Its slices stand in two rows of three around the spine. Its levels are signed off
-as ``lmu_slice_48k`` and ``lmu_top_48k`` (runs DS4 and DT4 on the layouts of DS3
-and DT3). The Tolosa-LMU specification, section Derivative: the 48 KB unit with
+as ``lmu_slice_48k`` and ``lmu_top_48k`` (runs DS7 on the layout of DS3 and DT7
+on its own, release 1.3, layouts of commit 673bab6). The Tolosa-LMU specification, section Derivative: the 48 KB unit with
 six slices, derives its sizes, and the Tolosa-LMU interface, section The 48 KB
 derivative, specifies what you see at its ports and registers. The rules of the
 sections above hold for the derivative, and the figures below replace theirs.
 
 Take the derivative's outline, pin positions and supply pins from the abstract
 ``lef/lmu_top.lef`` of its hand-off, which the view checks hold to its routed
-layout. In DT3 the top is 430.272 um by 284.850 um and each slice 130.032 um by
+layout. In DT7 the top is 430.272 um by 284.850 um and each slice 130.032 um by
 92.070 um. The derivative has its own grid over two rows of slices and its own bump
 feed points, so the figures under Supplies and bumps are the released unit's alone.
 The Tolosa-LMU specification gives the derivative's grid and drops in its section
@@ -791,8 +815,8 @@ after the 24 slice bits.
    * - ``[31:24]``
      - eight chains of the top
      - ``clk``
-     - 824, 824, 824, 824, 827, 825, 824, 825
-     - true at bits 24 to 27 and 30, inverted at bits 28, 29 and 31
+     - 824, 824, 824, 824, 824, 827, 825, 825
+     - true at bits 24 to 28, inverted at bits 29 to 31
    * - ``[32]``
      - one chain of the top
      - ``clk_csr``
@@ -801,17 +825,17 @@ after the 24 slice bits.
 
 There are 33 chains, and the longest holds 1,266 flops, so a full load takes 1,266
 shift cycles. The lengths and outputs are those of the final netlists of DS3 and
-DT3, whose scan shift simulation in the derivative's final checks (DF1) moved 256
-bits through each chain with none wrong.
+DT7, whose scan shift simulation in the derivative's final checks (DF3) moved 256
+bits through each chain with none wrong. Every ``scan_out`` bit is low while
+``scan_en`` is low.
 
 Clocks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's timing views give the insertion delay from each clock pin to the
 earliest and the latest register, the slices' own trees included. The figures
-below come from the timing runs of its view checks on DT3's routed top, before the
-fence fix of release 1.2, with its
-extracted parasitics, one corner per session, at an ideal transition on the clock
+below come from the timing runs of its view checks on DT7's routed top (hand-off
+DH3), with its extracted parasitics, one corner per session, at an ideal transition on the clock
 pin and without derates.
 
 .. list-table::
@@ -822,13 +846,13 @@ pin and without derates.
      - TT earliest, latest (ps)
      - FF earliest, latest (ps)
    * - ``clk``
-     - 356.5, 414.3
-     - 270.9, 313.7
-     - 222.2, 261.3
+     - 348.9, 417.0
+     - 270.3, 324.2
+     - 224.9, 271.0
    * - ``clk_csr``
-     - 124.8, 132.5
-     - 97.3, 103.4
-     - 81.3, 87.0
+     - 100.1, 113.1
+     - 77.3, 87.4
+     - 64.4, 73.2
 
 The port budgets count from the mean clock arrival at the port registers, as for the
 released unit. In the derivative's sign-off (DT4) that mean is 407.8 ps at SS,

@@ -35,36 +35,36 @@ lmu_top,bench_bytes_per_cycle,64
 lmu_top,bench_load_hit_cycles,7
 lmu_top,bench_storm_end_ns,1802.7
 lmu_top,bench_storm_start_ns,1078.6
-lmu_top,cell_area_um2,8264.37
+lmu_top,cell_area_um2,8553.78
 lmu_top,core_area_um2,44812.7
 lmu_top,die_area_um2,160744
 lmu_top,excepted_endpoints,92
 lmu_top,exceptions,8
-lmu_top,hold_slack_ns,0.009847
+lmu_top,hold_slack_ns,0.010052
 lmu_top,max_delays_ns,0.943
 lmu_top,period_ns,0.943
-lmu_top,power_mw,148.612
-lmu_top,setup_slack_ns,0.047197
-lmu_top,synth_cells,27630
-lmu_top,timed_endpoints,45140
-lmu_top,wire_length_um,2.25462e+06
+lmu_top,power_mw,149.589
+lmu_top,setup_slack_ns,0.030187
+lmu_top,synth_cells,27601
+lmu_top,timed_endpoints,45099
+lmu_top,wire_length_um,2.2693e+06
 lmu_top_48k,bench_bytes_per_cycle,64
 lmu_top_48k,bench_load_hit_cycles,7
 lmu_top_48k,bench_storm_end_ns,1561
 lmu_top_48k,bench_storm_start_ns,837
-lmu_top_48k,cell_area_um2,6733.48
+lmu_top_48k,cell_area_um2,8651
 lmu_top_48k,core_area_um2,34038.8
 lmu_top_48k,die_area_um2,122563
 lmu_top_48k,excepted_endpoints,84
 lmu_top_48k,exceptions,8
-lmu_top_48k,hold_slack_ns,0.004413
+lmu_top_48k,hold_slack_ns,0.008145
 lmu_top_48k,max_delays_ns,0.943
 lmu_top_48k,period_ns,0.943
-lmu_top_48k,power_mw,136.88
-lmu_top_48k,setup_slack_ns,0.066793
-lmu_top_48k,synth_cells,25116
-lmu_top_48k,timed_endpoints,39332
-lmu_top_48k,wire_length_um,1.81163e+06
+lmu_top_48k,power_mw,141.247
+lmu_top_48k,setup_slack_ns,0.024055
+lmu_top_48k,synth_cells,24932
+lmu_top_48k,timed_endpoints,39299
+lmu_top_48k,wire_length_um,1.64811e+06
 lmu_top_eco,bench_bytes_per_cycle,64
 lmu_top_eco,bench_load_hit_cycles,7
 lmu_top_eco,bench_storm_end_ns,1802.7
