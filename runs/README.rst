@@ -1189,3 +1189,135 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release_1_2.rst
+   * - S16
+     - slice
+     - 6bd667d
+     - SIGNOFF PASS, 29 checks, on the changed top RTL; layout equal to release 1.0's
+     - +24.6
+     - 0
+     - +11.4
+     - n/a
+     - 0 judged
+     - 11,813 (die)
+     - release_1_3.rst
+   * - DS7
+     - 48k slice
+     - 6bd667d
+     - SIGNOFF PASS, 29 checks, on the changed top RTL; figures equal to DS5's
+     - +21.3
+     - 0
+     - +6.4
+     - n/a
+     - 0 judged
+     - 11,972 (die)
+     - release_1_3.rst
+   * - T23
+     - top
+     - 673bab6
+     - routed from the changed RTL, flow ECO (router's extraction)
+     - +24.0
+     - 0
+     - +10.3
+     - 0
+     - 0 markers
+     - 103,166 (design)
+     - release_1_3.rst
+   * - E12
+     - top
+     - 673bab6
+     - power recovery ECO on T23: 40,051 cells to RVT, route left 42 faults, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42 faults
+     - n/a
+     - release_1_3.rst
+   * - T24
+     - top
+     - 673bab6
+     - --record: SIGNOFF PASS, 29 checks
+     - +30.2
+     - 0
+     - +10.1
+     - n/a
+     - 0 judged
+     - 160,744 (die)
+     - release_1_3.rst
+   * - T25
+     - top
+     - 673bab6
+     - --release: SIGNOFF PASS, 31 checks, faults 2 of 2 caught
+     - +30.2
+     - 0
+     - +10.1
+     - n/a
+     - 0 judged
+     - 160,744 (die)
+     - release_1_3.rst
+   * - F11
+     - unit
+     - 673bab6
+     - final-checks: failed flat-timing on a script fault, mended; flat-timing alone +29.3 / +10.1; other steps passed
+     - +29.3
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - DT7
+     - 48k top
+     - 673bab6
+     - routed from the changed RTL; --record: SIGNOFF PASS, 29 checks
+     - +24.1
+     - 0
+     - +8.1
+     - 0
+     - 0 judged
+     - 122,563 (die)
+     - release_1_3.rst
+   * - DT8
+     - 48k top
+     - 673bab6
+     - --release: SIGNOFF PASS, 31 checks, faults 2 of 2 caught
+     - +24.1
+     - 0
+     - +8.1
+     - n/a
+     - 0 judged
+     - 122,563 (die)
+     - release_1_3.rst
+   * - DF3
+     - 48k unit
+     - 673bab6
+     - final-checks-48k: failed none; flat +18.1 / +8.1
+     - +18.1
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - DH3
+     - 48k unit
+     - 3dcb5ce
+     - make handoff-48k: 64 files, every view check passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
+   * - H4
+     - unit
+     - 5f6daa5
+     - make handoff: 45 files, every view check passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_3.rst
