@@ -8,10 +8,15 @@ TOP_ECO_STEPS ?= swap size rvt
 # Setup slack in ps, over the margin, that a net to be routed again keeps before routing
 TOP_ECO_REROUTE_GUARD ?= 60
 
+# First route of the ECO: incremental (the changed nets) or full (every signal net from new guides),
+# and the distance in um around a routing fault within which the nets of cell pins are routed again
+TOP_ECO_ROUTE ?= full
+TOP_ECO_RIPUP_UM ?= 2
+
 top_eco_env = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
   TOP_OUT_DIR=$(abspath $(TOP_ECO_DIR)) TOP_ECO_BASE=$(abspath $(TOP_FLOW_DIR)) TOP_ECO_STEPS="$(TOP_ECO_STEPS)" \
-  TOP_ECO_REROUTE_GUARD=$(TOP_ECO_REROUTE_GUARD)
+  TOP_ECO_REROUTE_GUARD=$(TOP_ECO_REROUTE_GUARD) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) TOP_ECO_RIPUP_UM=$(TOP_ECO_RIPUP_UM)
 
 .PHONY: top-power-eco top-eco-gds top-eco-routed-picture
 
@@ -21,7 +26,7 @@ $(TOP_ECO_DIR)/power_eco.sum: private TOP_VIEWS = $(TOP_FLOW_DIR)/final.odb $(SL
 $(TOP_ECO_DIR)/power_eco.sum: $(TOP_SCRIPTS) flow/top/timing.tcl flow/top/power_eco.tcl $(TOP_SDC_FILES) FORCE
 	@mkdir -p $(dir $@)
 	@{ md5sum $(filter-out FORCE,$^) $(TOP_VIEWS); echo "steps: $(TOP_ECO_STEPS)"; \
-	  echo "reroute guard: $(TOP_ECO_REROUTE_GUARD)"; } > $@.new
+	  echo "reroute guard: $(TOP_ECO_REROUTE_GUARD)"; echo "route: $(TOP_ECO_ROUTE), rip-up $(TOP_ECO_RIPUP_UM) um"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow_top: inputs of power_eco changed"; fi
 
 $(TOP_ECO_DIR)/eco_routed.odb: $(TOP_ECO_DIR)/power_eco.sum
@@ -29,11 +34,20 @@ $(TOP_ECO_DIR)/eco_routed.odb: $(TOP_ECO_DIR)/power_eco.sum
 	  || (tail -30 $(TOP_ECO_DIR)/power_eco.log; exit 1)
 	@grep -h "^power_eco: \|^power_eco_[a-z]*: " $(TOP_ECO_DIR)/power_eco.log
 
-# Pins that the routed ECO left over a slew or capacitance limit, mended on the routed database
-$(TOP_ECO_DIR)/limits.sum: $(TOP_ECO_DIR)/power_eco.sum flow/top/power_eco_limits.tcl FORCE
+# Threshold swaps judged on the routed ECO's extracted wires, which need no route
+$(TOP_ECO_DIR)/vt.sum: $(TOP_ECO_DIR)/power_eco.sum flow/top/power_eco_vt.tcl FORCE
 	$(top_stamp)
 
-$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/limits.sum | $(TOP_ECO_DIR)/eco_routed.odb
+$(TOP_ECO_DIR)/eco_vt.odb: $(TOP_ECO_DIR)/vt.sum | $(TOP_ECO_DIR)/eco_routed.odb
+	$(top_eco_env) $(PNR_TOP_ECO) flow/top/power_eco_vt.tcl > $(TOP_ECO_DIR)/power_eco_vt.log 2>&1 \
+	  || (tail -30 $(TOP_ECO_DIR)/power_eco_vt.log; exit 1)
+	@grep -h "^power_eco_vt: " $(TOP_ECO_DIR)/power_eco_vt.log
+
+# Pins that the routed ECO left over a slew or capacitance limit, mended on the routed database
+$(TOP_ECO_DIR)/limits.sum: $(TOP_ECO_DIR)/vt.sum flow/top/power_eco_limits.tcl FORCE
+	$(top_stamp)
+
+$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/limits.sum | $(TOP_ECO_DIR)/eco_vt.odb
 	$(top_eco_env) $(PNR_TOP_ECO) flow/top/power_eco_limits.tcl > $(TOP_ECO_DIR)/power_eco_limits.log 2>&1 \
 	  || (tail -30 $(TOP_ECO_DIR)/power_eco_limits.log; exit 1)
 	@grep -h "^power_eco_limits: \|^power_eco_final: " $(TOP_ECO_DIR)/power_eco_limits.log

@@ -12,7 +12,7 @@ gds = "build/flow_top_eco/final.gds"
 [frozen]
 start = "build/flow_top/final.def"
 keep = ["logic", "pins", "outline", "clock_tree"]
-reason = "The power recovery ECO may only swap, resize or remove repair cells of the signed-off top; its function, pins, outline and clock tree stay those of release 1.0."
+reason = "The power recovery ECO may only swap, resize or remove repair cells of the signed-off routed top and route its signal nets again; its function, pins, outline and clock tree stay those of the routed top."
 
 [[mode]]
 name = "func"
@@ -113,8 +113,9 @@ workload = "test=storm"
 from_ns = "storm_start_ns"
 to_ns = "storm_end_ns"
 
-# Power recovered against release 1.0 (148.612 mW in its storm). The top's own share was 36.3 mW,
-# so a tenth of it is recovered at 144.97 mW, and leakage is held to half of the top's 0.3897 mW.
+# The power goals of the unit: at most 144.97 mW in the storm (a tenth of the top's own 36.3 mW
+# recovered against the 148.612 mW of release 1.0's routed top), never above that 148.612 mW, and
+# the top's leakage at TT at most half of release 1.0's 0.3897 mW.
 [[goal]]
 figure = "power_mw"
 max = 144.97

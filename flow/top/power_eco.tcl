@@ -475,6 +475,62 @@ if {[dict size $removals] > 0} {
 }
 puts "power_eco: removed [dict size $removals] repair buffers"
 
+# How the first route of the ECO runs: incremental, on the nets whose pins changed or moved, or
+# full, every signal net from new guides (TOP_ECO_ROUTE)
+set eco_route [expr {[info exists ::env(TOP_ECO_ROUTE)] ? $::env(TOP_ECO_ROUTE) : "incremental"}]
+if {$eco_route ni {incremental full}} {
+  error "power_eco: TOP_ECO_ROUTE is $eco_route, not incremental or full"
+}
+set ripup_um [expr {[info exists ::env(TOP_ECO_RIPUP_UM)] ? $::env(TOP_ECO_RIPUP_UM) : 0}]
+puts "power_eco: route $eco_route, rip-up $ripup_um um around faults"
+
+# Signal nets of the cell pins within ripup_um of any fault box (x0 y0 x1 y1 in um, a flat list
+# of regexp matches), found through bins of 10 um
+proc ripup_neighbours {faults} {
+  if {$::ripup_um <= 0} {
+    return {}
+  }
+  set dbu [$::block getDefUnits]
+  set bin [expr {10 * $dbu}]
+  set bins {}
+  set windows {}
+  foreach {- x0 y0 x1 y1} $faults {
+    set lx [expr {int(($x0 - $::ripup_um) * $dbu)}]
+    set ly [expr {int(($y0 - $::ripup_um) * $dbu)}]
+    set hx [expr {int(($x1 + $::ripup_um) * $dbu)}]
+    set hy [expr {int(($y1 + $::ripup_um) * $dbu)}]
+    lappend windows [list $lx $ly $hx $hy]
+    for {set bx [expr {$lx / $bin}]} {$bx <= $hx / $bin} {incr bx} {
+      for {set by [expr {$ly / $bin}]} {$by <= $hy / $bin} {incr by} {
+        dict set bins $bx,$by 1
+      }
+    }
+  }
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $bins [expr {$x / $bin}],[expr {$y / $bin}]]} {
+      continue
+    }
+    foreach window $windows {
+      lassign $window lx ly hx hy
+      if {$x >= $lx && $x <= $hx && $y >= $ly && $y <= $hy} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set names [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
 # Legalize the changed cells alone, then route again every net whose pins changed or moved
 proc route_changes {before name} {
   set locked {}
@@ -504,21 +560,46 @@ proc route_changes {before name} {
   }
   puts "power_eco: $rerouted nets to route again"
   global_route -end_incremental
+  if {$::eco_route eq "full" && $name eq "power_eco_routed"} {
+    # The first route of the ECO lays every signal net again from new guides, so that the router
+    # has the room that the release's own route had; the clock nets keep their wires
+    set all 0
+    foreach net [$::block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr all
+      }
+    }
+    global_route -congestion_report_file $::out_dir/${name}_congestion.rpt -verbose
+    puts "power_eco: $all signal nets routed again from new guides"
+  }
   detailed_route -output_drc $::out_dir/${name}_drc.rpt -verbose 1
   write_db $::out_dir/${name}_detailed.odb
 
-  # Route the nets of any short left again from their guides, as a further call can close it
+  # Route the nets of any fault left again from their guides, as a further call can close it.
+  # With TOP_ECO_RIPUP_UM above 0, the nets of every cell pin within that distance of a fault
+  # go too, since a fault between a rerouted net and wires that stay has no room to move.
   for {set pass 1} {$pass <= 3} {incr pass} {
     set file [open $::out_dir/${name}_drc.rpt]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    set text [read $file]
     close $file
+    set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
     if {[llength $nets] == 0} {
       break
     }
-    puts "power_eco: [llength $nets] nets with routing faults, routed again (pass $pass)"
+    set names {}
     foreach item $nets {
-      set net [$::block findNet [string range $item 4 end]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set names [string range $item 4 end] 1
+    }
+    set faults [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    set near [ripup_neighbours $faults]
+    foreach item $near {
+      dict set names $item 1
+    }
+    puts "power_eco: [llength $nets] nets with routing faults and [llength $near] nets near them, routed again (pass $pass)"
+    foreach item [dict keys $names] {
+      set net [$::block findNet $item]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }

@@ -1,4 +1,5 @@
-# lmu_top power recovery ECO, limits stage: the routed ECO (power_eco.tcl) can leave a few pins over
+# lmu_top power recovery ECO, limits stage: the routed ECO (power_eco.tcl, then the threshold swaps of
+# power_eco_vt.tcl) can leave a few pins over
 # a slew or capacitance limit that the release database did not have. Each such input pin gets a
 # repeater half way along its wire, as the release ECO does; setup and hold are repaired if the
 # repeaters take them under the margins, the changed nets are routed again and extracted, and the
@@ -19,7 +20,7 @@ foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   lappend filler_cells ${cell}_ASAP7_75t_R
 }
 load_corners
-read_db $out_dir/eco_routed.odb
+read_db $out_dir/eco_vt.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -27,7 +28,7 @@ set_layout_rules
 puts "power_eco_limits: [keep_clamp_nets] slice output nets kept as synthesized"
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
-read_spef $out_dir/eco_routed.spef
+read_spef $out_dir/eco_vt.spef
 time_ports_on_wires
 
 set eco_setup_margin 5
@@ -76,7 +77,7 @@ proc net_pins {block} {
 }
 
 puts "power_eco_limits: start [slack_line], [llength [new_limit_pins]] new pins over a limit"
-file copy -force $out_dir/eco_routed.spef $out_dir/final.spef
+file copy -force $out_dir/eco_vt.spef $out_dir/final.spef
 
 # Up to three rounds, since the new routes move the slew of nearby pins a little
 for {set round 1} {$round <= 3} {incr round} {
