@@ -7,11 +7,9 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 LEVELS = lmu_slice lmu_top
 
-# The top's database that the hand-off and its checks read: the routed top's, since the
-# power recovery ECO has not closed on the top of release 1.3 (make handoff HANDOFF_TOP_DIR=build/flow_top_eco
-# HANDOFF_TOP_RUN=lmu_top_eco hands off the ECO'd top of release 1.1 at commit f938a0e)
-HANDOFF_TOP_DIR ?= build/flow_top
-HANDOFF_TOP_RUN ?= lmu_top
+# The top's database that the hand-off and its checks read: the power recovery ECO's, signed off as lmu_top_eco
+HANDOFF_TOP_DIR ?= build/flow_top_eco
+HANDOFF_TOP_RUN ?= lmu_top_eco
 
 include tools/tools.mk
 include tools/sim.mk
@@ -46,12 +44,12 @@ help:
 	@echo "make pin-table       pin table of the integration notes from the routed top"
 	@echo "make view-checks     the hand-off views of both levels against their routed layouts"
 	@echo "make top-eco-gds     power recovery ECO of the routed top, to GDS"
-	@echo "make signoff         both levels rebuilt to GDS and signed off, then final-checks"
+	@echo "make signoff         both levels rebuilt to GDS and signed off, then signoff-eco"
 	@echo "make signoff-eco     the top's power recovery ECO, its sign-off and final-checks on its netlist"
 	@echo "make slice-checksums the rebuilt slice against release 1.0's files"
 	@echo "make base-checksums  the rebuilt final files of both levels against release 1.0's (up to commit f938a0e)"
 	@echo "make eco-checksums   the rebuilt final top of the power recovery ECO against release 1.1's (up to commit f938a0e)"
-	@echo "make final-checks    the project's own checks on the final netlists"
+	@echo "make final-checks    the project's own checks on the final netlists (the ECO's top)"
 	@echo "make handoff         views of both levels for chip integration, with their manifest"
 	@echo "make power-states    power by power state on the routed netlists, with the static drop of the top"
 	@echo "make power-states-selftest  the power script against a dump that annotates too few pins"
@@ -132,16 +130,14 @@ eco-checksums-record:
 	{ echo "# SHA-256 of release 1.1's top layout without its dates, written by 'make eco-checksums-record' from the release build"; \
 	  $(PYTHON) scripts/gds_digest.py $(ECO_GDS); } > $(ECO_GDS_SUMS)
 
-# Rebuild both levels to GDS and sign each off, the slice first, then the project's own checks on
-# the final netlists. Every step runs, and the target fails at the end if any step failed.
-# SIGNOFF_ARGS may add --record. The power recovery ECO (make signoff-eco) is not part of it, because
-# its route has not closed on the top of release 1.3.
+# Rebuild both levels to GDS and sign each off, the slice first, then the power recovery ECO of the
+# top with its own sign-off, then the project's own checks on the final netlists, which are the ECO's.
+# Every step runs, and the target fails at the end if any step failed. SIGNOFF_ARGS may add --record.
 SIGNOFF_LOCK ?= /tmp/lmu_signoff.lock
 SIGNOFF_ARGS ?=
-FINAL_TOP ?= build/flow_top/final
+FINAL_TOP ?= $(TOP_ECO_DIR)/final
 FINAL_SLICE ?= build/flow_slice/final
-FINAL_TOP_RUN ?= lmu_top
-ECO_FINAL_CHECKS = FINAL_TOP=$(TOP_ECO_DIR)/final FINAL_TOP_RUN=lmu_top_eco
+FINAL_TOP_RUN ?= lmu_top_eco
 
 signoff:
 	@failed=""; \
@@ -151,7 +147,7 @@ signoff:
 	step top-layout $(MAKE) -s top-gds; \
 	step slice-checksums $(MAKE) -s slice-checksums; \
 	step top-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top.toml -j 8 $(SIGNOFF_ARGS); \
-	step final-checks $(MAKE) -s final-checks; \
+	step eco $(MAKE) -s signoff-eco; \
 	echo "signoff: failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -161,7 +157,7 @@ signoff-eco:
 	step() { echo "signoff-eco: $$1"; shift; "$$@" || failed="$$failed $$1"; }; \
 	step top-eco-layout $(MAKE) -s top-eco-gds; \
 	step top-eco-signoff flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/lmu_top_eco.toml -j 8 $(SIGNOFF_ARGS); \
-	step final-checks $(MAKE) -s final-checks $(ECO_FINAL_CHECKS); \
+	step final-checks $(MAKE) -s final-checks; \
 	echo "signoff-eco: failed steps:$${failed:- none}"; \
 	test -z "$$failed"
 

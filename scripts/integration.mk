@@ -2,10 +2,10 @@
 
 INTEGRATION_DIR ?= build/integration
 LATENCY_CORNERS ?= SS TT FF
-LATENCY_DB ?= build/flow_top/final.odb
-LATENCY_SPEF ?= build/flow_top/final.spef
+LATENCY_DB ?= build/flow_top_eco/final.odb
+LATENCY_SPEF ?= build/flow_top_eco/final.spef
 LATENCY_SLICE_VIEWS ?= build/flow_slice
-PIN_TABLE_DEF ?= build/flow_top/final.def
+PIN_TABLE_DEF ?= build/flow_top_eco/final.def
 
 .PHONY: clock-latency pin-table
 clock-latency: SHELL := /bin/bash

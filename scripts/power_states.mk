@@ -1,7 +1,7 @@
 # Power by power state on the routed netlists
 
-# Routed layouts, netlists and parasitics, which an ECO'd top replaces (POWER_TOP_DIR=build/flow_top_eco)
-POWER_TOP_DIR ?= build/flow_top
+# Routed layouts, netlists and parasitics: the power recovery ECO's top, which is handed off (POWER_TOP_DIR=build/flow_top for the routed top before it)
+POWER_TOP_DIR ?= build/flow_top_eco
 POWER_SLICE_DIR ?= build/flow_slice
 POWER_TOP_DB ?= $(POWER_TOP_DIR)/final.odb
 POWER_TOP_NETLIST ?= $(POWER_TOP_DIR)/final.v
@@ -12,7 +12,7 @@ POWER_SLICE_SPEF ?= $(POWER_SLICE_DIR)/view_typical.spef
 POWER_SLICE_VIEWS ?= $(POWER_SLICE_DIR)
 POWER_BUMPS ?= signoff/lmu_top.bumps.toml
 # The top's sign-off run that the storm is compared with
-POWER_SIGNOFF_RUN ?= build/signoff/lmu_top
+POWER_SIGNOFF_RUN ?= build/signoff/lmu_top_eco
 POWER_SIGNOFF_INSTANCES ?= $(POWER_SIGNOFF_RUN)/power/instances.tsv
 # The top's DEF that sign-off must have read; left empty, the report is taken as it is
 POWER_SIGNOFF_LAYOUT ?=

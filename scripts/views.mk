@@ -5,7 +5,7 @@ VIEW_LEVELS ?= lmu_slice lmu_top
 VIEW_CORNERS = slow typical fast
 VIEWCHECK_DIR = build/viewcheck
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TOP_DIR ?= build/flow_top
+HANDOFF_TOP_DIR ?= build/flow_top_eco
 VIEW_SLICE_DIR ?= build/flow_slice
 PYTHON ?= python3
 
