@@ -824,7 +824,7 @@ after the 24 slice bits.
      - true
 
 There are 33 chains, and the longest holds 1,266 flops, so a full load takes 1,266
-shift cycles. The lengths and outputs are those of the final netlists of DS3 and
+shift cycles. The lengths and outputs are those of the final netlists of DS7 and
 DT7, whose scan shift simulation in the derivative's final checks (DF3) moved 256
 bits through each chain with none wrong. Every ``scan_out`` bit is low while
 ``scan_en`` is low.
@@ -855,10 +855,10 @@ pin and without derates.
      - 64.4, 73.2
 
 The port budgets count from the mean clock arrival at the port registers, as for the
-released unit. In the derivative's sign-off (DT4) that mean is 407.8 ps at SS,
-310.2 ps at TT and 254.5 ps at FF over its 3,842 port registers on ``clk``, all
-within 11.0 ps of it at SS, and 159.1 ps, 119.3 ps and 97.1 ps over the 41 port
-registers on ``clk_csr``, each with its derates.
+released unit. In the derivative's sign-off (DT7) that mean is 388.4 ps at SS,
+301.2 ps at TT and 251.5 ps at FF over its 3,837 port registers on ``clk``, all
+within 33.1 ps of it at SS, and 131.2 ps, 97.4 ps and 78.1 ps over the 40 port
+registers on ``clk_csr``, within 4.1 ps, each with its derates.
 
 Isolation in the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -904,23 +904,20 @@ Synthesis renames it, so the routed netlists of both units have no net of that n
 In both, the clamps' enable is the tree that ``u_isolation_gate`` drives, as the
 isolation audit reports it.
 
-``make handoff-48k`` on the release 1.2 build (run DH2) listed 64 files in its
-manifest, with every view check passing at SS, TT and FF. On the layouts of DS3 and
-DT3 (run DH1) it also listed 64 files in its manifest,
-17 of them checksums of its inputs. Both levels' views passed their checks at SS, TT
-and FF, with every bad input failing as it must. The abstracts equal the routed
-DEFs in outline and in all 1,671 pins of the slice and 3,128 pins of the top, and
-every compared arc of the timing views lies within 5 ps of a timing run of the
-routed level at the same corner, 1,032 arcs of the slice and 1,224 of the top at
-each corner. The view checks of the derivative write their timing runs into
+``make handoff-48k`` on the layouts of DS7 and DT7 (run DH3) listed 64 files in its
+manifest, with every view check passing at SS, TT and FF and every bad input
+failing as it must. The abstracts equal the routed DEFs in outline and in all 1,671
+pins of the slice and 3,128 pins of the top, and every compared arc of the timing
+views lies within 5 ps of a timing run of the routed level at the same corner, 1,032
+arcs of the slice and 1,160 of the top at each corner. The view checks of the derivative write their timing runs into
 ``build/48k/views``.
 
 Power model of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Use the tables below as the derivative's power model. They come from run DP2
-(``make power-table-48k``) on the routed netlists of the release 1.2 build (DS5
-and DT5).
+Use the tables below as the derivative's power model. They come from run DP3
+(``make power-table-48k``) on the routed netlists of release 1.3, DS7's slice and
+DT7's top, with their parasitics.
 
 .. include:: power_states_48k.rst
    :start-line: 5
