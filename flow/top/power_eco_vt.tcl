@@ -3,9 +3,11 @@
 # extracted slack allows, SLVT to LVT and then LVT to RVT in bands of falling slack. The routed
 # ECO judged its swaps on the release's wires for every net that it routed again; here every
 # wire is the final one. A flavor swap keeps the footprint, the pins and every wire, so nothing is
-# routed again and the parasitics stay those of the route. Swaps on a path under a margin are
-# taken back, as are swaps that put a pin over a slew or capacitance limit. The stage writes
-# eco_vt.odb for the limits stage, and fails when a margin or a limit is missed.
+# routed again and the parasitics stay those of the route. Swaps on a path under the stage's setup
+# margin or the ECO's hold margin are taken back, as are swaps that put a pin over a slew or
+# capacitance limit, and cells on paths under that setup margin first go back to their release
+# flavor. The stage writes eco_vt.odb for the limits stage, and fails when a margin of the ECO or a
+# limit is missed.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
@@ -30,9 +32,16 @@ define_process_corner -ext_model_index 0 X
 read_spef $out_dir/eco_routed.spef
 time_ports_on_wires
 
-# The margins of the routed ECO
+# The margins of the routed ECO, which the stage must keep
 set eco_setup_margin 5
 set eco_hold_margin 8
+
+# The stage's own setup margin for taking a swap. Sign-off's timing read a path of the first run of
+# this stage 13.1 ps slower at SS than the flow's (-7.5 ps against +5.6 ps, from the core reset
+# through the isolation tree and a clamp to the L2 port; the repeater wires of the isolation tree
+# alone differed by 11.5 ps), so swaps keep 15 ps, and paths under it give back the ECO's own
+# threshold swaps (below).
+set vt_setup_margin 15
 
 proc slack_line {} {
   return [format "setup at SS %.1f ps, hold at FF %.1f ps, hold at SS %.1f ps" \
@@ -130,7 +139,10 @@ set start_limits [limit_pins]
 puts "power_eco_vt: [llength $start_limits] pins over a slew or capacitance limit at the start"
 
 # Cells on paths under a margin, at either corner, and the drivers of nets with a pin newly over a limit
-proc failing_cells {} {
+proc failing_cells {{setup_margin {}}} {
+  if {$setup_margin eq ""} {
+    set setup_margin $::vt_setup_margin
+  }
   set names {}
   foreach name [limit_pins] {
     if {$name in $::start_limits
@@ -143,7 +155,7 @@ proc failing_cells {} {
       }
     }
   }
-  foreach {side margin} [list max $::eco_setup_margin min $::eco_hold_margin] {
+  foreach {side margin} [list max $setup_margin min $::eco_hold_margin] {
     set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [expr {$margin - 0.001}]]
     foreach path_end $ends {
@@ -198,8 +210,52 @@ proc swap_band {from to floor} {
   return [dict size $changes]
 }
 
+# Release masters from the routed top's DEF, which the ECO started from
+set release_master {}
+set file [open $::env(TOP_ECO_BASE)/final.def]
+set in_components 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*- (\S+) (\S+) } $line -> name master]} {
+    dict set release_master [string map {\\ {}} $name] $master
+  }
+}
+close $file
+puts "power_eco_vt: [dict size $release_master] release masters read"
+
+# Cells on paths under the stage's setup margin that the ECO swapped to a slower flavor go back to
+# their release flavor, as far as the footprint is the release's
+set rank {SL 0 L 1 R 2}
+set restored 0
+while {1} {
+  set hits 0
+  foreach name [failing_cells] {
+    if {![dict exists $release_master $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set now [[$inst getMaster] getName]
+    set was [dict get $release_master $name]
+    if {![regexp {^(.*)_ASAP7_75t_(\w+)$} $now -> now_base now_flavor] || ![regexp {^(.*)_ASAP7_75t_(\w+)$} $was -> was_base was_flavor]
+        || $now_base ne $was_base || ![dict exists $rank $now_flavor] || ![dict exists $rank $was_flavor]
+        || [dict get $rank $now_flavor] <= [dict get $rank $was_flavor]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $was]
+    incr hits
+  }
+  if {$hits == 0} {
+    break
+  }
+  incr restored $hits
+}
+puts "power_eco_vt: $restored cells on paths under $vt_setup_margin ps back to their release flavor, [slack_line]"
+
 set counts {}
-foreach {from to floors} {SL L {50 25 15} L R {100 50 25 15}} {
+foreach {from to floors} {SL L {50 25} L R {100 50 25}} {
   foreach floor $floors {
     dict incr counts $from-$to [swap_band $from $to $floor]
   }
