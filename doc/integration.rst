@@ -8,44 +8,41 @@ pass-through bus. Eight slices (``lmu_slice``) run on the switched rail VDD_SW, 
 both share VSS. The chip's regulator switches VDD_SW, and the unit's sequencer,
 driven through the register port, prepares the slices for each change.
 
-These notes describe release 1.3, whose layouts come from commit 673bab6. Its slice is release 1.0's,
-and its top is laid out from RTL in which ``rsp_valid`` and ``l2_req_valid`` fall
-at the assertion of ``rst_n``, the crossing levels of both domains fall at their
-reset's assertion, and every ``scan_out`` is low while ``scan_en`` is low. The
-power recovery ECO of release 1.1 is not on this top, so the top holds LVT and
-SLVT cells only (50,906 LVT and 9,331 SLVT of its 60,237 cells), and its outline,
-pin positions and supplies are release 1.0's. The figures of release 1.3's top
-are those of the table below. Figures further on that name release 1.0's or 1.1's
-runs (C1, T21, F10, P3, H3) describe those layouts and were not measured again on
-release 1.3's.
+These notes describe release 1.4. Its slice is release 1.0's, and its top is release
+1.3's routed top (commit 673bab6) after the power recovery ECO of commit 7f28799 (run
+E18), which swapped cells to slower threshold flavors, sized buffers down and routed the
+signal nets again, and left the logic, pins, outline, supplies and clock tree as they
+were. The top holds 46,167 RVT, 14,269 LVT and 221 SLVT cells of its 60,657 cells. Every
+figure of the eight-slice unit in these notes was measured on this top and slice; the
+runs are named with each figure and recorded in the run records of release 1.4.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure of release 1.3's top
+   * - Figure of the handed-off top
      - Value
      - Run
    * - Setup at SS, hold at FF (sign-off)
-     - +30.2 ps, +10.1 ps
-     - T24
+     - +7.1 ps, +12.6 ps
+     - T26
    * - Flat timing with eight slices
-     - +29.3 ps setup at SS, +10.1 ps hold at FF
-     - F11
-   * - Storm power of the unit at TT
-     - 149.59 mW
-     - T24
+     - +7.1 ps setup at SS, +11.6 ps hold at FF
+     - F12
+   * - Storm power of the unit at TT (sign-off)
+     - 144.66 mW, top leakage 0.044 mW
+     - T26
    * - Static drop of the top VDD, VDD_SW, VSS (estimates)
-     - 1.10%, 1.57%, 1.63%
-     - T24
+     - 1.04%, 1.57%, 1.62%
+     - T26
    * - Port skew at SS on ``clk``
-     - 14.0 ps over 3,837 port registers
-     - T24
+     - 13.4 ps over 3,837 port registers
+     - T26
    * - Scan chains of the top
      - 902, 903, 902, 907, 902, 903, 902, 903 flops on ``clk``, 74 on ``clk_csr``
-     - T23
+     - T23, F12
    * - Hand-off
      - 45 files, every view check passing at SS, TT and FF
-     - H4
+     - H5
 
 The behaviour at the ports and registers is specified in the Tolosa-LMU interface.
 
@@ -130,7 +127,7 @@ rails. VDD_SW reaches nothing but the slices, and the block contains no power sw
      - Top logic, clamps, register port, sequencer, neighbor stages
      - 12
      - 27 and 53
-     - 1.05% (7.34 mV)
+     - 1.04% (7.26 mV)
    * - VDD_SW
      - PD_SLICE
      - The slices, SRAMs included
@@ -142,18 +139,20 @@ rails. VDD_SW reaches nothing but the slices, and the block contains no power sw
      - Shared ground
      - 36
      - 26 and 52
-     - 1.63% in the top and 0.31% in the slice, 1.94% through both
+     - 1.62% in the top and 0.31% in the slice, 1.93% through both
 
-The drops are estimates from the release run C1 (sign-off runs T11 and S9), for the
-reasons under Estimates and limits. Release 1.1's top (T21) reads 1.00% on VDD, 1.57%
-on VDD_SW and 1.62% on VSS at 144.7 mW. They are static, at the spill storm's power at TT
-(148.6 mW for the block, of which each slice draws 14.04 mW), with the bumps as ideal
+The drops are estimates from the sign-off runs of the handed-off top (T26) and of the
+slice (S16), for the reasons under Estimates and limits. They are static, at the spill
+storm's power at TT (144.7 mW for the block, of which each slice draws 14.04 mW), with the bumps as ideal
 sources at 54 (VDD), 102 (VDD_SW) and 153 (VSS) feed points on the M9 straps under the
 pads. These feed points are kept in the top's sign-off configuration and are written
 from its grid by ``make top-bumps``. The limit is 2.4% per rail at this power, which
 is the specification's 3% at 1.25 times storm power, shared as 1.8% in the top and
-0.6% in a slice. If the chip's bumps differ from this array, the IR analysis must be
-repeated with the chip's bumps as sources.
+0.6% in a slice. At the storm's power as measured slice by slice (run P4, where
+the slices that store draw up to 17.03 mW against sign-off's 14.04 mW), VDD_SW reads
+1.70 to 1.84% in the top and 0.40% in a storing slice, 2.23% through both, within
+the 2.4% (run I2, ``make ir-estimates``). If the chip's bumps differ from this array,
+the IR analysis must be repeated with the chip's bumps as sources.
 
 Clocks
 ------
@@ -181,12 +180,10 @@ clock pin lead the top's registers by the slice's insertion delay, so that the
 slices' registers see the clock with the top's.
 
 The insertion delay below runs from the edge at the clock pin to the rising edge at
-the register clock pins. It was measured on the routed top of release 1.1 (the
-ECO's database of run E11) with its extracted parasitics, one corner per session,
-by ``scripts/clock_latency.tcl`` (``make clock-latency
-LATENCY_DB=build/flow_top_eco/final.odb LATENCY_SPEF=build/flow_top_eco/final.spef``)
-at commit b065435. Release 1.0's top (run C1, commit 6b5aac7) gave figures within
-2.3 ps of these, since the ECO left the clock tree as it was. The figures leave out the 5% derates that
+the register clock pins. It was measured on the handed-off top (the power recovery
+ECO's final database, run E18) with its extracted parasitics, one corner per session,
+by ``scripts/clock_latency.tcl`` (``make clock-latency``, run K1). The ECO leaves the
+clock tree as the routed top has it. The figures leave out the 5% derates that
 timing applies. For the slice registers, the delay inside each slice comes from its
 timing view at the slew of its clock pin. Min is the earliest arrival, max the latest
 and mean the average over the sinks of each group.
@@ -203,37 +200,37 @@ and mean the average over the sinks of each group.
    * - ``clk``
      - Top registers
      - 7,226
-     - 435.1, 453.7, 475.2
-     - 331.5, 344.4, 359.2
-     - 271.9, 282.4, 293.7
+     - 391.4, 408.1, 426.0
+     - 300.7, 311.6, 323.8
+     - 247.4, 256.7, 266.2
    * - ``clk``
      - Slice clock pins
      - 8
-     - 274.9, 283.0, 294.3
-     - 212.5, 218.0, 226.9
-     - 177.1, 181.2, 188.8
+     - 228.9, 239.5, 247.8
+     - 177.9, 187.1, 192.4
+     - 149.0, 157.1, 162.6
    * - ``clk``
      - Slice registers
      - 8 slices
-     - 431.8, 450.0, 471.5
-     - 329.6, 344.0, 361.9
-     - 271.6, 283.9, 299.5
+     - 385.9, 407.0, 426.1
+     - 295.0, 313.4, 328.0
+     - 243.6, 259.9, 273.4
    * - ``clk_csr``
      - Top registers
      - 76
-     - 138.1, 141.8, 147.6
-     - 101.9, 105.0, 109.9
-     - 81.5, 84.3, 88.5
+     - 138.8, 143.3, 147.7
+     - 106.6, 109.3, 112.4
+     - 87.7, 89.8, 92.2
 
 The SS corner is 0.63 V at 100 C, TT 0.70 V at 25 C and FF 0.77 V at 0 C. The
 port budgets below count from the mean clock arrival at the top's registers, so
 balance the core's registers that talk to the unit against the mean of the top
-registers on ``clk``. The sign-off of the release run C1 (run T11) takes as this
-reference the mean over the 3,840 port registers on ``clk``, 459.5 ps at SS, 350.9 ps
-at TT and 289.1 ps at FF with its derates, and those registers lie within 12.5 ps of
-it at SS. In release 1.1 (T21) the mean is 459.1 ps at SS, 350.6 ps at TT and 288.8 ps
-at FF, within 11.9 ps at SS. Balance the logic that drives the register port against the mean of the
-``clk_csr`` registers in the same way. The two clocks are asynchronous, so they need no
+registers on ``clk``. The sign-off of the handed-off top (T26) takes as this reference
+the mean over the 3,837 port registers on ``clk``, 412.4 ps at SS, 316.0 ps at TT and
+261.5 ps at FF with its derates, and those registers lie within 13.4 ps of it at SS.
+Balance the logic that drives the register port against the mean of the ``clk_csr``
+registers in the same way: over its 40 port registers the mean is 147.3 ps at SS,
+113.5 ps at TT and 93.9 ps at FF, within 3.0 ps at SS. The two clocks are asynchronous, so they need no
 balancing against each other.
 
 Port budgets
@@ -278,9 +275,8 @@ drive the inputs, the clock pins included, from a BUFx4 and load the outputs wit
      - ``clk``, ``clk_csr``
      - 100 ps in both modes
 
-The budgets are met in the release run C1 and by the ECO'd top. The ECO'd top's
-sign-off (T21) has a worst setup slack of +10.9 ps at SS and a worst hold slack of
-+8.1 ps at FF, port paths included (release 1.0: +47.2 ps and +9.8 ps).
+The budgets are met by the handed-off top. Its sign-off (T26) has a worst setup slack
+of +7.1 ps at SS and a worst hold slack of +12.6 ps at FF, port paths included.
 ``scan_en`` carries no budget, because it is static in each mode.
 
 Resets
@@ -338,10 +334,10 @@ acknowledge and at any time after ``rst_n`` is asserted, until the next power-up
 command. While the unit is on or busy, and during scan, VDD_SW must stay up. While the
 unit is off, ``req_ready``, ``rsp_valid`` and ``l2_req_valid`` are low, the other outputs
 except ``nbr_out_data`` stay at known levels, and the register port and the neighbor
-bus keep working. The power-cycle simulation of the release run C1 shows this on the
-routed netlists, with the slice outputs forced unknown and the slice state lost while
-off: 3 off windows, 10,095 output checks while off, none unknown, and the workload
-finished correctly.
+bus keep working. The power-cycle simulation of the final netlists (final checks F12)
+shows this with the slice outputs forced unknown and the slice state lost while off:
+3 off windows, 10,095 output checks while off and 81,797 while on, ``scan_out``
+included, none unknown, and the workload finished correctly.
 
 If an acknowledge shows ``STATUS[2]`` (error) set, the command was illegal in the
 current state and nothing changed. If it also shows ``STATUS[3]`` (aborted), a core
@@ -362,9 +358,8 @@ isolation from it.
 
 Never place a buffer between a slice pin and its clamp in a later change of the
 layout. Such a buffer would sit on a net that floats while VDD_SW is off and would
-pass an unknown value into the top. The isolation audit of the release run C1 found
-6,712 slice output pins, each with one clamp and nothing else before it, and so did the
-audit of release 1.1's top (F10).
+pass an unknown value into the top. The isolation audit of the handed-off top (F12)
+found 6,712 slice output pins, each with one clamp and nothing else before it.
 
 Memory BIST
 -----------
@@ -381,8 +376,8 @@ The memory BIST runs from the register port while the unit is on:
 
 The flush puts the contents in L2 first, so traffic goes on with the same data. Keep
 VDD_SW up during BIST. The BIST testbench run (``test=bist``) passes on the synthesized
-and the final netlists in the gate-level simulations of both sign-off runs of the
-release run C1 (S9 and T11), and of release 1.1's (S15 and T21).
+and the final netlists in the gate-level simulations of the slice's sign-off (S16) and
+of the handed-off top's (T26).
 
 Scan
 ----
@@ -419,11 +414,10 @@ functional mode, and every ``scan_out`` is then low.
 
 There are 41 chains, and the longest holds 1,228 flops, so a full load takes 1,228
 shift cycles. An inverted chain delivers at ``scan_out`` the complement of what you
-shifted in. The chains and their lengths are those of the routed netlists of the
-release run C1, whose scan shift simulation (``make scan-shift``) moved 256 bits
-through each chain with none wrong. The shift mode is timed at sign-off (T11 has a
-worst setup slack of +637.1 ps at SS in shift). No test patterns are generated for the
-unit.
+shifted in. The chains and their lengths are those of the final netlists, whose scan
+shift simulation (``make scan-shift``, in the final checks F12) moved 256 bits through
+each chain with none wrong. The shift mode is timed at sign-off (T26 has a worst setup
+slack of +482.6 ps at SS in shift). No test patterns are generated for the unit.
 
 Hand-off views
 --------------
@@ -489,8 +483,8 @@ Power by state
 --------------
 
 Use the table below as the unit's power model. It gives the power of each power
-state at TT on the routed netlists of release 1.1 with their parasitics (run P3,
-``make power-states`` on the ECO'd top). The activity of each state comes from a
+state at TT on the final netlists of the handed-off top and slice with their
+parasitics (run P4, ``make power-states``). The activity of each state comes from a
 four-state simulation of the routed top and slices over the window that the
 Power by state document gives, with every cell pin annotated. VDD carries the
 top and VDD_SW the eight slices, and both return through VSS. That document also
@@ -506,29 +500,29 @@ splits each rail into clock tree, registers, logic, buffers, SRAMs and leakage.
      - Unit (mW)
    * - RUN storm
      - Every slice loads and stores full waves while evictions stream to L2
-     - 33.85
+     - 33.74
      - 121.43
-     - 155.28
+     - 155.17
    * - RUN idle
      - Slices on and clocks running, with no request, fill or neighbor beat
-     - 3.61
+     - 3.49
      - 73.44
-     - 77.06
+     - 76.93
    * - SLICES_OFF
      - Slices flushed, isolated and off, top idle on VDD
-     - 3.87
+     - 3.75
      - 0
-     - 3.87
+     - 3.75
    * - Neighbor stream
      - A random 512-bit beat every cycle, otherwise idle
-     - 9.89
+     - 10.12
      - 73.44
-     - 83.33
+     - 83.56
    * - Neighbor stream in the storm
      - Both at once
-     - 40.17
+     - 40.45
      - 121.46
-     - 161.63
+     - 161.90
 
 Leakage with no activity, in mW:
 
@@ -540,17 +534,17 @@ Leakage with no activity, in mW:
      - TT
      - FF
    * - VDD
-     - 0.580
-     - 0.067
-     - 0.039
+     - 0.379
+     - 0.038
+     - 0.021
    * - VDD_SW
      - 10.612
      - 8.494
      - 8.383
    * - Unit
-     - 11.192
-     - 8.561
-     - 8.422
+     - 10.991
+     - 8.532
+     - 8.404
 
 The kit's FF corner is at 0 C, so it leaks least. Every VDD_SW figure rests on
 the kit's SRAM Liberty, which charges 2.85 mW per SRAM access against the
@@ -558,16 +552,16 @@ specification's 2.0 mW and gives the SRAMs 1.03 mW of leakage a slice at every
 corner from its one typical view. The SRAMs draw 32.8 mW of the storm's VDD_SW,
 so treat those figures as estimates.
 
-Sign-off reads 144.7 mW for the storm, because it takes the power of slice 0
-and counts it eight times, and its top reads 32.4 mW against this run's 33.9
-mW. The storm's stores fall on slices 1, 4 and 6, which
-draw 16.9 to 17.0 mW each against 14.1 mW for the others. An idle slice draws
-9.2 mW, mostly in the clock pins of its flops, since only its SRAMs are
-clock-gated, so switching the slices off saves 73 of the 77 mW. The neighbor
-stream adds about 6 mW on VDD in either state.
+Sign-off reads 144.7 mW for the storm (T26), because it takes the power of slice 0
+and counts it eight times, and its top reads 32.3 mW against this run's 33.7
+mW. The storm's stores fall on slices 1, 4 and 6, which draw 16.9 to 17.0 mW each
+against 14.1 mW for the others. An idle slice draws 9.2 mW, mostly in the clock
+pins of its flops, since only its SRAMs are clock-gated, so switching the slices
+off saves 73 of the 77 mW. The neighbor stream adds 6.6 to 6.7 mW on VDD in either
+state.
 
-The static drop of the top was estimated with the layout tool's grid analysis,
-fed at the bumps, with each slice's power returned through VSS:
+The static drop of the top was estimated with the layout tool's grid analysis
+(P4), fed at the bumps, with each slice's power returned through VSS:
 
 .. list-table::
    :header-rows: 1
@@ -577,26 +571,25 @@ fed at the bumps, with each slice's power returned through VSS:
      - VSS
      - Worst place
    * - RUN storm, this estimate
-     - 1.05%
-     - 1.19%
-     - clock buffer at (31, 155) um
-   * - RUN storm, sign-off (T21)
-     - 1.00%
+     - 1.08%
+     - 1.26%
+     - clock buffer at (41, 156) um
+   * - RUN storm, sign-off (T26)
+     - 1.04%
      - 1.62%
-     - clock buffer and slice 1
+     - clock buffer at (41, 156) um and slice 1
    * - Neighbor stream in the storm, this estimate
-     - 1.61%
-     - 1.64%
-     - ``nbr_out_data`` port buffers at (286, 103) um
+     - 1.37%
+     - 1.45%
+     - ``nbr_out_data`` port buffers at (285, 103) um
 
 The specification's drop limit is set at 1.25 times storm power, and the storm
 has no neighbor traffic. With the neighbor stream added, the estimate stays
-within the top's 1.8% share at storm power, and reads 2.01% on VDD and 2.05% on
-VSS at 1.25 times, within the share of 2.25% there. Its worst place is the
+within the top's 1.8% share at storm power, and at 1.25 times it reads 1.71% on
+VDD and 1.81% on VSS, within the share of 2.25% there. Its worst place is the
 south edge of the spine's centre, where the pass-through's output buffers drive
-their pins (release 1.0: 2.13% and 2.10% at storm power, over the share). If
-the chip runs the neighbor bus during a spill storm, place VDD and VSS bumps
-close to that edge.
+their pins. If the chip runs the neighbor bus during a spill storm, place VDD and
+VSS bumps close to that edge.
 
 Estimates and limits
 --------------------
@@ -605,25 +598,23 @@ The figures below rest on estimates or models, or leave something unchecked.
 
 - IR drop and power. Sign-off takes SRAM power from the kit's Liberty, which charges
   2.85 mW per SRAM access against the specification's 2.0 mW, so the drops and the
-  sign-off's storm power (148.6 mW in release 1.0, 144.7 mW in release 1.1)
-  overstate the SRAM share. The activity comes from a simulation without cell
+  sign-off's storm power (144.7 mW, T26) overstate the SRAM share. The activity comes from a simulation without cell
   delays, so glitch power is left out. The bumps are ideal sources.
 - SRAM timing. The kit's ``fakeram7_128x64`` has one typical view (0.70 V, 25 C). It is
   used at all corners with a 10% derate in place of the cells' 5%, in the slice's
   constraints and in flat timing. Each path into or out of an SRAM, and so each
   timing figure of the slice and its views, is an estimate at SS and FF.
 - Slice views. The top is timed with each slice as its timing view, written from the
-  slice's routed layout at each corner. Flat timing across the hierarchy (F3 in the
-  release run C1) rechecks the crossings with each slice linked from its netlist
-  and parasitics, and its worst slack is +47.0 ps setup at SS and +9.8 ps hold at FF.
-  With release 1.1's top (F10) it reads +13.2 ps setup at SS and +8.2 ps hold
-  at FF, and every crossing between top and slices keeps at least +23.4 ps of
-  setup at SS and +25.7 ps of hold at FF.
+  slice's routed layout at each corner. Flat timing across the hierarchy (final checks
+  F12) rechecks the crossings with each slice linked from its netlist and
+  parasitics. Its worst slack is +7.1 ps setup at SS and +11.6 ps hold at FF, and
+  every crossing between top and slices keeps at least +9.6 ps of setup at SS (the L2
+  port's fill data into the SRAMs) and +52.7 ps of hold at FF.
 - Clock insertion delay. ASAP7 has one set of extraction rules, so the same
   parasitics serve all three corners, and the delay inside each slice comes from its
   timing view, not from its netlist.
 - Sign-off coverage. DRC runs the rule deck on a sample of windows (331 of the top's
-  1,653 in the release run C1). The SRAMs are black boxes to DRC and LVS, and ASAP7 has
+  1,653 in T26, with no judged marker). The SRAMs are black boxes to DRC and LVS, and ASAP7 has
   no LVS deck, so LVS traces metal and vias to the cells' pins. Sign-off does not judge
   the UPF or the behaviour with VDD_SW off, for which the isolation audit and the
   power-cycle simulation stand in.
