@@ -1321,3 +1321,168 @@ marks a run made from scripts that were changed again before they were committed
      - n/a
      - n/a
      - release_1_3.rst
+   * - E13
+     - top
+     - af67f11
+     - power recovery ECO on T23 with a full route of every signal net: route closed; sign-off --only: storm 144.977 mW (goal 144.97 missed), leakage 0.069 mW
+     - +2.1
+     - 0
+     - +9.9
+     - n/a
+     - 0 router faults
+     - n/a
+     - release_1_4.rst
+   * - E14
+     - top
+     - af67f11
+     - ECO with an incremental route and rip-up of nets within 2 um of a fault: route closed after two rip-up passes; make stopped before the limits stage
+     - +5.2 (flow)
+     - 0
+     - +10.0 (flow)
+     - n/a
+     - 0 router faults
+     - n/a
+     - release_1_4.rst
+   * - E15
+     - top
+     - not recorded
+     - ECO with six sizing rounds (script variant not kept): flow setup +1.7 ps, under the 5 ps margin; failed
+     - +1.7 (flow)
+     - n/a
+     - +10.0 (flow)
+     - n/a
+     - 0 router faults
+     - n/a
+     - release_1_4.rst
+   * - E16
+     - top
+     - not recorded
+     - ECO with six sizing rounds and removal of repair buffers (variant not kept): failed
+     - -11.7 (flow)
+     - n/a
+     - +8.4 (flow)
+     - n/a
+     - 0 router faults
+     - n/a
+     - release_1_4.rst
+   * - E17
+     - top
+     - af67f11
+     - E13 and the threshold stage: 614 SLVT to LVT, 6,923 LVT to RVT; sign-off storm 144.63 mW, but setup at SS -7.5 ps (29 endpoints)
+     - -7.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - E18
+     - top
+     - 7f28799
+     - threshold stage with 15 ps of setup: 108 cells back, 651 SLVT to LVT, 5,918 LVT to RVT; the released top
+     - +14.3 (flow)
+     - 0
+     - +13.1 (flow)
+     - n/a
+     - 0 router faults
+     - n/a
+     - release_1_4.rst
+   * - T26
+     - top
+     - 7f28799
+     - lmu_top_eco --record on E18: SIGNOFF PASS, 30 checks; storm 144.66 mW, leakage 0.044 mW
+     - +7.1
+     - 0
+     - +12.6
+     - n/a
+     - 0 judged
+     - 160,744 (die)
+     - release_1_4.rst
+   * - T27
+     - top
+     - 7f28799
+     - lmu_top_eco --release on E18: SIGNOFF PASS, 32 checks, faults 2 of 2 caught, record 20 of 20
+     - +7.1
+     - 0
+     - +12.6
+     - n/a
+     - 0 judged
+     - 160,744 (die)
+     - release_1_4.rst
+   * - F12
+     - unit
+     - 7f28799
+     - final-checks on E18's netlists: failed none; SLVT 0.08%
+     - +7.1
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - K1
+     - top
+     - 7f28799
+     - make clock-latency on E18: top registers on clk 391.4 to 426.0 ps at SS, mean 408.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - P4
+     - unit
+     - 7f28799
+     - make power-states on E18 and S16: storm 155.17 mW, top 33.74 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - I2
+     - unit
+     - 7f28799
+     - make ir-estimates on E18: VDD_SW through both levels 2.23% at the measured storm
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - H5
+     - unit
+     - 7f28799
+     - make handoff of E18's top: 45 files, every view check passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - DP3
+     - 48k unit
+     - 3df9f07
+     - power by state on DS7 and DT7: storm 140.54 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - DI3
+     - 48k unit
+     - 3df9f07
+     - VDD_SW drop at the measured storm on DT7: top 1.15 to 1.17%, both levels 1.47%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst

@@ -69,17 +69,17 @@ lmu_top_eco,bench_bytes_per_cycle,64
 lmu_top_eco,bench_load_hit_cycles,7
 lmu_top_eco,bench_storm_end_ns,1802.7
 lmu_top_eco,bench_storm_start_ns,1078.6
-lmu_top_eco,cell_area_um2,7091.14
+lmu_top_eco,cell_area_um2,7242.48
 lmu_top_eco,core_area_um2,44812.7
 lmu_top_eco,die_area_um2,160744
 lmu_top_eco,excepted_endpoints,92
 lmu_top_eco,exceptions,8
-lmu_top_eco,hold_slack_ns,0.008087
+lmu_top_eco,hold_slack_ns,0.012594
 lmu_top_eco,max_delays_ns,0.943
 lmu_top_eco,period_ns,0.943
-lmu_top_eco,power_mw,144.742
-lmu_top_eco,power_saved_mw,3.8703
-lmu_top_eco,setup_slack_ns,0.01091
-lmu_top_eco,synth_cells,27630
-lmu_top_eco,timed_endpoints,45140
-lmu_top_eco,wire_length_um,2.26072e+06
+lmu_top_eco,power_mw,144.659
+lmu_top_eco,power_saved_mw,3.95266
+lmu_top_eco,setup_slack_ns,0.007052
+lmu_top_eco,synth_cells,27601
+lmu_top_eco,timed_endpoints,45099
+lmu_top_eco,wire_length_um,2.27044e+06
