@@ -683,8 +683,8 @@ of the net. Clock reconvergence pessimism is left out, because a view shares no 
 path with its parent.
 
 The tolerance is 5 ps either way. The views' own table model parts from the timer by up
-to 4 ps, on setup with a 40 ps transition at some data inputs of the top and on one hold
-arc of the slice, while a view of the wrong corner is off by more than 5 ps on nearly
+to 4 ps (hand-off H5: 3.93 ps), on setup with a 40 ps transition at some data inputs of
+the top and on one hold arc of the slice, while a view of the wrong corner is off by more than 5 ps on nearly
 every arc. The setup arcs of ``rst_n`` and ``rst_csr_n`` are not compared, because the
 constraints time those inputs as path-delay exceptions. The check lists them as
 unchecked.

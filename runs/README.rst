@@ -1455,7 +1455,7 @@ marks a run made from scripts that were changed again before they were committed
      - release_1_4.rst
    * - H5
      - unit
-     - 7f28799
+     - 7b9436f
      - make handoff of E18's top: 45 files, every view check passing
      - n/a
      - n/a

@@ -214,7 +214,8 @@ Hand-off (H5)
 -------------
 
 ``make handoff`` (its defaults now name the ECO's top and its sign-off run
-``lmu_top_eco``) wrote 45 files into ``build/handoff`` with every view check
+``lmu_top_eco``), run again on commit 7b9436f with a clean tree after a first run on
+the uncommitted documents, wrote 45 files into ``build/handoff`` with every view check
 passing at SS, TT and FF and every bad input failing: the top's abstract equals
 E18's DEF in outline and all 3,144 pins, the slice's equals its DEF in 1,665 pins,
 and every compared arc of the timing views lies within 5 ps of a timing run of the
