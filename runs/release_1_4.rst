@@ -50,8 +50,8 @@ otherwise.
        seven threads
      - Rounds 4 to 6 sized 2,642, 157 and 11 more buffers; the bands then swapped
        38,660 cells to RVT. Route closed; after mending, setup at SS +1.7 ps in the
-       flow, under the ECO's 5 ps margin, on paths with no changed cell: the stage
-       failed.
+       flow, under the ECO's 5 ps margin, on paths whose cells all had their
+       release masters again: the stage failed.
    * - E16
      - As E15, and removal of 5,636 repair buffers (step ``remove``), seven threads
      - Setup at SS -155.0 ps after the route and -119.9 ps after the first
@@ -65,7 +65,8 @@ otherwise.
      - 614 SLVT cells to LVT and 6,923 LVT cells to RVT, flow setup +5.0 ps.
        Sign-off storm power 144.63 mW (``--only power,goals``), but its full
        run failed setup at SS by 7.5 ps on 29 endpoints, where the flow read
-       +5.6 ps (stopped after its timing checks). A first version of the stage,
+       +5.6 ps (that run was stopped after its timing, power and simulation
+       checks). A first version of the stage,
        without the limit check, had put 923 pins over a slew limit (not recorded).
    * - E18
      - The threshold stage of commit 7f28799: swaps keep 15 ps of setup, and cells
@@ -80,8 +81,8 @@ gate, the isolation tree's repeaters and the clamp of ``g_slice[1]`` output bit
 289 to ``u_l2_port.outstanding_addr[47]``. Sign-off read its arrival 15.5 ps
 later than the flow; the single stage from ``iso_repeater29323`` to
 ``iso_column29322`` took 60.8 ps in sign-off against 49.3 ps in the flow, with the
-same extraction rules. The flow's and sign-off's figures for E13's worst path
-differed by 3.3 ps. The 15 ps margin of E18 covers the gap seen; sign-off read
+same extraction rules. E13's worst setup read +5.4 ps in the flow and +2.1 ps in
+sign-off. The 15 ps margin of E18 covers the gap seen; sign-off read
 E18 at +7.1 ps where the flow read +14.3 ps.
 
 E18's database differs from T23's in 50,793 resized cells (a change of
